@@ -1,0 +1,213 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again from the requirements and the plan as it
+then stood. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the bench run or flow step that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pair at x = 640 with a 1.5-pixel shift reads pixels 641 to 643, so C is
+       interpolated between Cr(641) and Cb(642); an odd whole-pixel shift
+       swaps Cb and Cr.
+     - high
+     - A compensated row reads four pixels from the even pixel e, and chroma is
+       interpolated only between samples of its own kind (specification,
+       Pixel computation).
+     - ``workload``, ``conflicts`` (random odd and half-pixel shifts, compared
+       with the model)
+   * - R2
+     - With H = 720, output line 715 waits for source line 720, which never
+       comes.
+     - high
+     - Line y starts once source line min(y+5, H-1) is written.
+     - ``conflicts`` (several whole frames)
+   * - R3
+     - With H = 64, line 0 of the next frame lands in the slot of line 60,
+       which output lines 56 to 63 still read; vector RAM parity breaks too.
+     - high
+     - H is a multiple of 48, so line slots and vector parity run on unbroken;
+       the ``HEIGHT`` register is in units of 48 lines.
+     - ``conflicts``, ``spi`` (clamping of ``HEIGHT``)
+   * - R4
+     - In pass-through the unused frame's RAMs are never written, so a start
+       rule or join that waits for both frames never starts.
+     - high
+     - The start rule and the frame join use only the frames that the mode
+       uses; the static pixel bypasses the stopped blend and median.
+     - ``passthrough``, ``modes``
+   * - R5
+     - Idle to convert: the stream's root gate opens at the marker, and the
+       marker and first pixels are lost.
+     - high
+     - A new mode opens the gates it needs as soon as it reaches each domain;
+       frame-start detection and the FIFO push stay on the ungated branch.
+     - ``modes`` (first frame after each change compared whole)
+   * - R6
+     - A write 30 ns before a frame start reaches the core in time and the
+       video domain one cycle late, so the two use different widths.
+     - high
+     - The video domain alone takes frame-timed settings at the leading frame
+       start and sends the core its copy with the frame-start word.
+     - ``modes``, ``settings``
+   * - R7
+     - A zero shifted into a reset synchronizer or soft-reset bit resets a
+       domain in mid-shift and clears the chains.
+     - high
+     - In test mode every internal reset comes from ``rst_n`` through the
+       bypass, and the soft-reset bits are masked.
+     - scan shift simulation (not yet built)
+   * - R8
+     - An SPI reset synchronizer on ``clk_spi`` releases on the first two edges
+       of the first transfer, losing two command bits.
+     - high
+     - The SPI shift logic is cleared by ``spi_cs_n`` alone; the register file's
+       synchronizer releases within the address bits.
+     - ``resets`` (SPI write in the first transfer after ``rst_n``)
+   * - R9
+     - With two pairs a tile, a 1-pixel shift at x = 640 spans three words.
+     - high if TILE_PAIRS = 2
+     - Each row keeps TILE_PAIRS + 1 words.
+     - not covered: the chip is built with TILE_PAIRS = 1
+   * - R10
+     - Back-to-back 1280-cycle source lines gain 53 cycles a line and overrun
+       the 12-line window after about 25 lines.
+     - high
+     - The source line timing rule is part of the interface; an early line is
+       dropped with ``OVERRUN_PREV`` or ``OVERRUN_NEXT`` and never overwrites a
+       live line.
+     - ``overrun``
+   * - R11
+     - The output pad's Liberty limit is 2.6 pF against a 10 pF board, and the
+       edge alignment has about 0.2 ns left.
+     - high
+     - Every output uses the 30 mA pad, held to its tables' range; clock and
+       data go through matched output cells placed alike.
+     - sign-off timing and electrical checks (not yet run)
+   * - R12
+     - The flow platform's 1024x64 Liberty has a 6.4e-14 pF read-data limit
+       and no 256x32 views.
+     - high
+     - Both RAMs use the PDK's own views in synthesis, layout and sign-off.
+     - synthesis and placement scripts
+   * - R13
+     - Write data needs 1.05 ns of hold at the slow corner; an early RAM clock
+       leaves about 0.4 ns short, and the enables' setup is positive.
+     - medium
+     - About 0.5 ns of hold padding on each bank's write-data bus, hold
+       repaired at both corners, address budget of about 8 ns.
+     - sign-off timing (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At x = 0 with a 2-pixel shift left, Cr is clamped to pixel 0, which
+       holds Cb; at the right edge Cb is clamped to a Cr pixel.
+     - high
+     - Luma is clamped to the nearest edge pixel and chroma to the nearest
+       pixel of its own kind (specification, Edges).
+     - ``edges``
+   * - S2
+     - With no vertical blanking a frame lasts 720 lines of 1388 cycles, and
+       the next frame start cuts off output lines 714 to 719.
+     - high
+     - Interface rule: the next leading frame start comes at least D + H*P
+       after the last.
+     - ``conflicts`` (frames at the minimum spacing)
+   * - S3
+     - A dropped line is never written, so the sequencer waits for ever; a late
+       output pair shifts every later pair.
+     - high
+     - A dropped line counts as written; pairs carry line and frame start
+       tags, late pairs are discarded, and every frame start realigns the
+       window and the output.
+     - ``overrun``, ``errors``
+   * - S4
+     - In pass-through of the previous frame the next stream's marker leads,
+       and the settings word would go through the stopped next path.
+     - high
+     - The leading frame start is the first among the streams that the newly
+       written mode uses; every frame-start word carries the settings.
+     - ``settings``
+   * - S5
+     - The source stops and the host writes idle; no frame start comes, so the
+       gates stay open for ever.
+     - medium
+     - Idle is taken without a frame start once the frame in progress has
+       finished, with a settings word to the core.
+     - ``settings``
+   * - S6
+     - After an even number of settings writes the toggle is back at 0, so a
+       video soft reset leaves the domain idle with default settings.
+     - high
+     - After any reset of the core or video domain, every setting is loaded
+       from the register file once, whatever the toggle value.
+     - ``resets``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At the top of a frame (y = 0, vertical shift of -4 lines) clamping puts
+       both compensated rows on line 0, so they do share a RAM, against the
+       plan's statement.
+     - medium
+     - Two requests for one word of one RAM are served by one read; the
+       arbiter does not rely on the rows being in different RAMs.
+     - ``workload``, ``edges``
+   * - D2
+     - The bench sees only the pins, so it cannot time a fetch request or a
+       line inside the core.
+     - low
+     - ``LINE_CYCLES`` and ``FETCH_LATENCY`` are performance counters in the
+       core, read over SPI.
+     - ``workload`` (figures), ``spi``
+   * - D3
+     - The vector unit scales vectors on arrival, but the phase of the new
+       frame reaches the core with the source frame-start word, which can come
+       after the first vectors.
+     - high
+     - The vector stream's frame start comes 0 to 64 cycles after the leading
+       source frame start, and its own frame-start word carries the phase.
+     - ``modes`` (phase changed between frames)
+   * - D4
+     - The plan's per-frame stalls with a four-tile skid FIFO at C5 need a
+       second issue point and a join that can fill.
+     - low
+     - Changed: both frames share one issue stage, a conflict in either holds
+       both, and the sequencer issues only with room in the output FIFO, so
+       nothing after C0 stalls. Conflicts of the two frames then add, which
+       the throughput figure includes.
+     - ``workload``, ``conflicts`` (``LINE_CYCLES``)

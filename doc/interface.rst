@@ -1,0 +1,434 @@
+Interface of the motion-compensated interpolator chip
+=====================================================
+
+The chip `mci_chip` takes two source video streams (the previous and the next
+frame of a frame-rate converter) and a stream of 8x8 block vectors, all on one
+forwarded 50 MHz video clock, and sends one interpolated 720p stream on its own
+forwarded clock. Settings and status go over a mode-0 SPI slave. This document
+gives everything that can be seen at the pins and registers. The way each output
+pixel is computed is in the specification (Pixel computation).
+
+Pins
+----
+
+There are 56 signal pads and 20 supply pads. The west edge lists its pads from
+north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Port
+     - Dir
+     - Side
+     - Function and timing
+   * - ``clk_core``
+     - in
+     - N
+     - core clock, 104 MHz (9.615 ns); scan clock in test mode
+   * - ``rst_n``
+     - in
+     - N
+     - asynchronous reset, active low
+   * - ``clk_spi``
+     - in
+     - N
+     - SPI clock, up to 12.5 MHz, low when idle
+   * - ``spi_cs_n``
+     - in
+     - N
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - N
+     - SPI data in, sampled on the rising edge of ``clk_spi``
+   * - ``spi_miso``
+     - out
+     - N
+     - SPI data out, changes after the falling edge of ``clk_spi``
+   * - ``vin_prev[9:0]``, ``vin_prev_ctl``
+     - in
+     - W
+     - previous-frame stream, DDR on ``clk_vid_in``
+   * - ``clk_vid_in``
+     - in
+     - W
+     - forwarded video clock, 50 MHz
+   * - ``vin_vec[3:0]``, ``vin_vec_ctl``
+     - in
+     - W
+     - block vector stream, DDR on ``clk_vid_in``
+   * - ``vin_next[9:0]``, ``vin_next_ctl``
+     - in
+     - W
+     - next-frame stream, DDR on ``clk_vid_in``
+   * - ``clk_vid_out``
+     - out
+     - E
+     - forwarded output clock, 50 MHz, the video clock through the output cells
+   * - ``vout_data[9:0]``, ``vout_ctl``
+     - out
+     - E
+     - output stream, DDR, edge-aligned to ``clk_vid_out``
+   * - ``test_mode``
+     - in
+     - S
+     - test mode, static; low in operation
+   * - ``scan_en``
+     - in
+     - S
+     - scan shift enable, static in operation (low)
+   * - ``scan_in[3:0]``
+     - in
+     - S
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - S
+     - scan chain outputs, low in operation
+
+The supply pads are five core pairs (``VDD``, ``VSS``) and five I/O pairs
+(``IOVDD``, ``IOVSS``): one pair of each on the west, north and south edges and
+two on the east edge. Every output uses the 30 mA output pad, and the board load
+is 10 pF.
+
+Pin timing at the pads is the specification's: video inputs valid 3 ns before and
+after each edge of ``clk_vid_in``; video outputs change within 1.5 ns of each
+edge of ``clk_vid_out``; SPI inputs valid from 40% of the ``clk_spi`` period
+before the rising edge, and ``spi_miso`` valid 35% of the period before it.
+
+Video input streams
+-------------------
+
+Each source stream carries one pixel in each video cycle in which its valid is
+high. A pixel is a 10-bit luma sample Y and a 10-bit chroma sample C, which is
+Cb on even pixels and Cr on odd ones. Only active pixels are sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``clk_vid_in``
+     - ``vin_X[9:0]``
+     - ``vin_X_ctl``
+   * - rising
+     - Y
+     - valid
+   * - falling (same cycle)
+     - C
+     - frame start
+
+The frame-start bit is high with the first pixel of a frame (line 0, pixel 0)
+and low otherwise, and is read only while valid is high. There is no line
+marker: a line is W valid pixels, counted from the frame start.
+
+The vector stream carries one byte in each video cycle with valid high: bits 7
+to 4 on ``vin_vec[3:0]`` at the rising edge and bits 3 to 0 at the falling edge.
+``vin_vec_ctl`` is valid at the rising edge and frame start at the falling edge.
+Two bytes make one 16-bit vector, high byte first. The frame-start bit marks the
+high byte of the first vector of a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vector bits
+     - Field
+   * - 15:5
+     - horizontal component, two's complement, in half pixels
+   * - 4:0
+     - vertical component, two's complement, in half lines
+
+The horizontal component is saturated to +/-256 half pixels (+/-128 pixels) and
+the vertical one to +/-8 half lines (+/-4 lines) when it arrives. Vectors come in
+raster order of 8x8 blocks: W/8 vectors for block row 0, then block row 1, and so
+on, H/8 rows a frame.
+
+Source timing rules
+-------------------
+
+The streams carry no flow control, so the sender must keep these rules. All
+times are video cycles counted from S, the cycle of the leading frame start (see
+Frame-timed settings). P is ``OUT_LINE_PERIOD`` and D is ``OUT_DELAY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Bound
+   * - Line timing
+     - In each stream that the mode uses, the first pixel of line k comes no
+       earlier than k*P after that stream's own frame start, and the last
+       pixel of line k no later than k*P + W + 32.
+   * - Frame alignment
+     - In convert mode the two source frame starts lie within 64 cycles of
+       each other. The vector frame start comes 0 to 64 cycles after S.
+   * - Frame spacing
+     - The next leading frame start comes at least D + H*P after S.
+   * - Vector row window
+     - Every vector of block row r arrives between S + D + (8r-9)*P + W
+       (S itself for rows 0 and 1) and S + (8r+5)*P.
+   * - Output delay
+     - 5*P + W + 64 <= D <= 8*P - W - 32.
+
+Standard 720p50 timing (P = 1333, 750 lines a frame) meets every rule with the
+reset values of the registers. A source line that breaks the line timing rule
+and arrives before its place in the line window is free is dropped, and
+``OVERRUN_PREV`` or ``OVERRUN_NEXT`` is set. A dropped line never overwrites a
+line that is still in use, and it counts as written, so later lines go on. The
+output lines that would have read it carry stale data from the window; nothing
+else is disturbed.
+
+A block row whose vectors are not all in when its first output line starts is
+late: that whole block row uses zero vectors, ``VEC_LATE`` is set, and the rest
+of its vectors are discarded. Vectors that arrive so early that the vector FIFO
+fills are lost, ``VEC_OVERFLOW`` is set and their block row uses zero vectors.
+
+Output stream
+-------------
+
+The output uses the same format as the source streams, on ``vout_data`` and
+``vout_ctl``, with every change at an edge of ``clk_vid_out``: Y and valid after
+the rising edge, C and frame start after the falling edge.
+
+Output line y (0 to H-1) is sent as W consecutive pixels. Its pixel 0 is driven
+after the rising edge of ``clk_vid_out`` that comes exactly D + y*P video cycles
+after the rising edge of ``clk_vid_in`` that captured the leading frame start.
+Valid is high for exactly those W cycles of each line, and the frame-start bit is
+high with pixel 0 of line 0. Outside the lines valid is low and the data pins are
+low. The timing never depends on bank conflicts or vectors.
+
+When a pair of pixels is not ready at its time, both pixels are sent as black
+(Y = 64, C = 512) with valid high, ``UNDERFLOW`` is set, and the late pair is
+discarded when it arrives. Each frame start realigns the output, so one late
+pair damages at most the rest of its frame.
+
+In idle, and from a reset until the first frame of a non-idle mode, valid stays
+low. ``clk_vid_out`` runs whenever ``clk_vid_in`` runs.
+
+SPI
+---
+
+The SPI slave uses mode 0. A transfer is 24 bits, most significant bit first,
+with ``spi_cs_n`` low throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23
+     - 1 for a write, 0 for a read
+   * - 22:16
+     - register address
+   * - 15:0
+     - write data, or read data on ``spi_miso``
+
+A write takes effect at the 24th rising edge of ``clk_spi``. A read returns the
+register's value as it was at the eighth rising edge, on ``spi_miso`` during bits
+15 to 0. ``spi_miso`` is low at every other time. A transfer cut short changes
+nothing, and bits after the 24th are ignored. ``spi_cs_n`` high clears the shift
+logic, so every transfer starts afresh. ``spi_cs_n`` stays high for at least two
+``clk_spi`` periods between transfers.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 10 54
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D43
+     - chip identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - [1:0] ``MODE``: 0 idle, 1 convert, 2 pass-through of the previous
+       frame, 3 pass-through of the next frame; [4] ``SOFT_RESET_CORE``;
+       [5] ``SOFT_RESET_VIDEO``
+   * - 0x02
+     - ``PHASE``
+     - RW
+     - 32
+     - [6:0] output phase in 1/64 steps from the previous frame (0) to the
+       next one (64); values above 64 read and act as 64
+   * - 0x03
+     - ``WIDTH``
+     - RW
+     - 160
+     - [7:0] W/8, 1 to 160; 0 acts as 1 and values above 160 as 160
+   * - 0x04
+     - ``HEIGHT``
+     - RW
+     - 15
+     - [3:0] H/48, 1 to 15; 0 acts as 1
+   * - 0x05
+     - ``OUT_DELAY``
+     - RW
+     - 8700
+     - [15:0] D, in video cycles
+   * - 0x06
+     - ``OUT_LINE_PERIOD``
+     - RW
+     - 1333
+     - [15:0] P, in video cycles
+   * - 0x07
+     - ``STATUS``
+     - RO, write clears
+     - 0
+     - sticky flags: [0] ``OVERRUN_PREV``, [1] ``OVERRUN_NEXT``,
+       [2] ``VEC_LATE``, [3] ``VEC_OVERFLOW``, [4] ``UNDERFLOW``,
+       [5] ``FIFO_OVERFLOW``, [6] ``FRAME_SHORT``
+   * - 0x08
+     - ``LINE_CYCLES``
+     - RO
+     - 0
+     - [15:0] largest core cycles spent on one output line since the last
+       clear (see Performance counters)
+   * - 0x09
+     - ``FETCH_LATENCY``
+     - RO
+     - 0
+     - [7:0] largest fetch-to-output latency of a conflict-free tile, in core
+       cycles, since the last clear
+   * - 0x0A
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - [15:0] output frames started since reset, wrapping
+
+Unused addresses read as 0 and ignore writes. A write to ``STATUS`` (any data)
+clears every flag and both performance counters. The flag and counter values
+cross into the SPI clock domain, so a read can return a value up to four video
+or core cycles old.
+
+``FIFO_OVERFLOW`` means that an input FIFO was full when a word had to be
+pushed. It cannot happen while the source timing rules hold. ``FRAME_SHORT``
+means that a frame start came before all H lines of the previous frame had
+arrived; the short frame's missing lines are never waited for.
+
+Performance counters
+~~~~~~~~~~~~~~~~~~~~
+
+``LINE_CYCLES`` counts, for one output line, the core cycles from the first
+fetch request of the line to the cycle in which its last pair enters the output
+FIFO, less the cycles in which the tile sequencer was held by a full output FIFO
+or by a source line not yet written. ``FETCH_LATENCY`` counts, for one tile whose
+requests were all served in their first cycle, the core cycles from that request
+cycle to the cycle in which its pair enters the output FIFO, both included.
+
+Frame-timed settings
+--------------------
+
+``MODE``, ``PHASE``, ``WIDTH``, ``HEIGHT``, ``OUT_DELAY`` and ``OUT_LINE_PERIOD``
+are frame-timed. The video domain takes the register values at the leading frame
+start, which is the first source frame start, among the streams that the newly
+written mode uses, that comes after the write has reached the video domain. When
+the new mode is idle, the streams of the mode in force count. A write that ends
+at least 16 video cycles before such a frame start takes effect at it; one that
+ends later may take effect there or at the next one. The output timing counter
+starts at the leading frame start, and the core receives the same values with
+the frame's first data, so both domains always switch on the same frame.
+
+When idle is written while no frame is in progress, or once the output of the
+frame in progress has finished, idle takes effect at once, without waiting for a
+frame start.
+
+A newly written mode opens the clocks of the paths that it needs as soon as it
+reaches each domain, so the first frame after the change is received whole. The
+paths that the old mode needed and the new one doesn't stop at the leading frame
+start.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mode
+     - Behaviour
+   * - idle
+     - No source data is stored, no RAM is enabled on any cycle, and the
+       output valid stays low. The frame, vector and mix paths are stopped.
+   * - convert
+     - Both source streams and the vector stream are stored; each output pixel
+       is the median of five candidates (specification, Pixel computation).
+   * - pass-through previous
+     - Only the previous-frame stream is stored; each output pixel is the
+       static pixel of that frame. The next-frame path, the vector path and
+       the blend and median units are stopped, and the six RAMs of the next
+       frame are never enabled. The vector stream is ignored.
+   * - pass-through next
+     - The same with the two frames exchanged.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``rst_n`` low
+     - Every domain and every register returns to its reset value. The core
+       and video domains are released on their own clocks, the SPI domain on
+       the first rising edges of ``clk_spi`` of the next transfer, before any
+       register can be written.
+     - 8 cycles of ``clk_vid_in`` and of ``clk_core``, with both running
+   * - ``SOFT_RESET_CORE`` set
+     - The core domain and both sides of every crossing FIFO are held in reset.
+       The video domain keeps its settings and timing, drops source data, and
+       sends black pairs with ``UNDERFLOW`` at output time. After release the
+       core reloads the settings from the register file and starts at the next
+       frame start.
+     - one SPI write to set it and one to clear it
+   * - ``SOFT_RESET_VIDEO`` set
+     - The video domain and both sides of every crossing FIFO are held in
+       reset; output valid is low. After release the video domain reloads every
+       setting from the register file, whatever was written before, and takes
+       the next frame start.
+     - one SPI write to set it and one to clear it
+
+No port accepts a transfer while the logic behind it is in reset: source data
+during a video or crossing-FIFO reset is dropped, and an SPI transfer during
+``rst_n`` changes nothing. The soft-reset bits are themselves cleared only by
+``rst_n`` or an SPI write.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two fetch requests for the same word of one line RAM in a cycle
+     - One read serves both.
+   * - Two fetch requests for different words of one line RAM
+     - The lower-numbered request (row A word 0, row A word 1, row B word 0,
+       row B word 1, static word 0, static word 1) is read first; each extra
+       word costs one cycle. Output data and timing do not change.
+   * - Line writer and fetch on one line RAM
+     - The fetch wins, unless the writer's input FIFO holds half its depth or
+       more, in which case the write wins and the fetch waits one cycle.
+   * - Vector write and tile sequencer read on one vector RAM
+     - Never meet while the vector row window holds; a late row is not
+       written at all.
+   * - SPI write and a frame start in the same video cycle
+     - The order is free: the write takes effect at this frame or the next.
+   * - Two SPI writes to one frame-timed register within one frame
+     - The last one before the leading frame start counts.
+   * - Soft reset set and a frame start together
+     - The reset wins; the frame start is dropped.

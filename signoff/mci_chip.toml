@@ -1,0 +1,44 @@
+# Motion-compensated interpolator chip: sign-off configuration, flat, one level.
+include = "signoff/mci_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mci_chip/synth/mci_chip.v"
+def = "build/mci_chip/final/mci_chip.def"
+gds = "build/mci_chip/final/mci_chip.gds"
+
+# Kit macros: the PDK's own views
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Corners, with the pad library beside the cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mci_chip.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mci_chip.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mci_chip.sdc"]
+vars = { MODE = "capture" }
