@@ -1,0 +1,78 @@
+# Layout flow settings for mci_chip on ihp-sg13g2, by stage
+
+export DESIGN_NAME = mci_chip
+export DESIGN_NICKNAME = mci_chip
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+export SDC_FILE = $(PROJECT_DIR)/constraints/mci_chip.sdc
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+
+# Views
+# Standard cells and pads come from the platform, the RAMs from the PDK's
+# own sg13g2_sram views. The platform's 1024x64 Liberty limits the read data
+# to a load of 6.4e-14 pF, which no wire meets, and it has no 256x32 RAM.
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RAM_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export LOAD_ADDITIONAL_FILES = 0
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach ram,$(RAM_MACROS),$(SRAM_VIEWS)/lef/$(ram).lef)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(foreach ram,$(RAM_MACROS),$(SRAM_VIEWS)/gds/$(ram).gds)
+
+# Corners
+# Slow (1.08 V, 125 C) for setup, fast (1.32 V, -40 C) for hold. Every
+# corner lists the standard cells first, then pads, then RAMs.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach ram,$(RAM_MACROS),$(SRAM_VIEWS)/lib/$(ram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach ram,$(RAM_MACROS),$(SRAM_VIEWS)/lib/$(ram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Cells
+# Pads must never serve as buffers; the platform adds its own cells to the
+# list. Fill leaves out the decap cells, which break rule M1.b.
+export DONT_USE_CELLS = sg13g2_IOPad*
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Floorplan
+# Die and core come from flow/outline.tcl, the pads from the pad ring script.
+export DIE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl die)
+export CORE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl core)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,9 @@
+# Signal layers and global-route capacity
+# Crowding Metal2 slows detailed routing most, so global routing keeps a
+# larger share of it free than of the layers above.
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,296 @@
+# Floorplan check of the placed mci_chip
+
+source $::env(FLOW_SCRIPTS)/outline.tcl
+
+# Design
+# The placed database, or a DEF given as CHECK_DEF. Every miss is printed,
+# and any miss ends the check with exit code 1.
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
+} else {
+    read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set misses {}
+proc miss {text} {
+    upvar #0 misses misses
+    lappend misses $text
+    puts "MISS $text"
+}
+proc box_um {box} {
+    upvar #0 dbu dbu
+    list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+
+# The core is the outline's; the die must be too.
+set core_x0 $outline::core_x
+set core_y0 $outline::core_y
+set core_x1 $outline::core_right
+set core_y1 $outline::core_top
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+if {abs($die_x1 - $die_x0 - $outline::die_side) > 0.01 || abs($die_y1 - $die_y0 - $outline::die_side) > 0.01} {
+    miss [format "die is %.2f x %.2f um, not the outline's %.2f um square" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $outline::die_side]
+}
+
+# Instances by kind
+set macros {}
+set pads {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "BLOCK"} {
+        lappend macros $inst
+    } elseif {[string match PAD* $type]} {
+        if {[string match sg13g2_IOPad* [$master getName]]} {
+            lappend pads $inst
+        }
+    } elseif {[string match CORE* $type]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+
+# Die and utilization
+set aspect [expr {max($die_x1 - $die_x0, $die_y1 - $die_y0) / min($die_x1 - $die_x0, $die_y1 - $die_y0)}]
+if {$aspect > 1.3} {
+    miss [format "die aspect ratio %.3f is over 1.3" $aspect]
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "Utilization %.1f%% (cells %.0f um2, RAMs %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+set target [expr {100.0 * $outline::utilization}]
+if {abs($utilization - $target) > 3.0} {
+    miss [format "utilization %.1f%% is more than 3 points from %.0f%%; set cell_area in flow/outline.tcl" $utilization $target]
+}
+
+# RAMs
+# Pins face the channel: each line RAM n faces RAM n+1 of its frame (n even)
+# across the channel, and the vector RAMs face each other. An outer RAM
+# lies on the core edge. RAMs in a row keep at least 40 um apart.
+proc pin_edge {inst} {
+    set edge ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set bbox [box_um [$iterm getBBox]]
+        set y [expr {([lindex $bbox 1] + [lindex $bbox 3]) / 2}]
+        set inst_box [box_um [$inst getBBox]]
+        set edge [expr {abs($y - [lindex $inst_box 1]) < abs($y - [lindex $inst_box 3]) ? "bottom" : "top"}]
+        break
+    }
+    return $edge
+}
+proc ram {role} {
+    upvar #0 macros macros
+    foreach inst $macros {
+        if {[regexp "(^|\[./\])u_${role}\[./\]" [$inst getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+proc check_pair {upper lower channel} {
+    set upper_box [box_um [$upper getBBox]]
+    set lower_box [box_um [$lower getBBox]]
+    if {[pin_edge $upper] ne "bottom" || [pin_edge $lower] ne "top"} {
+        miss "[$upper getName] ([$upper getOrient]) and [$lower getName] ([$lower getOrient]) do not face each other"
+    }
+    set gap [expr {[lindex $upper_box 1] - [lindex $lower_box 3]}]
+    if {abs($gap - $channel) > 1.0} {
+        miss [format "channel between [$upper getName] and [$lower getName] is %.1f um, not %.1f" $gap $channel]
+    }
+}
+
+if {[llength $macros] != 14} {
+    miss "[llength $macros] macros, not 14"
+}
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+        miss "[$inst getName] is not fixed"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        miss "[$inst getName] is off the manufacturing grid"
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 < $core_x0 - 0.01 || $y0 < $core_y0 - 0.01 || $x1 > $core_x1 + 0.01 || $y1 > $core_y1 + 0.01} {
+        miss "[$inst getName] leaves the core"
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        lassign [box_um [[lindex $macros $i] getBBox]] ax0 ay0 ax1 ay1
+        lassign [box_um [[lindex $macros $j] getBBox]] bx0 by0 bx1 by1
+        set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        if {$dx < 40.0 && $dy < 40.0} {
+            miss [format "[[lindex $macros $i] getName] and [[lindex $macros $j] getName] are %.1f um apart" [expr {max($dx, $dy)}]]
+        }
+    }
+}
+foreach frame {prev next} {
+    for {set n 0} {$n < 6} {incr n 2} {
+        set outer [ram ${frame}_ram_$n]
+        set inner [ram ${frame}_ram_[expr {$n + 1}]]
+        if {$outer eq "" || $inner eq ""} {
+            miss "no RAM ${frame}_ram_$n or ${frame}_ram_[expr {$n + 1}]"
+            continue
+        }
+        lassign [box_um [$outer getBBox]] x0 y0 x1 y1
+        if {$frame eq "prev"} {
+            check_pair $outer $inner $outline::channel
+            set flush [expr {abs($y1 - $core_y1) < 0.01}]
+        } else {
+            check_pair $inner $outer $outline::channel
+            set flush [expr {abs($y0 - $core_y0) < 0.01}]
+        }
+        if {!$flush} {
+            miss "[$outer getName] is not on the core edge"
+        }
+    }
+}
+set upper [ram vec_ram_0]
+set lower [ram vec_ram_1]
+if {$upper eq "" || $lower eq ""} {
+    miss "no vector RAMs vec_ram_0 and vec_ram_1"
+} else {
+    check_pair $upper $lower $outline::vector_channel
+}
+
+# Keep-outs
+# Each RAM and its halo lie under a hard placement blockage, and no row
+# reaches into them. Cells are held to it from global placement on, and by
+# the rows once legalized.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend blockages [box_um [$blockage getBBox]]
+    }
+}
+set rows [lmap row [$block getRows] { box_um [$row getBBox] }]
+foreach macro $macros {
+    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+    set kx0 [expr {$x0 - $halo_x}]
+    set ky0 [expr {$y0 - $halo_y}]
+    set kx1 [expr {$x1 + $halo_x}]
+    set ky1 [expr {$y1 + $halo_y}]
+    set covered 0
+    foreach box $blockages {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 <= $kx0 + 0.01 && $by0 <= $ky0 + 0.01 && $bx1 >= $kx1 - 0.01 && $by1 >= $ky1 - 0.01} {
+            set covered 1
+            break
+        }
+    }
+    if {!$covered} {
+        miss "no placement blockage covers [$macro getName] and its halo"
+    }
+    foreach box $rows {
+        lassign $box rx0 ry0 rx1 ry1
+        if {$rx1 > $kx0 + 0.01 && $rx0 < $kx1 - 0.01 && $ry1 > $ky0 + 0.01 && $ry0 < $ky1 - 0.01} {
+            miss "a row reaches into the keep-out of [$macro getName]"
+            break
+        }
+    }
+}
+
+# Pads
+# The side of each port follows the pin list; supplies carry their side in
+# their name. The west edge runs prev, vector, next from north to south.
+set sides {
+    W {clk_vid_in vin_.*}
+    E {clk_vid_out vout_.*}
+    N {clk_core rst_n clk_spi spi_.*}
+    S {test_mode scan_.*}
+}
+proc side_of {inst} {
+    upvar #0 die_x0 die_x0 die_y0 die_y0 die_x1 die_x1 die_y1 die_y1
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set distances [list W [expr {$x0 - $die_x0}] E [expr {$die_x1 - $x1}] S [expr {$y0 - $die_y0}] N [expr {$die_y1 - $y1}]]
+    set best ""
+    foreach {side distance} $distances {
+        if {$best eq "" || $distance < $least} {
+            set best $side
+            set least $distance
+        }
+    }
+    return $best
+}
+set counts [dict create]
+set west_y [dict create]
+foreach inst $pads {
+    if {![regexp {(?:^|[./])u_pad_([A-Za-z0-9_]+)(?:[./]|$)} [$inst getName] -> key]} {
+        miss "pad [$inst getName] is not named u_pad_<port>"
+        continue
+    }
+    set side [side_of $inst]
+    dict incr counts $side
+    if {[regexp {^(vdd|vss|iovdd|iovss)_([wens])[0-9]+$} $key -> net letter]} {
+        set expected [string toupper $letter]
+    } else {
+        set expected ""
+        foreach {edge patterns} $sides {
+            foreach pattern $patterns {
+                if {[regexp "^${pattern}(_\[0-9\]+)?\$" $key]} {
+                    set expected $edge
+                }
+            }
+        }
+    }
+    if {$expected eq ""} {
+        miss "pad $key has no side in the pin list"
+    } elseif {$side ne $expected} {
+        miss "pad $key is on the $side edge, not $expected"
+    }
+    if {$side eq "W" && [regexp {^vin_(prev|vec|next)} $key -> stream]} {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        dict lappend west_y $stream $y0
+    }
+}
+foreach {edge count} {W 32 E 20 N 10 S 14} {
+    set found [expr {[dict exists $counts $edge] ? [dict get $counts $edge] : 0}]
+    if {$found != $count} {
+        miss "$found pads on the $edge edge, not $count"
+    }
+}
+if {[dict size $west_y] == 3} {
+    set prev_low [tcl::mathfunc::min {*}[dict get $west_y prev]]
+    set vec_high [tcl::mathfunc::max {*}[dict get $west_y vec]]
+    set vec_low [tcl::mathfunc::min {*}[dict get $west_y vec]]
+    set next_high [tcl::mathfunc::max {*}[dict get $west_y next]]
+    if {!($prev_low > $vec_high && $vec_low > $next_high)} {
+        miss "west pads are not prev, vector, next from north to south"
+    }
+}
+foreach inst $pads {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    foreach other $pads {
+        if {$other eq $inst} continue
+        lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+        if {$ox0 <= $x1 && $ox1 >= $x0 && $oy0 <= $y1 && $oy1 >= $y0} {
+            miss "pads [$inst getName] and [$other getName] touch"
+        }
+    }
+}
+
+# Routing layers
+if {$::env(MIN_ROUTING_LAYER) ne "Metal2" || $::env(MAX_ROUTING_LAYER) ne "Metal5"} {
+    miss "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not Metal2 to Metal5"
+}
+
+if {[llength $misses]} {
+    puts "Floorplan check: [llength $misses] misses"
+    exit 1
+}
+puts "Floorplan check passed."
