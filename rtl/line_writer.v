@@ -57,6 +57,7 @@ module line_writer #(
     reg        dropping;
     reg        pending;
     reg        pending_last;
+    reg        frame_open;
 
     // Word decode
     assign in_use = (mode == MODE_CONVERT) | (mode == MODE_PASS);
@@ -70,8 +71,10 @@ module line_writer #(
     assign fifo_pop = control_pop | pixel_pop;
 
     // Frame short, checked against the frame that ends
+    // Only a frame that this writer itself opened can end short: the first
+    // frame after idle finds the mode already switched by the other stream.
     assign height = {1'b0, height48, 5'd0} + {2'b00, height48, 4'd0};
-    assign frame_short = frame_word & in_use & (line < height);
+    assign frame_short = frame_word & frame_open & (line < height);
 
     // Slot check at the first word of a line
     // Line L reuses the slot of line L-12, which output line L-8 is the last to read.
@@ -124,6 +127,15 @@ module line_writer #(
             pending <= 1'b0;
         end else begin
             pending <= store | (pending & ~write_grant);
+        end
+    end
+
+    // Frame opened by this writer
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_open <= 1'b0;
+        end else if (control_pop) begin
+            frame_open <= realign;
         end
     end
 
