@@ -178,10 +178,13 @@ line that is still in use, and it counts as written, so later lines go on. The
 output lines that would have read it carry stale data from the window; nothing
 else is disturbed.
 
-A block row whose vectors are not all in when its first output line starts is
-late: that whole block row uses zero vectors, ``VEC_LATE`` is set, and the rest
-of its vectors are discarded. Vectors that arrive so early that the vector FIFO
-fills are lost, ``VEC_OVERFLOW`` is set and their block row uses zero vectors.
+A block row is early when its first vector comes before its vector RAM is free,
+that is before the core has fetched the last output line of block row r-2. It
+is late when its vectors are not all in as its first output line starts. Either
+way the whole block row uses zero vectors, ``VEC_LATE`` is set, and the rest of
+its vectors are discarded. The vector unit takes every vector as it arrives, so
+the vector FIFO fills only while the vector path is held in reset; a vector that
+meets a full FIFO is lost and sets ``VEC_OVERFLOW``.
 
 Output stream
 -------------
@@ -424,8 +427,8 @@ Where requests meet
      - The fetch wins, unless the writer's input FIFO holds half its depth or
        more, in which case the write wins and the fetch waits one cycle.
    * - Vector write and tile sequencer read on one vector RAM
-     - Never meet while the vector row window holds; a late row is not
-       written at all.
+     - Never meet: an early row is not written, and the rest of a late row is
+       discarded.
    * - SPI write and a frame start in the same video cycle
      - The order is free: the write takes effect at this frame or the next.
    * - Two SPI writes to one frame-timed register within one frame

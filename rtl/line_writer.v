@@ -77,9 +77,11 @@ module line_writer #(
     assign frame_short = frame_word & frame_open & (line < height);
 
     // Slot check at the first word of a line
-    // Line L reuses the slot of line L-12, which output line L-8 is the last to read.
+    // Line L reuses the slot of line L-12, which output line L-8 is the last to
+    // read. Lines 0 to 11 take slots of the previous frame, which the frame
+    // spacing rule has freed by this frame's start.
     assign first_word = (word == 9'd0);
-    assign slot_busy = line > lines_fetched + 10'd7;
+    assign slot_busy = (line >= 10'd12) & (line > lines_fetched + 10'd7);
     assign drop = first_word ? slot_busy : dropping;
     assign store = pixel_pop & ~drop;
     assign overrun = pixel_pop & first_word & slot_busy;
