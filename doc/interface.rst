@@ -158,7 +158,8 @@ Frame-timed settings). P is ``OUT_LINE_PERIOD`` and D is ``OUT_DELAY``.
    * - Line timing
      - In each stream that the mode uses, the first pixel of line k comes no
        earlier than k*P after that stream's own frame start, and the last
-       pixel of line k no later than k*P + W + 32.
+       pixel of line k no later than S + k*P + W + 32. A stream that trails
+       the leading one therefore has that much less room in each line.
    * - Frame alignment
      - In convert mode the two source frame starts lie within 64 cycles of
        each other. The vector frame start comes 0 to 64 cycles after S.
@@ -228,7 +229,9 @@ with ``spi_cs_n`` low throughout:
 
 A write takes effect at the 24th rising edge of ``clk_spi``. A read returns the
 register's value as it was at the eighth rising edge, on ``spi_miso`` during bits
-15 to 0. ``spi_miso`` is low at every other time. A transfer cut short changes
+15 to 0. Status flags and counters are copied into the SPI clock domain by a
+request made at the third rising edge of each transfer, so a read returns them
+as they stood in their own domain at about that edge. ``spi_miso`` is low at every other time. A transfer cut short changes
 nothing, and bits after the 24th are ignored. ``spi_cs_n`` high clears the shift
 logic, so every transfer starts afresh. ``spi_cs_n`` stays high for at least two
 ``clk_spi`` periods between transfers.
@@ -306,12 +309,16 @@ Registers
      - ``FRAME_COUNT``
      - RO
      - 0
-     - [15:0] output frames started since reset, wrapping
+     - [15:0] leading frame starts taken in a mode other than idle, since
+       ``rst_n`` or the last video soft reset, wrapping
 
-Unused addresses read as 0 and ignore writes. A write to ``STATUS`` (any data)
-clears every flag and both performance counters. The flag and counter values
-cross into the SPI clock domain, so a read can return a value up to four video
-or core cycles old.
+Unused addresses and unused bits read as 0, and writes to them are ignored.
+``WIDTH`` and ``HEIGHT`` read back as written; the limits act where the values
+are used. A write to ``STATUS`` (any data) clears every flag and both
+performance counters, in their own domains. A flag raised in the same cycle as
+the clear stays set. ``rst_n`` clears everything, and each soft reset clears the
+flags of its own domain: the video domain owns ``VEC_OVERFLOW``, ``UNDERFLOW``
+and ``FIFO_OVERFLOW``, the core domain the others.
 
 ``FIFO_OVERFLOW`` means that an input FIFO was full when a word had to be
 pushed. It cannot happen while the source timing rules hold. ``FRAME_SHORT``
@@ -340,6 +347,11 @@ at least 16 video cycles before such a frame start takes effect at it; one that
 ends later may take effect there or at the next one. The output timing counter
 starts at the leading frame start, and the core receives the same values with
 the frame's first data, so both domains always switch on the same frame.
+
+In convert mode the trailing stream's frame start, up to 64 cycles after the
+leading one, belongs to the same frame. A write that reaches the video domain
+between the two is taken at the next frame, so both streams always start a
+frame with the same settings.
 
 When idle is written while no frame is in progress, or once the output of the
 frame in progress has finished, idle takes effect at once, without waiting for a
