@@ -3,7 +3,7 @@ include = "signoff/mci_chip.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/mci_chip/synth/mci_chip.v"
+synth = "build/synth/mci_chip.v"
 def = "build/mci_chip/final/mci_chip.def"
 gds = "build/mci_chip/final/mci_chip.gds"
 
@@ -42,3 +42,10 @@ vars = { MODE = "shift" }
 name = "capture"
 sdc = ["constraints/mci_chip.sdc"]
 vars = { MODE = "capture" }
+
+# Scan chains are stitched in layout; scan_out is tied low in the RTL
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the four scan chains are stitched by location after the first placement, so scan_out is rewired there"
