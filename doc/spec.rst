@@ -142,3 +142,258 @@ The vector RAM of parity r & 1 holds block row r, one 32-bit word a block:
      - ``d_next`` vertical
    * - 31:30
      - zero
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 10 20
+
+   * - Unit
+     - Modules
+     - Clock
+     - Gate group
+   * - Pad ring and core
+     - ``mci_chip``, ``mci_core``, pad wrappers
+     -
+     -
+   * - DDR capture and output
+     - ``ddr_in``, ``ddr_out``
+     - vid
+     - stream, output
+   * - Stream receivers (parse, pack)
+     - ``stream_rx`` x2, ``vector_rx``
+     - vid
+     - prev, next, vector
+   * - Crossing FIFOs (Gray pointers)
+     - ``async_fifo``
+     - both
+     -
+   * - Line writers
+     - ``line_writer`` x2
+     - core
+     - prev, next
+   * - Line RAM wrapper
+     - ``line_ram`` x12
+     - core
+     - prev, next
+   * - Vector unit and its RAMs
+     - ``vector_unit``, ``vector_ram`` x2
+     - core
+     - vector
+   * - Tile sequencer
+     - ``tile_sequencer``
+     - core
+     - mix
+   * - Fetch engine, bank arbiter, crossbar
+     - ``fetch_engine``, ``bank_arbiter``, ``fetch_crossbar``, one each a frame
+     - core
+     - prev, next
+   * - Extraction and half-pel interpolation
+     - ``pixel_extract``, ``halfpel_interp``
+     - core
+     - prev, next
+   * - Blend and median of five
+     - ``phase_blend``, ``median5``
+     - core
+     - mix
+   * - Output timing
+     - ``output_timing``
+     - vid
+     - output
+   * - SPI slave and register file
+     - ``spi_slave``, ``reg_file``
+     - spi
+     -
+   * - Clock and reset control
+     - ``clock_control``, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
+       ``reset_sync``
+     - all
+     -
+
+The chip is built with ``TILE_PAIRS`` = 1, so a tile is one output pair. Each
+tile passes these stages, one core cycle each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - C0
+     - request register; bank arbiter grant and RAM address and enables, in
+       the same cycle
+   * - C1
+     - RAM read, captured in the read-data register beside the RAM
+   * - C2
+     - crossbar to the row slots and the word cache
+   * - C3
+     - pixel extraction with the edge rules
+   * - C4
+     - half-pel bilinear interpolation
+   * - C5
+     - frame join
+   * - C6, C7
+     - phase blend
+   * - C8, C9
+     - median of five, output register and push into the output FIFO
+
+A conflict-free tile therefore takes 10 cycles from its request to the output
+FIFO, which is the specification's limit. Ahead of C0 the tile sequencer reads
+the vector RAM and computes the row addresses; that work is not counted.
+
+Both frames share the issue stage C0. A tile whose requests need more than one
+read from some RAM stays in C0 for one extra cycle for each extra word, and
+holds both frames. Nothing after C0 ever stalls: the sequencer issues a tile only
+when the output FIFO has room for every pair already in flight. The plan's
+per-frame stalls and the skid FIFO at C5 are therefore not needed (design
+review, D4).
+
+Fetch and conflicts
+-------------------
+
+For each tile and frame the fetch engine needs two compensated rows (lines LA
+and LB) and the static row (line y). Each row keeps a cache of two words, one
+slot for even and one for odd word addresses, tagged with the RAM, the half and
+the word address, and cleared at each output line. A compensated row needs words
+b/3 and b/3+1 (b from the Edges section), the static row words x/3 and
+(x+1)/3. Inside a block a row usually needs at most one new word a tile.
+
+Two requests for the same word of one RAM are served by one read. A second word
+from the same RAM waits one cycle. The static row shares a RAM with a compensated
+row only when that row is line y itself, and at the frame's top and bottom edges
+clamping can put both compensated rows on one line (design review, D1). The line
+writer's write waits for a cycle with no read on its RAM, except when its input
+FIFO holds half its depth, when it goes first. The interface document lists the
+order.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+720p50 needs one pair every 4.3 core cycles: a 1333-cycle video line lasts 2772
+core cycles for 640 pairs. The specification asks for one every three cycles
+over any line (1920 cycles a line). A tile costs one cycle plus one for each
+extra word on its busiest RAM in either frame. Inside a block each row moves two
+pixels a tile and needs a new word in two tiles of three; the static row shares
+a RAM with a compensated row only for vertical shifts of 0 and -1 half lines.
+At a block boundary with a large horizontal jump a compensated row needs two new
+words from one RAM. The line writer takes one cycle in about six on one RAM. The
+measured figure is in the README.
+
+Source line window and output delay
+-----------------------------------
+
+With P = ``OUT_LINE_PERIOD``, D = ``OUT_DELAY``, W the width and a 32-cycle
+tolerance on each source line, source line y+5 is complete at (y+5)*P + W + 32
+after its frame start. The core then needs the FIFO crossing, the writer and
+the pipeline (about 32 video cycles) before the first pair of output line y is
+due at D + y*P. This gives the lower bound D >= 5*P + W + 64.
+
+Source line y+8 reuses the slot of line y-4, which output line y reads last. The
+core finishes fetching line y no later than its last pixel is due, at D + y*P +
+W, and line y+8 may start at (y+8)*P. With 32 cycles of margin this gives the
+upper bound D <= 8*P - W - 32.
+
+At 720p50 (P = 1333, W = 1280) D lies between 8009 and 9352; the reset value
+8700 is near the middle. A 64-pixel test line with P = 128 gives 768 to 928.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``clk_core``
+     - 9.615 ns
+     - core datapath, RAMs
+   * - ``vid_clk``
+     - ``clk_vid_in``
+     - 20 ns
+     - DDR capture, stream receivers, output timing, DDR output
+   * - ``vid_out_clk``
+     - ``clk_vid_out``, generated on the output port
+     - 20 ns
+     - reference of the video outputs
+   * - ``spi_clk``
+     - ``clk_spi``
+     - 80 ns
+     - SPI slave and register file
+   * - ``scan_clk``
+     - ``clk_core``, shift and capture modes
+     - 50 ns
+     - every register in test mode
+
+The three functional clocks are asynchronous to one another. Every crossing is
+a Gray-pointer FIFO, a two-flop synchronizer in ``sync_2ff``, or data held
+stable and qualified by a synchronized toggle. Each is bounded by
+``set_max_delay`` of one core period. In test mode ``clock_mux`` gives every
+domain ``clk_core``.
+
+Power and clock gating
+----------------------
+
+Each clock has an ungated root branch for crossing logic and control, and root
+clock gates beside the tree root: in the core for the previous-frame path, the
+next-frame path, the vector path and the mix path (tile sequencer, join, blend,
+median, output write); in the video domain for each stream and the output.
+Local gates under them follow valid and write enables. Every gate is
+``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on ``scan_en``.
+
+Idle closes every root gate but the ungated branches, and no RAM is enabled.
+Pass-through keeps one frame path and the mix path open; the blend and median
+stages sit behind local gates that stay closed in pass-through.
+
+Floorplan
+---------
+
+The die is about 3.45 mm square. Each edge has 140 um for the seal ring and bond
+pads and 180 um of pad cells, which leaves 2.81 mm, or 35 pad sites of 80 um, a
+side. The west edge carries 32 pads and is close to pad-limited.
+
+The twelve 1024x64 RAMs (784.48 x 336.46 um) take 3.17 mm2 and the two 256x32
+RAMs (416.64 x 118.78 um) 0.10 mm2. With about 0.65 mm2 of cells, 53% core
+utilization asks for a core of about 7.4 mm2, for example 2.70 x 2.73 mm. The
+outline is fixed at RTL freeze from the measured cell area.
+
+Each frame's six RAMs form a bank of two rows of three, flush with the north or
+south core edge, facing each other across a channel of about 220 um that holds
+that frame's read-data registers, arbiter, crossbar, extractors and
+interpolators. A row of three RAMs with 40 um gaps is 2.43 mm long, which leaves
+a west strip of about 170 um for the stream receivers, input FIFOs and line
+writers beside their pads. Four RAM rows and two channels take 1.79 mm of the
+height, and the spine between the banks (about 0.94 mm) holds the vector unit
+and its RAMs, the tile sequencer, blend and median. The output FIFO, output
+timing and DDR output sit at the east end of the spine, beside their pads.
+
+The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
+the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins
+and tie up to TopMetal1. Signals route on Metal2 to Metal5.
+
+Timing budgets
+--------------
+
+The RAM read binds. The 1024x64 RAM gives read data 7.3 to 7.5 ns after its
+clock at the slow corner, about 7.8 ns with the 5% derate. The period less the
+0.289 ns setup uncertainty leaves 9.33 ns, so about 1.3 ns remain for the wire
+and the capture register, which therefore sits beside the RAM's pins. Clocking
+the RAMs 0.3 to 0.8 ns ahead of their read-data registers adds that much. The
+address path (request register, arbiter, RAM address) has about 8 ns, because
+the enables' setup is positive (up to about 1 ns).
+
+The RAMs' input hold binds at the slow corner: 0.85 ns on the address and
+1.05 ns on write data. The early RAM clock adds to it, so each bank's write-data
+bus is budgeted about 0.5 ns of hold buffering, and hold is repaired at the slow
+corner as well as the fast one.
+
+The DDR inputs are captured next to their pads on both edges. The DDR outputs
+come from a clock-selected mux per pin, with the forwarded clock through the
+same cells. Of the 1.5 ns output window, the 0.6 ns setup uncertainty and the
+pad's rise and fall asymmetry with OCV (about 0.7 ns at 10 pF) leave about
+0.2 ns for the muxes and the tree, so the output cells are matched and placed
+alike.
