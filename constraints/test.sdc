@@ -29,3 +29,15 @@ switch $mode {
 set_max_delay 9.615 -from [get_ports rst_n]
 # Asynchronous input; bounded by the set_max_delay above
 set_false_path -hold -from [get_ports rst_n]
+
+# Tester budgets in the test modes
+# The tester drives and strobes every pin against clk_core at 20 MHz, with
+# a fifth of the period on each side. Clock ports carry no data delay.
+if {$mode ne "func"} {
+    set test_inputs [get_ports {rst_n spi_cs_n spi_mosi vin_* test_mode scan_en scan_in*}]
+    set test_outputs [get_ports {spi_miso vout_* scan_out*}]
+    set_input_delay -clock scan_clk -max 10.0 $test_inputs
+    set_input_delay -clock scan_clk -min 0.0 $test_inputs
+    set_output_delay -clock scan_clk -max 10.0 $test_outputs
+    set_output_delay -clock scan_clk -min 0.0 $test_outputs
+}

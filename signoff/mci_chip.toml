@@ -49,3 +49,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the four scan chains are stitched by location after the first placement, so scan_out is rewired there"
+
+# Tester budgets in the scan modes: a fifth of the 50 ns period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
