@@ -56,3 +56,10 @@ name = "*"
 modes = ["shift", "capture"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
+
+# The kit's views, with the pad cells and their bond pads, which the layout holds
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
