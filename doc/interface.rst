@@ -179,6 +179,12 @@ line that is still in use, and it counts as written, so later lines go on. The
 output lines that would have read it carry stale data from the window; nothing
 else is disturbed.
 
+When one stream of a converted frame stops early, the output lines that need
+its missing lines are never fetched, so the slots that they hold are not freed.
+The other stream's later lines may then be dropped with ``OVERRUN_PREV`` or
+``OVERRUN_NEXT`` set, although they keep the line timing. The next frame start
+realigns both streams.
+
 A block row is early when its first vector comes before its vector RAM is free,
 that is before the core has fetched the last output line of block row r-2. It
 is late when its vectors are not all in as its first output line starts. Either
@@ -330,7 +336,7 @@ Performance counters
 
 ``LINE_CYCLES`` counts, for one output line, the core cycles from the first
 fetch request of the line to the cycle in which its last pair enters the output
-FIFO, less the cycles in which the tile sequencer was held by a full output FIFO
+FIFO, both included, less the cycles in which the tile sequencer was held by a full output FIFO
 or by a source line not yet written. ``FETCH_LATENCY`` counts, for one tile whose
 requests were all served in their first cycle, the core cycles from that request
 cycle to the cycle in which its pair enters the output FIFO, both included.

@@ -1,5 +1,6 @@
 """Bit-exact reference model of the motion-compensated interpolator chip."""
 
+import bisect
 from dataclasses import dataclass, field
 
 # Register map
@@ -50,6 +51,7 @@ FLAG_ALL = 0x7F
 # SPI transfer timing in video cycles after the command's cycle
 SPI_WRITE_END = 95
 SPI_READ_SAMPLE = 30
+SPI_STATUS_SAMPLE = 10
 SPI_TRANSFER_CYCLES = 107
 
 # Bounds that the specification leaves to the design. Where an outcome depends on
@@ -74,6 +76,10 @@ KIND_FREE = 5
 
 class Undetermined(Exception):
     """A pixel needs a source line whose content the specification leaves open."""
+
+
+def legal_delay_range(width, period):
+    return 5 * period + width + 64, 8 * period - width - 32
 
 
 def clamp(value, low, high):
@@ -266,6 +272,52 @@ def output_line(settings, frames, vector_row, y):
     return pixels
 
 
+# Tile cost
+
+PIPE_TAIL = 9
+FETCH_LATENCY = 10
+
+
+def fetch_rows(settings, stream, x, y, vector, with_b):
+    """Rows of one frame that a tile reads, as (row, line, words)."""
+    width, height = settings.width, settings.height
+    rows = []
+    if settings.mode == MODE_CONVERT:
+        vx, vy = vector
+        dx = split_displacement(vx, settings.phase)[0 if stream == "prev" else 1]
+        dy = split_displacement(vy, settings.phase)[0 if stream == "prev" else 1]
+        base = clamp((x + (dx >> 1)) & ~1, 0, width - 4)
+        words = {base // 3, base // 3 + 1}
+        rows.append(("a", clamp(y + (dy >> 1), 0, height - 1), words))
+        if dy & 1 or with_b:
+            rows.append(("b", clamp(y + (dy >> 1) + 1, 0, height - 1), words))
+    rows.append(("s", y, {x // 3, (x + 1) // 3}))
+    return rows
+
+
+def line_cost(settings, vector_row, y, with_b):
+    """Core cycles of output line y by the tile cost rule when no write competes, as the
+    list of tile costs, or None when two rows of one frame read the same line. Each row keeps
+    the last word of each parity that it read, cleared at the line start, and a tile costs
+    its largest number of new words on one RAM, at least one."""
+    caches = {}
+    costs = []
+    for x in range(0, settings.width, 2):
+        vector = vector_row[x >> 3] if vector_row is not None else (0, 0)
+        cost = 1
+        for stream in MODE_STREAMS[settings.mode]:
+            rows = fetch_rows(settings, stream, x, y, vector, with_b)
+            if len({line for _, line, _ in rows}) < len(rows):
+                return None
+            for row, line, words in rows:
+                cache = caches.setdefault((stream, row), {})
+                cost = max(cost, sum(1 for w in words if cache.get(w & 1) != (line, w)))
+                for w in words:
+                    cache[w & 1] = (line, w)
+        costs.append(cost)
+    return costs
+
+
 # Scenario
 
 @dataclass
@@ -304,6 +356,7 @@ class Read:
     expect: int
     mask: int
     alternative: int
+    ranged: bool = False
 
 
 class ScenarioError(Exception):
@@ -385,6 +438,7 @@ class OutputFrame:
         self.vector_marker = None
         self.cut = None
         self.black_from = None
+        self.rows = None
 
     def line_time(self, y):
         return self.start + self.settings.delay + y * self.settings.period
@@ -468,6 +522,7 @@ class ChipModel:
             elif kind == "marker":
                 self.marker(payload, time)
 
+        self.sample_cycles = {stream: [c for c, _ in self.scenario.samples[stream]] for stream in ("prev", "next")}
         self.finish_frames()
         for index, time in self.read_events:
             self.reads[index] = self.expect_read(self.scenario.commands[index], time)
@@ -682,25 +737,32 @@ class ChipModel:
 
     def latest_done(self, frame, y):
         """Latest cycle by which the core has fetched output line y: its output time, or later
-        when the source lines come late."""
+        when the source lines come late. A line whose source lines never all arrive may never
+        be fetched."""
         s = frame.settings
         written = self.source_written(frame, min(y + 5, s.height - 1))
+        if written is None:
+            return float("inf")
         bound = frame.line_time(y) + s.width
-        if written is not None and written + 32 > frame.line_time(y):
+        if written + 32 > frame.line_time(y):
             bound = max(bound, written + s.width + CORE_LINE_LATENCY)
         return bound
 
     def line_fates(self, frame):
         """Kept or dropped for every source line. Lines 0 to 11 take the previous frame's
         slots, which the frame spacing rule has freed; line k >= 12 reuses the slot of
-        line k-12, free once output line k-8 is fetched."""
+        line k-12, free once output line k-8 is fetched. When a stream of the frame stops
+        early, the output lines that wait for it may never be fetched, so even the lines of
+        the other stream that keep the timing rule may find their slot busy."""
         s = frame.settings
+        complete = all(stream in frame.sources and len(frame.sources[stream].lines) >= s.height
+                       for stream in MODE_STREAMS[s.mode])
         for stream, source in frame.sources.items():
             source.fate = []
             for k in range(len(source.lines)):
                 on_time = source.first[k] >= source.start + k * s.period \
                     and source.last[k] <= source.start + k * s.period + s.width + 32
-                if on_time or k < 12:
+                if k < 12 or (on_time and complete):
                     source.fate.append("kept")
                     continue
                 arrival = source.first[k]
@@ -821,6 +883,7 @@ class ChipModel:
         self.line_fates(frame)
         stores = {stream: self.frame_store(frame, stream) for stream in ("prev", "next")}
         rows = self.vector_rows(frame) if s.mode == MODE_CONVERT else None
+        frame.rows = rows
 
         damaged = False
         for y in range(s.height):
@@ -923,13 +986,13 @@ class ChipModel:
         if address in RESET_VALUES:
             value = self.registers_at(time)[address]
             return Read(read_value(address, value), 0xFFFF, read_alternative(address, value))
+        # Status is copied at the third rising edge of the transfer
+        time = command.cycle + SPI_STATUS_SAMPLE
         if address == ADDR_STATUS:
             value, mask = self.flags.expect(time)
             return Read(value, mask, value)
         if address in (ADDR_LINE_CYCLES, ADDR_FETCH_LATENCY):
-            if self.counters_idle(time):
-                return Read(0, 0xFFFF, 0)
-            return Read(0, 0, 0)
+            return self.counter_read(address, time)
         if address == ADDR_FRAME_COUNT:
             last_reset = max([start for start, _ in self.resets if start <= time], default=-1)
             if any(last_reset < start <= time for start, _ in self.video_resets):
@@ -941,17 +1004,86 @@ class ChipModel:
             return Read(count, 0xFFFF, count)
         return Read(0, 0xFFFF, 0)
 
-    def counters_idle(self, time):
-        last_clear = max([c for c in self.clears if c <= time], default=0)
-        if any(last_clear - CROSSING_MARGIN <= start <= time for start, _ in self.core_resets):
+    # Performance counters
+
+    def frame_regular(self, frame):
+        """Whether a frame keeps every source timing rule, so that the counter bounds hold."""
+        s = frame.settings
+        low, high = legal_delay_range(s.width, s.period)
+        if frame.cut is not None or frame.black_from is not None or not low <= s.delay <= high:
             return False
-        for frame in self.frames:
-            if frame.settings.mode == MODE_IDLE or frame.start > time:
-                continue
-            end = frame.cut if frame.cut is not None else frame.output_end()
-            if end >= last_clear - CROSSING_MARGIN:
+        for stream in MODE_STREAMS[s.mode]:
+            source = frame.sources.get(stream)
+            if source is None or len(source.lines) < s.height or any(f != "kept" for f in source.fate):
+                return False
+            for k in range(s.height):
+                if source.first[k] < source.start + k * s.period \
+                        or source.last[k] > frame.start + k * s.period + s.width + 32:
+                    return False
+        return True
+
+    def quiet(self, frame, y):
+        """No source word can be waiting for a RAM while output line y is fetched."""
+        number = min(y + 5, frame.settings.height - 1)
+        end = self.latest_done(frame, y)
+        for stream, source in frame.sources.items():
+            cycles = self.sample_cycles[stream]
+            following = bisect.bisect_right(cycles, source.last[number])
+            if following < len(cycles) and cycles[following] <= end:
                 return False
         return True
+
+    def line_bounds(self, frame, y):
+        """Bounds on the LINE_CYCLES count of output line y of a regular frame, and whether
+        the line surely holds a tile whose requests are all served in their first cycle."""
+        s = frame.settings
+        pairs = s.width // 2
+        low = pairs + PIPE_TAIL + (1 if s.mode == MODE_CONVERT else 0)
+        high = 3 * pairs + PIPE_TAIL
+        variants = [None]
+        if s.mode == MODE_CONVERT:
+            state, vectors = frame.rows[y >> 3]
+            variants = {"used": [vectors], "open": [vectors, None]}.get(state, [None])
+        costs = [line_cost(s, vectors, y, with_b) for vectors in variants for with_b in (False, True)]
+        if any(c is None for c in costs):
+            return low, high, False
+        totals = [sum(c) + PIPE_TAIL for c in costs]
+        if not self.quiet(frame, y):
+            return min(totals), high, False
+        return min(totals), max(totals), all(1 in c for c in costs)
+
+    def counter_read(self, address, time):
+        """LINE_CYCLES or FETCH_LATENCY as a range over the lines counted since the last clear."""
+        last_clear = max([c for c in self.clears if c <= time], default=0)
+        if any(last_clear - CROSSING_MARGIN <= start <= time for start, _ in self.core_resets):
+            return Read(0, 0, 0)
+        limit = FETCH_LATENCY if address == ADDR_FETCH_LATENCY else 0xFFFF
+        low = high = 0
+        for frame in self.frames:
+            s = frame.settings
+            if s.mode == MODE_IDLE or frame.start > time + CROSSING_MARGIN:
+                continue
+            regular = self.frame_regular(frame)
+            end = frame.cut if frame.cut is not None else frame.output_end()
+            for y in range(s.height):
+                if regular:
+                    start, done = self.earliest_start(frame, y), self.latest_done(frame, y)
+                    line_low, line_high, conflict_free = self.line_bounds(frame, y)
+                else:
+                    start, done = frame.start, end + CORE_LINE_LATENCY
+                    line_low, line_high, conflict_free = 0, 0xFFFF, False
+                if done < last_clear - CROSSING_MARGIN or start > time + CROSSING_MARGIN:
+                    continue
+                sure = regular and start >= last_clear + CROSSING_MARGIN and done + CROSSING_MARGIN <= time
+                if address == ADDR_FETCH_LATENCY:
+                    high = FETCH_LATENCY
+                    if sure and conflict_free:
+                        low = FETCH_LATENCY
+                else:
+                    high = max(high, line_high)
+                    if sure:
+                        low = max(low, line_low)
+        return Read(low, 0xFFFF, min(high, limit), ranged=True)
 
 
 def expected(scenario):

@@ -16,6 +16,7 @@ module mci_tb;
   localparam int OP_RESET = 5;
   localparam int OP_MARK = 6;
   localparam int OP_END = 7;
+  localparam int OP_RANGE = 8;
 
   localparam int KIND_EXACT = 1;
   localparam int KIND_BLACK_OR_EXACT = 2;
@@ -33,9 +34,9 @@ module mci_tb;
 
   // Pins
   logic clk_core = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic clk_spi = 1'b0;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'b0;
   logic spi_mosi = 1'b0;
   wire spi_miso;
   logic clk_vid_in = 1'b0;
@@ -88,6 +89,7 @@ module mci_tb;
   int errors = 0;
   int reported = 0;
   int report_limit = 16;
+  bit show_reads = 1'b0;
   int last_error_cycle = -1;
   int end_cycle = 0;
   bit loaded = 1'b0;
@@ -101,6 +103,14 @@ module mci_tb;
       $display("[%0t] ERROR %s", $time, message);
     end
   endtask
+
+  // Flops may start at random values, and an asynchronous clear acts only on
+  // its edge in simulation, so rst_n falls and spi_cs_n rises just after time 0.
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+  end
 
   // Clocks and the video cycle count
   int vcycle = -1;
@@ -255,9 +265,18 @@ module mci_tb;
       OP_WRITE: spi_transfer(24, {1'b1, address, data}, got);
       OP_CUT: spi_transfer(int'(argument), {1'b1, address, data}, got);
       OP_LONG: spi_transfer(int'(argument), {1'b1, address, data}, got);
-      OP_READ: begin
+      OP_READ, OP_RANGE: begin
         spi_transfer(24, {1'b0, address, 16'h0000}, got);
-        if ((got & mask) !== (expect_value & mask) && (got & mask) !== (alternative & mask)) begin
+        if (show_reads) begin
+          $display("READ cycle %0d register 0x%02h value 0x%04h (%0d)", int'(command[159:128]), address, got, got);
+        end
+        if (op == OP_RANGE) begin
+          if ($isunknown(got) || (got & mask) < expect_value || (got & mask) > alternative) begin
+            fail($sformatf("register 0x%02h read %0d, expected %0d to %0d", address, got & mask, expect_value,
+                           alternative));
+          end
+        end
+        else if ((got & mask) !== (expect_value & mask) && (got & mask) !== (alternative & mask)) begin
           fail($sformatf("register 0x%02h read 0x%04h, expected 0x%04h (mask 0x%04h)",
                          address, got, expect_value, mask));
         end
@@ -300,6 +319,7 @@ module mci_tb;
       test = "workload";
     end
     void'($value$plusargs("report_limit=%d", report_limit));
+    show_reads = $test$plusargs("show_reads");
     folder = {"tests/cases/", test, "/"};
     $readmemh({folder, "commands.hex"}, commands);
     $readmemh({folder, "bursts.hex"}, bursts);
