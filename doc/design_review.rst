@@ -62,14 +62,14 @@ First review
      - high
      - The video domain alone takes frame-timed settings at the leading frame
        start and sends the core its copy with the frame-start word.
-     - ``modes``, ``settings``
+     - ``modes``, ``leading``
    * - R7
      - A zero shifted into a reset synchronizer or soft-reset bit resets a
        domain in mid-shift and clears the chains.
      - high
      - In test mode every internal reset comes from ``rst_n`` through the
        bypass, and the soft-reset bits are masked.
-     - scan shift simulation (not yet built)
+     - scan shift simulation (``make scan-sim``)
    * - R8
      - An SPI reset synchronizer on ``clk_spi`` releases on the first two edges
        of the first transfer, losing two command bits.
@@ -151,14 +151,15 @@ Second review
      - high
      - The leading frame start is the first among the streams that the newly
        written mode uses; every frame-start word carries the settings.
-     - ``settings``
+     - ``leading``
    * - S5
      - The source stops and the host writes idle; no frame start comes, so the
        gates stay open for ever.
      - medium
      - Idle is taken without a frame start once the frame in progress has
        finished, with a settings word to the core.
-     - ``settings``
+     - ``stopping`` (the power figure over its idle window shows whether the
+       gates closed)
    * - S6
      - After an even number of settings writes the toggle is back at 0, so a
        video soft reset leaves the domain idle with default settings.
@@ -211,3 +212,27 @@ Found while writing the specification
        nothing after C0 stalls. Conflicts of the two frames then add, which
        the throughput figure includes.
      - ``workload``, ``conflicts`` (``LINE_CYCLES``)
+   * - D5
+     - A vector row that comes before its RAM is free would have to wait in
+       the vector FIFO, which holds 32 of a row's 160 vectors, so the rest of
+       the row would be lost part-way and the row would be half written.
+     - medium
+     - An early row is dropped whole, reads as zero vectors and sets
+       ``VEC_LATE``, as the plan asks of an early or late row.
+     - ``errors``
+   * - D6
+     - A trailing stream 64 cycles behind the leading one, with its lines at
+       their latest, delivers line y+5 after output line y is due at the
+       smallest legal D.
+     - medium
+     - The line deadline counts from the leading frame start, so a trailing
+       stream has that much less room in each line.
+     - ``conflicts``
+   * - D7
+     - When one stream of a converted frame stops early, the lines that need
+       its missing lines are never fetched, so the other stream's later lines
+       find their slots held.
+     - low
+     - Stated as the outcome: those lines may be dropped with the overrun flag,
+       and the next frame start realigns both streams.
+     - ``errors``
