@@ -8,7 +8,11 @@ set_input_delay -clock vid_clk -clock_fall -min 3.0 -add_delay $video_inputs
 
 # Video outputs: DDR, edge-aligned to the forwarded clock within 1.5 ns
 
-create_generated_clock -name vid_out_clk -source [get_ports clk_vid_in] -divide_by 1 [get_ports clk_vid_out]
+# The forwarded clock is the select path of its own output mux. A
+# combinational generated clock follows that arc alone; through the mux's
+# data registers the timer mixed the edges and read both checks about
+# 0.9 ns worse than the pins see.
+create_generated_clock -name vid_out_clk -combinational -source [get_ports clk_vid_in] [get_ports clk_vid_out]
 set_clock_uncertainty -setup 0.6 [get_clocks vid_out_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks vid_out_clk]
 
