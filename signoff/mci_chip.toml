@@ -119,3 +119,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode every internal reset comes straight from the rst_n pin through the bypass in reset_sync, and the tester holds it high while it clocks"
+
+# Power over the workload run's window of eight output lines after the window fills
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
