@@ -4,11 +4,13 @@
 // low. The forwarded clock goes through the same cell with constant inputs, so
 // clock and data leave through the same arc. We leave out the reset so that
 // the forwarded clock keeps running through a video reset, while the logic
-// ahead holds the data low.
+// ahead holds the data low. The hold registers may take a gated branch of the
+// same clock, which stops them while their output is idle and low.
 module ddr_out #(
     parameter WIDTH = 1
 ) (
     input  wire             clk,
+    input  wire             hold_clk,
     input  wire [WIDTH-1:0] rise_data,
     input  wire [WIDTH-1:0] fall_data,
     output wire [WIDTH-1:0] pin
@@ -17,11 +19,11 @@ module ddr_out #(
     reg [WIDTH-1:0] high_phase;
     reg [WIDTH-1:0] low_phase;
 
-    always @(negedge clk) begin
+    always @(negedge hold_clk) begin
         high_phase <= rise_data;
     end
 
-    always @(posedge clk) begin
+    always @(posedge hold_clk) begin
         low_phase <= fall_data;
     end
 

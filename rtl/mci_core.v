@@ -330,34 +330,66 @@ module mci_core (
     );
 
     // Video inputs: {valid, Y} on the rising edge, {frame start, C} on the falling one
+    // Each control pin is captured on the ungated branch, so frame starts are
+    // seen in every mode; the data pins follow their stream's root gate.
     ddr_in #(
-        .WIDTH (11)
+        .WIDTH (1)
+    ) u_ddr_prev_ctl (
+        .clk       (video_clk_free),
+        .rst_n     (video_rst_n),
+        .pin       (vin_prev_ctl),
+        .rise_data (prev_rise[10]),
+        .fall_data (prev_fall[10])
+    );
+
+    ddr_in #(
+        .WIDTH (10)
     ) u_ddr_prev (
-        .clk       (video_clk_free),
+        .clk       (video_clk_prev),
         .rst_n     (video_rst_n),
-        .pin       ({vin_prev_ctl, vin_prev}),
-        .rise_data (prev_rise),
-        .fall_data (prev_fall)
+        .pin       (vin_prev),
+        .rise_data (prev_rise[9:0]),
+        .fall_data (prev_fall[9:0])
     );
 
     ddr_in #(
-        .WIDTH (11)
+        .WIDTH (1)
+    ) u_ddr_next_ctl (
+        .clk       (video_clk_free),
+        .rst_n     (video_rst_n),
+        .pin       (vin_next_ctl),
+        .rise_data (next_rise[10]),
+        .fall_data (next_fall[10])
+    );
+
+    ddr_in #(
+        .WIDTH (10)
     ) u_ddr_next (
-        .clk       (video_clk_free),
+        .clk       (video_clk_next),
         .rst_n     (video_rst_n),
-        .pin       ({vin_next_ctl, vin_next}),
-        .rise_data (next_rise),
-        .fall_data (next_fall)
+        .pin       (vin_next),
+        .rise_data (next_rise[9:0]),
+        .fall_data (next_fall[9:0])
     );
 
     ddr_in #(
-        .WIDTH (5)
-    ) u_ddr_vector (
+        .WIDTH (1)
+    ) u_ddr_vector_ctl (
         .clk       (video_clk_free),
         .rst_n     (video_rst_n),
-        .pin       ({vin_vec_ctl, vin_vec}),
-        .rise_data (vector_rise),
-        .fall_data (vector_fall)
+        .pin       (vin_vec_ctl),
+        .rise_data (vector_rise[4]),
+        .fall_data (vector_fall[4])
+    );
+
+    ddr_in #(
+        .WIDTH (4)
+    ) u_ddr_vector (
+        .clk       (video_clk_vector),
+        .rst_n     (video_rst_n),
+        .pin       (vin_vec),
+        .rise_data (vector_rise[3:0]),
+        .fall_data (vector_fall[3:0])
     );
 
     stream_rx u_rx_prev (
@@ -549,6 +581,7 @@ module mci_core (
         .WIDTH (11)
     ) u_ddr_out (
         .clk       (video_clk_free),
+        .hold_clk  (video_clk_output),
         .rise_data ({out_valid, out_y}),
         .fall_data ({out_frame_start, out_c}),
         .pin       ({vout_ctl, vout_data})
@@ -558,6 +591,7 @@ module mci_core (
         .WIDTH (1)
     ) u_ddr_clock (
         .clk       (video_clk_free),
+        .hold_clk  (video_clk_free),
         .rise_data (1'b1),
         .fall_data (1'b0),
         .pin       (clk_vid_out)
