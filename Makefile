@@ -25,12 +25,16 @@ all: place
 key = $(firstword $(shell { echo '$(1)'; cat $(2) /dev/null; } | sha256sum))
 
 KEY_synth := $(call key,$(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(VERILOG_FILES) $(SDC_FILES) tools/synth.tcl)
-KEY_floorplan := $(call key,$(KEY_synth),flow/config.mk flow/outline.tcl flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl)
+KEY_floorplan := $(call key,$(KEY_synth),flow/config.mk flow/outline.tcl flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_replace.tcl)
 KEY_macro := $(call key,$(KEY_floorplan),flow/macro_place.tcl flow/regions.tcl)
 KEY_tapcell := $(call key,$(KEY_macro),flow/tapcell.tcl)
 KEY_pdn := $(call key,$(KEY_tapcell),flow/pdn.tcl)
-KEY_place := $(call key,$(KEY_pdn),)
+KEY_place := $(call key,$(KEY_pdn),flow/scan_stitch.tcl flow/clock_roots.tcl)
 KEY_check := $(call key,$(KEY_place),flow/place_report.tcl scripts/check_floorplan.tcl)
+KEY_cts := $(call key,$(KEY_place),flow/cts_repair.tcl)
+KEY_grt := $(call key,$(KEY_cts),scripts/judge_global_route.tcl)
+KEY_route := $(call key,$(KEY_grt),flow/decaps.tcl)
+KEY_gds := $(call key,$(KEY_route),scripts/seal_and_fill.py scripts/layout_image.tcl)
 
 $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -83,17 +87,73 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # Later stages
-# These run the flow's own targets on the placed design. The files that the
-# Makefile above keeps current are passed as old, so the flow rebuilds
-# nothing before global placement.
-ORFS_DONE = $(foreach file,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FOOTPRINT_TCL) \
-            $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL),-o $(file))
+# Each runs the flow's own steps by their do- targets, so that the flow
+# rebuilds nothing before them. A stage starts again when its key changes.
 
-cts: place
-	$(ORFS) $(ORFS_DONE) cts
+# Clock tree, with resizing and detailed placement ahead of it
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(REPORTS)/place_checked
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
-route: cts
-	$(ORFS) $(ORFS_DONE) route
+cts: $(RESULTS)/4_cts.odb
 
-gds: route
-	$(ORFS) $(ORFS_DONE) finish
+# Global routing, judged before detailed routing starts
+$(REPORTS)/global_route_judged: $(KEYS)/grt.key $(RESULTS)/4_cts.odb
+	rm -f $@
+	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/judge_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_judge
+	touch $@
+
+# Detailed routing and fill cells
+$(RESULTS)/5_route.odb: $(KEYS)/route.key $(REPORTS)/global_route_judged
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# Final database, DEF and GDS, then seal ring, metal fill and a picture
+FINAL := $(BUILD)/mci_chip/final
+KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(FINAL)/mci_chip.gds: $(KEYS)/gds.key $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/mci_chip.def
+	cp $(RESULTS)/6_final.v $(FINAL)/mci_chip.v
+	cp $(RESULTS)/6_final.sdc $(FINAL)/mci_chip.sdc
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r scripts/seal_and_fill.py \
+	    -rd input=$(RESULTS)/6_final.gds -rd output=$@.partial -rd die="$(DIE_AREA)" \
+	    > $(FINAL)/seal_and_fill.log 2>&1 || { tail -20 $(FINAL)/seal_and_fill.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL)/mci_chip.def IMAGE_FILE=$(FINAL)/mci_chip.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(FINAL)/layout_image.log 2>&1
+	mv $@.partial $@
+
+gds: $(FINAL)/mci_chip.gds
+
+include tools/equiv.mk
+
+# Continuous integration
+# Function checks of sign-off, the flow through global placement with its
+# report and floorplan check, equivalence of the placed netlist with the RTL,
+# and sign-off's early checks on the placed DEF.
+SIGNOFF = signoff run signoff/mci_chip.toml
+CI_OUT = $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-early
+ci: ci-function place equiv ci-early
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-early: place
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
+include scripts/checks.mk
+
+# Signal wires on Metal2 to Metal5 only, on the final DEF
+# Stands in for sign-off's top-layer item, which also counts the ports' pins
+# on the bond pads (see signoff/pending).
+.PHONY: check-signal-layers check-signal-layers-bad
+check-signal-layers: $(FINAL)/mci_chip.def
+	python3 scripts/check_signal_layers.py $(FINAL)/mci_chip.def Metal5
+
+check-signal-layers-bad:
+	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_bad/wire_on_topmetal.def Metal5
+include scripts/reports.mk

@@ -54,6 +54,13 @@ export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 export DONT_BUFFER_PORTS = 1
 
+# Scan
+# Flops become scan flops after the floorplan, before the power grid, and
+# the chains are stitched after a first global placement.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS_FILE = $(PROJECT_DIR)/build/mci_chip/scan_chains.tsv
+
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_PLACE_HALO = 20 20
@@ -67,12 +74,24 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_roots.tcl
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree's leaves too.
+# The kit's fanout limit of 8 binds the tree's leaves too, and the trunk
+# from each pad needs repeaters. Timing is repaired in the hook, after the
+# constraints are read again with the tree in place.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CHIP_SDC_FILE = $(SDC_FILE)
+
+# Hold
+# The RAMs' input hold binds at the slow corner, and every corner is
+# repaired with this margin.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decaps.tcl

@@ -1,0 +1,61 @@
+# Root clock gates and test clock muxes beside their clock pads
+
+# Each domain's root gates split its tree where it enters the core, so that
+# a stopped branch carries no clock at all. The video and SPI clock muxes,
+# which root those trees, go beside their pads, and the gates beside them.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_inst {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        utl::error FLW 750 "No instance matches $pattern."
+    }
+    return $found
+}
+
+# Point of a row nearest to x y
+proc nearest_row_point {x y} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
+        set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $px [$box yMin]]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# Puts the cells side by side on the row nearest to the pin
+proc place_beside {pin insts} {
+    set box [$pin getBBox]
+    lassign [nearest_row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    foreach inst $insts {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        utl::info FLW 751 [format "%-48s at %.2f %.2f" [$inst getName] [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}] [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+
+# Core
+set pad [find_inst {(^|[./])u_pad_clk_core[./]u_cell$}]
+place_beside [$pad findITerm p2c] [find_inst {u_clock_control[./]u_gate_core_[a-z]+[./]u_cell$}]
+
+# Video
+set pad [find_inst {(^|[./])u_pad_clk_vid_in[./]u_cell$}]
+set mux [find_inst {u_clock_control[./]u_mux_video[./]u_cell$}]
+place_beside [$pad findITerm p2c] [concat $mux [find_inst {u_clock_control[./]u_gate_video_[a-z]+[./]u_cell$}]]
+
+# SPI
+set pad [find_inst {(^|[./])u_pad_clk_spi[./]u_cell$}]
+place_beside [$pad findITerm p2c] [find_inst {u_clock_control[./]u_mux_spi[./]u_cell$}]

@@ -1,0 +1,126 @@
+# Timing repair behind the clock tree
+
+# Constraints again
+# Read anew with the tree built, so that every budget sees its latencies.
+# The constraints name their own files from the project's root.
+set ::clock_tree_built 1
+set flow_folder [pwd]
+cd [file dirname [file dirname $::env(CHIP_SDC_FILE)]]
+source $::env(CHIP_SDC_FILE)
+cd $flow_folder
+set_propagated_clock [all_clocks]
+
+# Shift paths
+# scan_en stays free in the flow, so that hold is repaired along the chains
+# as well. Sign-off sets it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+
+# RAM clocks ahead of their read-data registers
+# Each RAM's clock pin should lead its read-data registers by 0.3 to 0.8 ns
+# at the slow corner, which leaves the read path its margin and covers part
+# of the RAM's input hold. A delay cell goes before the register bank's
+# clock gate while the lead is short, or before the RAM's clock pin where it
+# is too long, sized to bring the lead nearest to 0.5 ns.
+set lead_low 0.3
+set lead_high 0.8
+set ::lead_aim 0.5
+set ::delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::clock_delays 0
+
+proc ram_lead {ram registers} {
+    set ram_clock [get_property [get_pins [get_full_name $ram]/A_CLK] arrival_max_rise]
+    set total 0.0
+    set pins [get_pins -of_objects $registers -filter "name == CLK"]
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins] - $ram_clock}]
+}
+
+proc delay_clock_pin {pin ram registers} {
+    set buffer [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins $pin \
+        -buffer_name clock_delay_$::clock_delays -net_name clock_delay_net_$::clock_delays]
+    incr ::clock_delays
+    set best ""
+    foreach cell $::delay_cells {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set lead [ram_lead $ram $registers]
+        if {$best eq "" || abs($lead - $::lead_aim) < abs([lindex $best 1] - $::lead_aim)} {
+            set best [list $cell $lead]
+        }
+    }
+    replace_cell $buffer [lindex $best 0]
+    estimate_parasitics -placement
+    return [ram_lead $ram $registers]
+}
+
+set lead_file [open $::env(REPORTS_DIR)/4_cts_ram_clocks.rpt w]
+puts $lead_file [format "%-44s %8s %8s" ram lead_ns final_ns]
+foreach ram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set wrapper [regsub {[./]u_macro$} [get_full_name $ram] {}]
+    set registers [get_cells -quiet "$wrapper.read_data*"]
+    if {![llength $registers]} {
+        utl::warn FLW 762 "No read-data registers beside [get_full_name $ram]."
+        continue
+    }
+    set before [ram_lead $ram $registers]
+    set lead $before
+    for {set round 0} {$round < 3 && ($lead < $lead_low || $lead > $lead_high)} {incr round} {
+        if {$lead < $lead_low} {
+            set pin [get_pins $wrapper.u_capture_gate.u_cell/CLK]
+        } else {
+            set pin [get_pins [get_full_name $ram]/A_CLK]
+        }
+        set lead [delay_clock_pin $pin $ram $registers]
+    }
+    puts $lead_file [format "%-44s %8.3f %8.3f" [get_full_name $ram] $before $lead]
+    if {$lead < $lead_low || $lead > $lead_high} {
+        utl::warn FLW 760 [format "%s leads its read-data registers by %.3f ns." [get_full_name $ram] $lead]
+    }
+}
+close $lead_file
+utl::info FLW 761 "Clock tree: $::clock_delays delay cells on RAM and read-data register clocks."
+
+# Repair
+repair_timing_helper
+
+# Test clocking
+# In the test modes every domain runs on clk_core through the test muxes,
+# so the paths between domains, which the functional mode bounds without a
+# hold check, are held to scan_clk there. Hold is repaired once more under
+# the capture mode's constraints, and the functional ones are read again
+# after it.
+proc read_constraints {mode} {
+    set ::SIGNOFF_MODE $mode
+    set flow_folder [pwd]
+    cd [file dirname [file dirname $::env(CHIP_SDC_FILE)]]
+    source $::env(CHIP_SDC_FILE)
+    cd $flow_folder
+    set_propagated_clock [all_clocks]
+}
+read_constraints capture
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+read_constraints func
+unset_case_analysis [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Worst paths by clock and corner
+set summary $::env(REPORTS_DIR)/4_cts_summary.rpt
+set paths $::env(REPORTS_DIR)/4_cts_paths.rpt
+file delete $summary $paths
+foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+        report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end >> $summary
+        report_checks -path_delay $side -scenes $corner -group_path_count 3 -fields {slew capacitance fanout} >> $paths
+    }
+}
+report_wns -max >> $summary
+report_tns -max >> $summary
+report_worst_slack -min >> $summary

@@ -1,0 +1,10 @@
+run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS (ns),overflow (tracks),router DRC,cell area (um2),timed by,record
+place_scan,global placement,0.82,0,n/a,n/a,n/a,822992,flow estimate after trial repair,place_scan.rst
+cts_first,clock tree,0.07,0,0.09,n/a,n/a,,flow estimate without vid_out_clk,cts_first.rst
+grt_first,global route,0.87,0,0.07,2087,n/a,,flow estimate without vid_out_clk,grt_congestion.rst
+grt_region_adjust,global route,-0.32,-0.32,0.07,6999,n/a,,flow estimate without vid_out_clk,grt_congestion.rst
+grt_gap_blockage,global route,0.90,0,0.07,4540,n/a,,flow estimate without vid_out_clk,grt_congestion.rst
+grt_channel_regions,global route (failed),n/a,n/a,n/a,254844,n/a,,none,grt_congestion.rst
+route_first,GDS with seal ring and fill,-1.80,-1.80,0.02,1082,0,853390,flow extraction without vid_out_clk,route_final.rst
+density_decaps,GDS with seal ring and fill,-1.80,-1.80,0.02,1082,0,853390,flow extraction without vid_out_clk,density_fill.rst
+signoff_partial,GDS with seal ring and fill,0.985,0,0.016,1082,0,853390,sign-off func mode without the vout window,signoff_timing.rst
