@@ -101,6 +101,8 @@ proc read_constraints {mode} {
     cd $flow_folder
     set_propagated_clock [all_clocks]
 }
+# Cells stay where they are, since moving them also shifted the video
+# tree's port registers.
 read_constraints capture
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves

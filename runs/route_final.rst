@@ -2,7 +2,7 @@ Routed chip with seal ring and fill
 ===================================
 
 The kept flow runs from the RTL to the filled GDS in one ``make gds`` of
-about eleven minutes on eight threads: synthesis, floorplan and placement
+about four minutes on eight threads (33 s to placement, 53 s for the tree, 36 s for routing, 110 s for the final report, GDS, seal ring, fill and picture): synthesis, floorplan and placement
 with scan, the clock tree and its repair, global routing and its judge,
 detailed routing with antenna repair, the final report, the GDS merge, the
 seal ring and fill, and the picture.
@@ -12,72 +12,78 @@ Routing
 
 .. code-block:: text
 
-   overflow 1082 tracks over the adjusted capacity, 0 gcell edges short of tracks
-   [INFO GRT-0302] Inserted 46 jumpers for 186 nets.
-   [INFO GRT-0015] Inserted 140 diodes.
+   overflow 1801 tracks over the adjusted capacity, 0 gcell edges short of tracks
+   [INFO ANT-9401] Inserted 0 jumpers over 0 nets, which are routed again, and 169 diodes.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
-   Design area 4119893 um^2 56% utilization.
+   Design area 4118353 um^2 56% utilization.
 
 Detailed routing ended with no violation after five iterations, and the
-antenna check found nothing after 46 jumpers and 140 diodes.
+antenna check found nothing after the jumpers and diodes of its repair.
 
 Timing
 ------
 
-Worst slack in ns by clock, after the clock tree (placement estimates) and
-after routing (the final report's extraction, one RC corner for both
-library corners). vid_out_clk is discussed in ``vid_out_clk.rst``.
+Worst slack in ns by clock in the last build, after the clock tree
+(placement estimates) and after routing (the final report's extraction,
+one RC corner for both library corners). Sign-off's own figures are in
+``signoff_timing.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Setup slow, CTS
+     - Setup fast, CTS
      - Setup slow, routed
      - Setup fast, routed
      - Hold slow, CTS
+     - Hold fast, CTS
      - Hold slow, routed
      - Hold fast, routed
    * - core_clk
-     - 0.43
-     - 1.05
-     - 6.05
-     - 0.23
+     - 0.28
+     - 5.55
+     - 0.81
+     - 5.93
+     - 0.22
      - 0.10
-     - 0.03
+     - 0.16
+     - 0.07
    * - vid_clk
-     - 3.23
-     - 0.72
-     - 1.77
-     - 0.15
-     - 0.03
-     - 0.08
+     - 2.78
+     - 2.54
+     - -0.11
+     - 1.46
+     - 0.20
+     - 0.10
+     - 0.24
+     - 0.09
    * - spi_clk
-     - 0.88
-     - -1.80
-     - 4.73
-     - 0.31
-     - 0.06
-     - 0.02
+     - 1.50
+     - 5.92
+     - -1.41
+     - 4.87
+     - 0.41
+     - 0.13
+     - 0.32
+     - 0.11
    * - vid_out_clk
-     - -1.05
-     - -2.27
-     - -0.67
-     - -1.09
-     - -2.23
-     - -0.34
+     - -0.83
+     - -0.20
+     - -0.80
+     - -0.07
+     - 0.16
+     - 0.60
+     - 0.15
+     - 0.64
 
-The SPI output misses at the slow corner once extracted. The path is
-short inside the chip (2.7 ns from the clock pad to the output pad's
-input); the extraction puts about 1.6 pF of bond-pad metal on each pad
-net, which the SDC's buf_4 driver model then charges with a 2.35 ns slew
-on clk_spi, and which adds to the 10 pF load on spi_miso. At global route
-the same path had 1.38 ns to spare.
-
-Hold after routing is met everywhere but holds less than the 0.1 ns margin
-of the repair (15 ps on the SPI register file at the fast corner). There
-is no repair after routing yet.
+The routed SPI output and the video inputs read worse here than at
+sign-off, which passes both: the flow's single extraction puts about
+1.6 pF of bond-pad metal on each pad net, which the SDC's buf_4 driver
+model then charges with a 2.35 ns slew on clk_spi. At global route the SPI
+output had 1.38 ns to spare. vid_out_clk is discussed in
+``vid_out_clk.rst``. There is no repair after routing.
 
 Fill and density
 ----------------

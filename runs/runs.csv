@@ -8,3 +8,4 @@ grt_channel_regions,global route (failed),n/a,n/a,n/a,254844,n/a,,none,grt_conge
 route_first,GDS with seal ring and fill,-1.80,-1.80,0.02,1082,0,853390,flow extraction without vid_out_clk,route_final.rst
 density_decaps,GDS with seal ring and fill,-1.80,-1.80,0.02,1082,0,853390,flow extraction without vid_out_clk,density_fill.rst
 signoff_partial,GDS with seal ring and fill,0.985,0,0.016,1082,0,853390,sign-off func mode without the vout window,signoff_timing.rst
+final,GDS with seal ring and fill,0.558,0,-0.010,1801,0,852020,sign-off func setup without the vout window; hold in shift mode,signoff_timing.rst

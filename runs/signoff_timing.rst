@@ -16,7 +16,18 @@ views and the flow platform's bond pad; nothing else differed.
    FAIL  electrical   10 of 28 items passed
    FAIL  slack        34 of 63 items passed
 
-In the functional mode every check passes but the video output window.
+The figures below are from the last run, on the last build. Between the
+runs the RTL of the video output registers, the constraints of the test
+modes and the configuration's pad entries changed, and the test-mode hold
+repair was added (``test_mode_hold.rst``).
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  slack        47 of 51 items passed
+   FAIL  electrical   22 of 28 items passed
+   FAIL  clocks       17 of 18 items passed
 
 .. list-table::
    :header-rows: 1
@@ -26,43 +37,39 @@ In the functional mode every check passes but the video output window.
      - Typical
      - Fast
    * - setup (ns)
-     - 0.985
-     - 2.174
-     - 2.288
+     - 0.558
+     - 1.839
+     - 2.112
    * - hold (ns)
-     - 0.136
-     - 0.062
-     - 0.016
+     - 0.187
+     - 0.103
+     - 0.052
    * - output setup, vout (ns)
-     - -0.871
-     - -0.393
-     - -0.078
+     - -0.480
+     - -0.139
+     - 0.084
    * - output hold, vout (ns)
-     - -0.840
-     - -0.169
-     - 0.259
-   * - port skew, vid_clk (ns, limit 0.6)
-     - 0.556
-     - 0.345
-     - 0.233
+     - 0.323
+     - 0.565
+     - 0.733
 
-The worst setup path is the RAM read into its read-data register
-(prev_ram_0, A_DOUT[1] to read_data[1]), and the worst hold path the
-write data into the same RAM (write_data[17] to A_DIN[17]).
+What still fails:
 
-The failures that remain are not the layout's to mend.
+- The video output window at the slow and typical corners, as in
+  ``vid_out_clk.rst``.
+- Hold in shift and capture mode at the fast corner, -0.010 ns on two
+  register-file settings into the video domain (``test_mode_hold.rst``).
+- Port skew of vid_clk at the slow corner, 0.654 ns against 0.6 ns: the
+  falling-edge DDR capture registers, behind their clock inverters, reach
+  3.207 ns against a mean of 2.553 ns (15 of 54 port registers over). An
+  earlier build, before the output registers moved to a gated branch in
+  the RTL, read 0.556 ns.
+- Capacitance at the slow corner on 22 pins: RAM read-data pins carry up
+  to 77 fF against their 64 fF limit, and one fetch-engine register
+  336 fF against 300 fF. The flow's repair sees the estimated wires only;
+  an earlier build passed this check, so it is close. A capacitance margin
+  in the repair, or the read-data registers nearer the pins, should mend
+  it; neither was tried.
 
-- Electrical: the 17 output pads' outside pins carry the 10 pF board load
-  against Liberty's 2.6 pF limit. They belong under
-  ``[[timing.macro_pin]]``, as the architecture states.
-- Shift and capture modes: recovery from rst_n misses by 8.3 ns and setup
-  into the register file's clock gates by 3.8 ns, because the test-mode
-  reset bypass puts the whole reset tree behind the one-period bound that
-  the functional mode sets for rst_n. Hold from scan_in, the video inputs
-  and spi_cs_n misses by up to 2.4 ns, since these inputs have no input
-  delay in the test modes. Both need test-mode constraints.
-- The video output window, as in ``vid_out_clk.rst``.
-
-Not run: equivalence, RTL match, crossings, structure (which need
-``[[inserted]]`` and ``[[allow]]`` entries for the scan logic and lockup
-latches), routing, grid, power, IR, DRC and LVS.
+Not run: equivalence, RTL match, crossings, structure, routing, grid,
+power, IR, DRC and LVS.
