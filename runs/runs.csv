@@ -9,3 +9,5 @@ route_first,GDS with seal ring and fill,-1.80,-1.80,0.02,1082,0,853390,flow extr
 density_decaps,GDS with seal ring and fill,-1.80,-1.80,0.02,1082,0,853390,flow extraction without vid_out_clk,density_fill.rst
 signoff_partial,GDS with seal ring and fill,0.985,0,0.016,1082,0,853390,sign-off func mode without the vout window,signoff_timing.rst
 final,GDS with seal ring and fill,0.558,0,-0.010,1801,0,852020,sign-off func setup without the vout window; hold in shift mode,signoff_timing.rst
+signoff_first,whole sign-off on the first GDS,-0.871,-8.426,-0.840,1082,0,853394,sign-off (all modes and corners; vout window included),signoff_first.rst
+signoff_second,sign-off of slack and clocks on the latest GDS,-0.480,-2.853,-0.010,1801,0,852020,sign-off (all modes and corners; vout window included),signoff_first.rst

@@ -69,3 +69,44 @@ Causes and fixes
   project's own check shows (``make check-signal-layers``). The item stays in
   ``signoff/pending`` with a reason starting 'tool:'.
 * The record needs a first ``--record`` run.
+
+Second pass
+-----------
+
+The same checks, less DRC, LVS, routing and the function group, on the
+layout of 07:24 (after the fixes above, the DDR gating for idle power and
+the hold repair in capture mode), ``--only
+structure,crossings,slack,clocks,electrical,macros,sdc,constrained,exceptions,placement``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First pass
+     - Second pass
+   * - structure
+     - 2 latches unlisted
+     - pass
+   * - output setup, func, slow / typical (ns)
+     - -0.871 / -0.393
+     - -0.480 / -0.139
+   * - output hold, func, slow (ns)
+     - -0.840
+     - met
+   * - recovery and hold, shift (ns)
+     - -8.279, -2.356
+     - met; hold -0.010 on 2 endpoints at the fast corner
+   * - port skew, vid_clk, slow (ns, limit 0.6)
+     - met
+     - 0.654
+   * - electrical
+     - pad pins over their limits
+     - RAM read-data load, 22 pins up to 77 fF (limit 64)
+   * - crossings
+     - 13,900 unlisted
+     - listed; the reset scheme still fails on the reset pin's reach
+
+The port skew is new: the DDR data capture flops now sit behind their
+stream's root gate to save idle power (13.7% of full load, was 17.8%), and
+the tree reaches them 0.65 ns after the mean of the port registers.
+DRC and LVS were not run again on this layout.
