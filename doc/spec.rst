@@ -397,3 +397,16 @@ same cells. Of the 1.5 ns output window, the 0.6 ns setup uncertainty and the
 pad's rise and fall asymmetry with OCV (about 0.7 ns at 10 pF) leave about
 0.2 ns for the muxes and the tree, so the output cells are matched and placed
 alike.
+
+Sign-off
+--------
+
+The design is flat, one level, so sign-off's timing of the whole layout is the
+flat timing; no hierarchy has to be timed apart. Sign-off runs the modes
+``func``, ``shift`` and ``capture`` at the slow, typical and fast corners. In
+the test modes the tester holds ``rst_n`` high, drives every data input 5 to
+10 ns after the rising edge of ``clk_core`` and strobes every output 10 ns
+before the next one. The project's own checks cover what sign-off does not
+measure: the scan shift through all four chains, the four-state reset check,
+power by workload with the RAM enables and the gated-flop share, clocks by
+domain, and the signal layers.
