@@ -21,8 +21,8 @@ estimate_parasitics -placement
 # Each RAM's clock pin should lead its read-data registers by 0.3 to 0.8 ns
 # at the slow corner, which leaves the read path its margin and covers part
 # of the RAM's input hold. A delay cell goes before the register bank's
-# clock gate while the lead is short, or before the RAM's clock pin where it
-# is too long, sized to bring the lead nearest to 0.5 ns.
+# clock gate while that advance is short, or before the RAM's clock pin where
+# it is too long, sized to bring it nearest to 0.5 ns.
 set lead_low 0.3
 set lead_high 0.8
 set ::lead_aim 0.5

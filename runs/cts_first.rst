@@ -23,8 +23,8 @@ RAM clock pins
 --------------
 
 Each line RAM wrapper clocks its read-data registers through a local
-clock gate, so the RAM pin naturally leads them. Where the lead was short
-or too long, a delay cell was placed before the register bank's gate or
+clock gate, so the RAM pin naturally leads them. Where that advance was
+short or too long, a delay cell was placed before the register bank's gate or
 the RAM pin.
 
 .. list-table::
