@@ -11,3 +11,5 @@ signoff_partial,GDS with seal ring and fill,0.985,0,0.016,1082,0,853390,sign-off
 final,GDS with seal ring and fill,0.558,0,-0.010,1801,0,852020,sign-off func setup without the vout window; hold in shift mode,signoff_timing.rst
 signoff_first,whole sign-off on the first GDS,-0.871,-8.426,-0.840,1082,0,853394,sign-off (all modes and corners; vout window included),signoff_first.rst
 signoff_second,sign-off of slack and clocks on the latest GDS,-0.480,-2.853,-0.010,1801,0,852020,sign-off (all modes and corners; vout window included),signoff_first.rst
+cap_margin_flow,sign-off of slack and clocks,-0.581,-4.033,-0.037,n/a,0,854690,sign-off (all modes and corners),cap_margin.rst
+cap_margin_hook,sign-off of slack and clocks,-0.514,-2.923,-0.026,n/a,0,852740,sign-off (all modes and corners),cap_margin.rst
