@@ -25,7 +25,10 @@ set_output_delay -clock vid_out_clk -clock_fall -min 1.5 -add_delay $video_outpu
 # Each output mux switches on clk_vid_in, so an output and the forwarded
 # clock move on the same edge of clk_vid_in. That edge is checked against
 # the same edge of vid_out_clk, not the next one; only the window above
-# separates them.
+# separates them. The bench takes Y and valid 5 ns after each rising edge
+# of clk_vid_out and C and frame start 5 ns after each falling edge, and
+# fails on any other pairing, which is the same-edge relation these
+# multicycle paths state.
 set_multicycle_path -setup 0 -rise_from [get_ports clk_vid_in] -rise_to [get_clocks vid_out_clk]
 # The same for the falling edge
 set_multicycle_path -setup 0 -fall_from [get_ports clk_vid_in] -fall_to [get_clocks vid_out_clk]
