@@ -212,8 +212,12 @@ Units and pipeline
      - all
      -
 
-The chip is built with ``TILE_PAIRS`` = 1, so a tile is one output pair. Each
-tile passes these stages, one core cycle each:
+The chip is built with ``TILE_PAIRS`` = 1, so a tile is one output pair. This
+comes nearest the planned 32,000 cells: the first synthesis gave 34,291 cells
+with one pair a tile, and a second set of interpolators, blend and median lanes
+would add to that. The RTL takes ``TILE_PAIRS`` as a parameter, but its fetch
+and pipeline are written for one pair a tile; a value of 2 elaborates and is not
+supported. Each tile passes these stages, one core cycle each:
 
 .. list-table::
    :header-rows: 1
