@@ -1,4 +1,17 @@
 name,figure,value
+mci_chip,bench_fetch_latency_cycles,10
+mci_chip,bench_idle_end_ns,392012
+mci_chip,bench_idle_start_ns,16012
+mci_chip,bench_line_cycles,1121
+mci_chip,bench_passthrough_end_ns,385892
+mci_chip,bench_passthrough_start_ns,173672
+mci_chip,bench_stopping_end_ns,439712
+mci_chip,bench_stopping_start_ns,239712
+mci_chip,bench_workload_end_ns,385892
+mci_chip,bench_workload_start_ns,173672
 mci_chip,cell_area_um2,852022
 mci_chip,core_area_um2,7.38783e+06
 mci_chip,die_area_um2,1.19716e+07
+mci_chip,hold_slack_ns,-0.009599
+mci_chip,period_ns,9.615
+mci_chip,setup_slack_ns,-0.480174

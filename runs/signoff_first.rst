@@ -110,3 +110,23 @@ The port skew is new: the DDR data capture flops now sit behind their
 stream's root gate to save idle power (13.7% of full load, was 17.8%), and
 the tree reaches them 0.65 ns after the mean of the port registers.
 DRC and LVS were not run again on this layout.
+
+Third pass: whole run on the latest GDS
+---------------------------------------
+
+``signoff run signoff/mci_chip.toml`` on the layout of the second pass
+(rebuilt at commit 23d2a41), all modes and corners, in 75 minutes:
+
+.. code-block:: text
+
+   PASS  lock design size bench structure placement antenna parasitics equiv
+         coverage corners constrained sdc exceptions grid gatesim power macros
+         rtl ir lvs drc goals
+   OPEN  mutants crossings routing slack clocks electrical (each in signoff/pending)
+   FAIL  record       21 figures are not in runs/signoff.csv
+   SIGNOFF FAIL mci_chip (not signed off): 23 passed
+
+DRC with density and extra rules (0 markers) and LVS (25 of 25) now pass on
+the latest GDS too. The record then got the bench, slack and placement
+figures by ``--only bench,slack,placement --record``; whether that covers all
+21 figures is shown only by the next whole run.
