@@ -97,6 +97,13 @@ after each edge of ``clk_vid_in``; video outputs change within 1.5 ns of each
 edge of ``clk_vid_out``; SPI inputs valid from 40% of the ``clk_spi`` period
 before the rising edge, and ``spi_miso`` valid 35% of the period before it.
 
+In the scan modes (``test_mode`` high) every pin is timed against ``clk_core``
+at 20 MHz. The tester must hold ``rst_n`` high, change each data input 5 to
+10 ns after the rising edge of ``clk_core``, and strobe each output no later
+than 10 ns before the next rising edge. An input that changes earlier than
+5 ns after the edge can be taken by the first flop of a chain on that same
+edge, because the clock tree reaches it about 3.5 ns late at the slow corner.
+
 Video input streams
 -------------------
 
