@@ -108,6 +108,9 @@ module mci_core (
     wire        vector_overflow;
 
     // Crossing FIFOs
+    // The core side of each FIFO runs on the root-gated clock of the path that
+    // pops or pushes it, so that idle stops its pointers and synchronizers too.
+    // A stale pointer after the gate opens only delays data, never loses it.
     wire        prev_push;
     wire [65:0] prev_push_data;
     wire        prev_full;
@@ -462,7 +465,7 @@ module mci_core (
         .write_data  (prev_push_data),
         .write_full  (prev_full),
         .write_free  (prev_free),
-        .read_clk    (core_clk_free),
+        .read_clk    (core_clk_prev),
         .read_rst_n  (fifo_core_rst_n),
         .read_pop    (prev_fifo_pop),
         .read_data   (prev_fifo_data),
@@ -481,7 +484,7 @@ module mci_core (
         .write_data  (next_push_data),
         .write_full  (next_full),
         .write_free  (next_free),
-        .read_clk    (core_clk_free),
+        .read_clk    (core_clk_next),
         .read_rst_n  (fifo_core_rst_n),
         .read_pop    (next_fifo_pop),
         .read_data   (next_fifo_data),
@@ -500,7 +503,7 @@ module mci_core (
         .write_data  (vector_push_data),
         .write_full  (vector_full),
         .write_free  (vector_free),
-        .read_clk    (core_clk_free),
+        .read_clk    (core_clk_vector),
         .read_rst_n  (fifo_core_rst_n),
         .read_pop    (vec_fifo_pop),
         .read_data   (vec_fifo_data),
@@ -513,7 +516,7 @@ module mci_core (
         .ADDRESS_WIDTH (5)
     ) u_fifo_out (
         .scan_en     (scan_en),
-        .write_clk   (core_clk_free),
+        .write_clk   (core_clk_mix),
         .write_rst_n (fifo_core_rst_n),
         .write_push  (out_fifo_push),
         .write_data  (out_fifo_data),
