@@ -356,14 +356,18 @@ stages sit behind local gates that stay closed in pass-through.
 Floorplan
 ---------
 
-The die is about 3.45 mm square. Each edge has 140 um for the seal ring and bond
-pads and 180 um of pad cells, which leaves 2.81 mm, or 35 pad sites of 80 um, a
-side. The west edge carries 32 pads and is close to pad-limited.
+The die is 3.60 mm square. Each edge has 140 um for the seal ring and bond pads
+and 180 um of pad cells, and 35 pad sites of 80 um fit on a side. The west edge
+carries 32 pads and is close to pad-limited.
 
 The twelve 1024x64 RAMs (784.48 x 336.46 um) take 3.17 mm2 and the two 256x32
-RAMs (416.64 x 118.78 um) 0.10 mm2. With about 0.65 mm2 of cells, 53% core
-utilization asks for a core of about 7.4 mm2, for example 2.70 x 2.73 mm. The
-outline is fixed at RTL freeze from the measured cell area.
+RAMs (416.64 x 118.78 um) 0.10 mm2, 3.27 mm2 in all. The outline was fixed at
+RTL freeze from the standard-cell area measured on the layout before it,
+847,340 um2 with scan, clock trees and repair buffers. At 53% utilization RAMs
+and cells ask for 7.76 mm2 of core. Three RAMs in a row and the west strip set
+the width at 2,699.52 um, so the core is 2,699.52 x 2,876.58 um (761 rows,
+aspect ratio 1.07). With the pad ring and 40 um between the core and the pad
+cells on each side, the die is 3.60 mm.
 
 Each frame's six RAMs form a bank of two rows of three, flush with the north or
 south core edge, facing each other across a channel of about 220 um that holds
@@ -371,7 +375,7 @@ that frame's read-data registers, arbiter, crossbar, extractors and
 interpolators. A row of three RAMs with 40 um gaps is 2.43 mm long, which leaves
 a west strip of about 170 um for the stream receivers, input FIFOs and line
 writers beside their pads. Four RAM rows and two channels take 1.79 mm of the
-height, and the spine between the banks (about 0.94 mm) holds the vector unit
+height, and the spine between the banks (about 1.09 mm) holds the vector unit
 and its RAMs, the tile sequencer, blend and median. The output FIFO, output
 timing and DDR output sit at the east end of the spine, beside their pads.
 
@@ -414,3 +418,12 @@ before the next one. The project's own checks cover what sign-off does not
 measure: the scan shift through all four chains, the four-state reset check,
 power by workload with the RAM enables and the gated-flop share, clocks by
 domain, and the signal layers.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the change that moved the core side of the crossing
+FIFOs onto their paths' root-gated clocks. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and the
+die and core outline above stay fixed. Coverage is part of the continuous
+integration run from the freeze on.

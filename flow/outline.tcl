@@ -1,8 +1,9 @@
 # Die, core and RAM places of mci_chip, in microns
 
 namespace eval outline {
-    # Standard-cell area from synthesis, and the utilization the core is sized for
-    variable cell_area 650000.0
+    # Standard-cell area measured on the layout at RTL freeze (scan, tree and
+    # repair included), and the utilization the core is sized for
+    variable cell_area 847340.0
     variable utilization 0.53
 
     # RAM sizes from the PDK's views
