@@ -145,6 +145,15 @@ ci-function:
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
+
+# Whole sign-off of the GDS with its figures recorded, then the project's own
+# checks and reports on the final netlist and layout, which run even when
+# sign-off fails. Runs outside CI.
+.PHONY: signoff
+signoff: gds
+	status=0; $(SIGNOFF) --record --out $(CI_OUT)/full || status=$$?; \
+	$(MAKE) scan-sim reset-sim check-signal-layers power clocks pins || status=1; \
+	exit $$status
 include scripts/checks.mk
 
 # Signal wires on Metal2 to Metal5 only, on the final DEF
