@@ -15,6 +15,15 @@ set_propagated_clock [all_clocks]
 # as well. Sign-off sets it in each mode.
 unset_case_analysis [get_ports scan_en]
 
+# RAM input hold
+# Sign-off reads the RAMs' write-data hold up to 0.17 ns worse than the
+# flow's estimate, so every repair from here on gets 0.15 ns more hold
+# margin at the RAM clock pins alone.
+proc ram_hold_margin {} {
+    set_clock_uncertainty -hold 0.2 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+}
+ram_hold_margin
+
 estimate_parasitics -placement
 
 # RAM clocks ahead of their read-data registers
@@ -84,6 +93,72 @@ foreach ram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 close $lead_file
 utl::info FLW 761 "Clock tree: $::clock_delays delay cells on RAM and read-data register clocks."
 
+# Video stream gates
+# The input pad passes a falling edge about 0.6 ns slower than a rising one,
+# so the falling-edge DDR capture flops reach their clock latest of all vid_clk
+# port registers. The tree also balances each stream gate against the free
+# branch with a long chain of inverters. The gate is taken off that chain at
+# the earlier net of the same polarity nearest to stream_advance ahead, and
+# the chain's cells that then drive nothing are removed.
+set stream_advance 0.22
+
+proc inverts {inst} {
+    string match sg13g2_inv_* [[$inst getMaster] getName]
+}
+
+set stream_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_clock_control[./]u_gate_video_(prev|next|vector)[./]u_cell$} [$inst getName]]} {
+        lappend stream_gates $inst
+    }
+}
+foreach gate $stream_gates {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set start [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set best ""
+    set parity 0
+    set upstream $net
+    for {set level 0} {$level < 24} {incr level} {
+        set driver ""
+        foreach iterm [$upstream getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+            break
+        }
+        if {[inverts $driver]} {
+            set parity [expr {1 - $parity}]
+        }
+        set upstream [[$driver findITerm A] getNet]
+        if {$parity == 0} {
+            set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+            if {$best eq "" || abs($start - $arrival - $stream_advance) < abs($start - [lindex $best 1] - $stream_advance)} {
+                set best [list $upstream $arrival]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 764 "No earlier clock net for [$gate getName]."
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    set removed 0
+    while {[llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+    estimate_parasitics -placement
+    utl::info FLW 765 [format "%s moved from %.3f to %.3f ns, %d chain cells removed." [$gate getName] $start [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] $removed]
+}
+
 # Repair
 repair_timing_helper
 
@@ -104,10 +179,12 @@ proc read_constraints {mode} {
 # Cells stay where they are, since moving them also shifted the video
 # tree's port registers.
 read_constraints capture
+ram_hold_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
 read_constraints func
 unset_case_analysis [get_ports scan_en]
+ram_hold_margin
 
 detailed_placement
 check_placement -verbose
