@@ -152,7 +152,7 @@ ci-early: place
 .PHONY: signoff
 signoff: gds
 	status=0; $(SIGNOFF) --record --out $(CI_OUT)/full || status=$$?; \
-	$(MAKE) scan-sim reset-sim check-signal-layers power clocks pins || status=1; \
+	$(MAKE) -k scan-sim reset-sim check-signal-layers power clocks pins || status=1; \
 	exit $$status
 include scripts/checks.mk
 
