@@ -349,6 +349,12 @@ median, output write); in the video domain for each stream and the output.
 Local gates under them follow valid and write enables. Every gate is
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on ``scan_en``.
 
+The core side of each crossing FIFO runs on the root-gated clock of the path
+that pops or pushes it, so that idle stops its pointers and synchronizers too.
+A synchronizer that restarts with a stale pointer only delays data. On the
+video side, frame-start detection and the push into the input FIFOs stay on
+the ungated branch.
+
 Idle closes every root gate but the ungated branches, and no RAM is enabled.
 Pass-through keeps one frame path and the mix path open; the blend and median
 stages sit behind local gates that stay closed in pass-through.
@@ -399,7 +405,11 @@ The RAMs' input hold binds at the slow corner: 0.85 ns on the address and
 bus is budgeted about 0.5 ns of hold buffering, and hold is repaired at the slow
 corner as well as the fast one.
 
-The DDR inputs are captured next to their pads on both edges. The DDR outputs
+The DDR inputs are captured next to their pads on both edges. The input pad
+passes a falling edge about 0.6 ns later than a rising one, so the falling-edge
+capture flops are the latest of the video domain's port registers, which must
+lie within 0.6 ns of the domain's mean latency. The stream gates therefore
+take their clock about 0.2 ns earlier in the tree than balancing would put it. The DDR outputs
 come from a clock-selected mux per pin, with the forwarded clock through the
 same cells. Of the 1.5 ns output window, the 0.6 ns setup uncertainty and the
 pad's rise and fall asymmetry with OCV (about 0.7 ns at 10 pF) leave about
