@@ -13,3 +13,8 @@ signoff_first,whole sign-off on the first GDS,-0.871,-8.426,-0.840,1082,0,853394
 signoff_second,sign-off of slack and clocks on the latest GDS,-0.480,-2.853,-0.010,1801,0,852020,sign-off (all modes and corners; vout window included),signoff_first.rst
 cap_margin_flow,sign-off of slack and clocks,-0.581,-4.033,-0.037,n/a,0,854690,sign-off (all modes and corners),cap_margin.rst
 cap_margin_hook,sign-off of slack and clocks,-0.514,-2.923,-0.026,n/a,0,852740,sign-off (all modes and corners),cap_margin.rst
+fifo_gating,GDS with seal ring and fill,-0.511,-2.674,0.007,n/a,0,847340,sign-off (slack and clocks; planning outline),rtl_freeze.rst
+frozen_outline,GDS with seal ring and fill,-0.647,-3.545,0.013,2162,0,868200,sign-off (slack and clocks),rtl_freeze.rst
+stream_gates_0.45,GDS with seal ring and fill,-0.603,-3.392,-0.004,n/a,0,n/a,sign-off (slack and clocks),rtl_freeze.rst
+stream_gates_0.22,GDS with seal ring and fill,-0.640,-3.570,-0.066,n/a,0,n/a,sign-off (slack and clocks),rtl_freeze.rst
+freeze_final,GDS with seal ring and fill,-0.632,-3.524,0.045,2402,0,867060,sign-off (slack and clocks; whole run in rtl_freeze.rst),rtl_freeze.rst
