@@ -16,7 +16,12 @@ the output FIFO on the east edge, so the free core tree spanned the die.
 The core side of each crossing FIFO now runs on the root-gated clock of the
 path that pops or pushes it (previous, next, vector, mix). Nothing pops or
 pushes while that gate is closed, and a pointer synchronizer that restarts
-with a stale value only delays data. The bench passed unchanged (12 of 12).
+with a stale value only delays data. The bench passed unchanged (12 of 12). Its
+layout, still on the planning outline, was judged with ``signoff run --only
+slack,clocks,electrical,placement``: besides the open items it missed core
+setup by 0.034 ns on one sequencer path and the slew limit on two pins of a
+prev-frame extractor net (2.747 ns against 2.507). Neither recurred on the
+frozen outline.
 
 .. list-table::
    :header-rows: 1
