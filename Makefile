@@ -157,8 +157,8 @@ signoff: gds
 include scripts/checks.mk
 
 # Signal wires on Metal2 to Metal5 only, on the final DEF
-# Stands in for sign-off's top-layer item, which also counts the ports' pins
-# on the bond pads (see signoff/pending).
+# Sign-off sets no top-layer limit, since its item counts the ports' pins,
+# which the pad cells draw on TopMetal2; this check holds the signal wires.
 .PHONY: check-signal-layers check-signal-layers-bad
 check-signal-layers: $(FINAL)/mci_chip.def
 	python3 scripts/check_signal_layers.py $(FINAL)/mci_chip.def Metal5

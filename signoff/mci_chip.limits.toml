@@ -75,9 +75,6 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
-[routing]
-top_layer = "Metal5"               # TopMetal1 and TopMetal2 carry the power grid and the pad ring
-
 [decks]
 density = true                     # the die is filled
 
@@ -90,3 +87,8 @@ max = 1920
 [[goal]]
 figure = "bench_max_fetch_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 53% core utilization from the measured cell area, 3.60 mm square die
+[[goal]]
+figure = "die_area_um2"
+max = 12960000
