@@ -4,8 +4,10 @@
 // the tree roots, and we register their enables on the ungated branch so that
 // the gates never see a glitch. A core gate opens as soon as the newly written
 // mode needs it and closes once the mode in force in the core no longer does.
-// Every root gate is open during reset, so that the gated registers are
-// clocked while their reset is asserted.
+// Every root gate is also opened by its domain's reset, so that the registers
+// behind it without a reset of their own are clocked while the domain is in
+// reset. That reset term comes from a plain synchronizer of the reset source,
+// so an enable only ever changes at an edge of its own clock.
 module clock_control (
     input  wire       clk_core,
     input  wire       clk_vid_in,
@@ -57,6 +59,8 @@ module clock_control (
     /* verilator lint_off UNUSEDSIGNAL */
     wire       core_settings_load;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [1:0] core_reset_seen;
+    reg  [1:0] video_reset_seen;
     reg        core_enable_prev;
     reg        core_enable_next;
     reg        core_enable_vector;
@@ -133,6 +137,19 @@ module clock_control (
         end
     end
 
+    // Reset terms of the gate enables
+    // These two-flop synchronizers have no asynchronous reset, so that both
+    // edges of a domain's reset reach its gate enables on its own clock. They
+    // release on the same edge as the domain's reset synchronizer, or one
+    // edge apart.
+    always @(posedge core_clk_free) begin
+        core_reset_seen <= {core_reset_seen[0], core_source_n};
+    end
+
+    always @(posedge video_clk_free) begin
+        video_reset_seen <= {video_reset_seen[0], video_source_n};
+    end
+
     // Core gate enables
     settings_sync #(
         .WIDTH (2)
@@ -146,8 +163,8 @@ module clock_control (
         .load     (core_settings_load)
     );
 
-    always @(posedge core_clk_free or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge core_clk_free) begin
+        if (!core_reset_seen[1]) begin
             core_enable_prev   <= 1'b1;
             core_enable_next   <= 1'b1;
             core_enable_vector <= 1'b1;
@@ -161,8 +178,8 @@ module clock_control (
     end
 
     // Video gate enables
-    always @(posedge video_clk_free or negedge video_rst_n) begin
-        if (!video_rst_n) begin
+    always @(posedge video_clk_free) begin
+        if (!video_reset_seen[1]) begin
             video_enable_prev   <= 1'b1;
             video_enable_next   <= 1'b1;
             video_enable_vector <= 1'b1;

@@ -19,8 +19,17 @@ module reset_sync (
         end
     end
 
+    // Test bypass
     // In test mode the pin reset goes straight through, so a 0 shifted into
-    // these flops never resets a chain.
-    assign rst_n_out = test_mode ? rst_n_async : stage_2;
+    // these flops never resets a chain. The select is a kit mux, because a
+    // mux built from gates carries the consensus term rst_n_async & stage_2,
+    // and through it the raw reset would reach every register of the domain
+    // in functional mode too.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage_2),
+        .A1 (rst_n_async),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

@@ -24,12 +24,21 @@ module spi_slave (
     reg  [7:0]  command;
     reg  [15:0] read_shift;
     reg         miso_bit;
+    wire        selected;
     wire        clear_n;
     wire        read_window;
 
     // The pin reset stands in for chip select in test mode, so shifting never
-    // clears these flops.
-    assign clear_n = test_mode ? test_rst_n : ~cs_n;
+    // clears these flops. The select is a kit mux, so that no consensus term
+    // carries rst_n into the clear in functional mode.
+    assign selected = ~cs_n;
+
+    sg13g2_mux2_1 u_clear_mux (
+        .A0 (selected),
+        .A1 (test_rst_n),
+        .S  (test_mode),
+        .X  (clear_n)
+    );
 
     // Bit counter and input shift
     always @(posedge clk or negedge clear_n) begin
