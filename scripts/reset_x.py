@@ -55,8 +55,11 @@ def netlist_signals(netlist):
     # The layout netlist is flat, with every cell named by its module path.
     # The FIFO flags are gone into logic there, so their pointer registers
     # stand in for them, and each root gate is checked at its cell.
+    # A tie cell for a flop's unused reset is named after the flop, so only
+    # flip-flops are taken where a register's Q is wanted.
     text = Path(netlist).read_text()
-    instances = set(re.findall(r"^\s*\w+\s+\\(\S+)\s", text, re.MULTILINE))
+    cells = dict((name, cell) for cell, name in re.findall(r"^\s*(\w+)\s+\\(\S+)\s", text, re.MULTILINE))
+    instances = set(cells)
     signals = [(name, name) for name in OUTPUTS]
     wanted = []
     for gate in GATES:
@@ -69,7 +72,8 @@ def netlist_signals(netlist):
         for pin in RAM_ENABLES:
             wanted.append((rf"u_core\.u_datapath\.{ram}\.u_macro", pin))
     for pattern, pin in wanted:
-        found = sorted(instance for instance in instances if re.fullmatch(pattern, instance))
+        found = sorted(instance for instance in instances if re.fullmatch(pattern, instance)
+                       and (pin != "Q" or re.match(r"sg13g2_s?df", cells[instance])))
         if not found:
             sys.exit(f"reset_x: no cell matches {pattern} in {netlist}")
         for instance in found:
