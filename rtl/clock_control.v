@@ -59,8 +59,8 @@ module clock_control (
     /* verilator lint_off UNUSEDSIGNAL */
     wire       core_settings_load;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [1:0] core_reset_seen;
-    reg  [1:0] video_reset_seen;
+    wire       core_gate_reset_n;
+    wire       video_gate_reset_n;
     reg        core_enable_prev;
     reg        core_enable_next;
     reg        core_enable_vector;
@@ -138,17 +138,23 @@ module clock_control (
     end
 
     // Reset terms of the gate enables
-    // These two-flop synchronizers have no asynchronous reset, so that both
+    // These two-flop synchronizers have their reset tied off, so that both
     // edges of a domain's reset reach its gate enables on its own clock. They
     // release on the same edge as the domain's reset synchronizer, or one
     // edge apart.
-    always @(posedge core_clk_free) begin
-        core_reset_seen <= {core_reset_seen[0], core_source_n};
-    end
+    sync_2ff u_core_gate_reset (
+        .clk   (core_clk_free),
+        .rst_n (1'b1),
+        .d     (core_source_n),
+        .q     (core_gate_reset_n)
+    );
 
-    always @(posedge video_clk_free) begin
-        video_reset_seen <= {video_reset_seen[0], video_source_n};
-    end
+    sync_2ff u_video_gate_reset (
+        .clk   (video_clk_free),
+        .rst_n (1'b1),
+        .d     (video_source_n),
+        .q     (video_gate_reset_n)
+    );
 
     // Core gate enables
     settings_sync #(
@@ -164,7 +170,7 @@ module clock_control (
     );
 
     always @(posedge core_clk_free) begin
-        if (!core_reset_seen[1]) begin
+        if (!core_gate_reset_n) begin
             core_enable_prev   <= 1'b1;
             core_enable_next   <= 1'b1;
             core_enable_vector <= 1'b1;
@@ -179,7 +185,7 @@ module clock_control (
 
     // Video gate enables
     always @(posedge video_clk_free) begin
-        if (!video_reset_seen[1]) begin
+        if (!video_gate_reset_n) begin
             video_enable_prev   <= 1'b1;
             video_enable_next   <= 1'b1;
             video_enable_vector <= 1'b1;
