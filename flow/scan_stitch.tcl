@@ -132,15 +132,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Ends and tree changes
 # A lockup latch passes data only between rising-edge flops, and scan_in
 # and scan_out are timed against the rising edge, so a falling-edge flop
-# moves off a chain end or a change of tree. A chain never ends on the first
-# stage of a synchronizer (sync_2ff and reset_sync name it stage_1), whose
-# only load must be the second stage.
+# moves off a chain end or a change of tree. Neither a chain's end nor the
+# flop ahead of a lockup latch is the first stage of a synchronizer (sync_2ff
+# and reset_sync name it stage_1), whose only load must be the second stage.
 proc fits {inst place} {
     upvar 1 edge_of edge_of
     if {[dict get $edge_of $inst] ne "rise"} {
         return 0
     }
-    return [expr {$place ne "tail" || ![string match *.stage_1* [$inst getName]]}]
+    return [expr {$place ni {tail before} || ![string match *.stage_1* [$inst getName]]}]
 }
 proc mend {chain index step place} {
     upvar 1 edge_of edge_of tree_of tree_of
@@ -167,7 +167,7 @@ foreach chain $chains {
     set chain [mend $chain [expr {[llength $chain] - 1}] -1 tail]
     for {set index 0} {$index < [llength $chain] - 1} {incr index} {
         if {[dict get $tree_of [lindex $chain $index]] ne [dict get $tree_of [lindex $chain $index+1]]} {
-            set chain [mend $chain $index -1 change]
+            set chain [mend $chain $index -1 before]
             set chain [mend $chain [expr {$index + 1}] 1 change]
         }
     }
