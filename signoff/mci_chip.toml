@@ -109,17 +109,10 @@ from = ["u_core.u_status_core.held", "u_core.u_status_video.held"]
 reason = "status held in its own domain and copied into the SPI domain only after the synchronized acknowledge"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "u_core.u_reg_file.soft_reset_video"]
-to = ["*.u_cell.GATE"]
-modes = ["func"]
-reason = "each domain's synchronized reset also opens its clock gates, so that every register behind them is clocked while its reset is asserted; the gate's enable then changes at once on assertion, while every register it feeds is held in reset, and on release only with its own clock"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_reg_file.soft_reset_core", "u_core.u_reg_file.soft_reset_video"]
 modes = ["func"]
-reason = "the reset pin and the soft-reset bits, each asserted at once and released through a reset synchronizer of its domain"
+reason = "the reset pin and the soft-reset bits, each asserted at once and released through a reset synchronizer of its domain, and brought to the root gate enables through a two-flop synchronizer with its reset tied off"
 
 # Power over the workload run's window of eight output lines after the window fills
 [power]
