@@ -236,3 +236,29 @@ Found while writing the specification
      - Stated as the outcome: those lines may be dropped with the overrun flag,
        and the next frame start realigns both streams.
      - ``errors``
+
+Found in the first full sign-off
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F4
+     - Each domain's reset set the root gate enables asynchronously, so an
+       assertion near a rising edge could cut a gated clock pulse short. The
+       crossing check also read rst_n as reaching 929 registers, because
+       synthesis built each reset synchronizer's test bypass with a consensus
+       term that passes the raw reset in functional mode.
+     - medium
+     - The enables take their reset term from a two-flop synchronizer of the
+       reset source with its reset tied off, and have no asynchronous set.
+       The bypass and the SPI clear select are kit mux cells.
+     - ``resets``, four-state reset check (``make reset-sim``), sign-off
+       crossings
+

@@ -359,6 +359,23 @@ Idle closes every root gate but the ungated branches, and no RAM is enabled.
 Pass-through keeps one frame path and the mix path open; the blend and median
 stages sit behind local gates that stay closed in pass-through.
 
+Each domain's reset also opens its root gates, so that the registers behind
+them that have no reset of their own are clocked while the domain is in reset.
+The reset term comes from a two-flop synchronizer of the domain's reset source
+whose own reset is tied off, so an enable changes only at an edge of its own
+clock, on assertion as on release. The gates open on the third edge after the
+source falls, which leaves the gated registers at least five edges within the
+minimum reset, and on release the enables take their functional values on the
+same edge as the domain's reset synchronizer lets go, or one edge apart.
+
+The register file's gates and the video settings gate are opened by their
+domain's synchronized reset directly. Every register behind them is reset by
+that same signal, so a pulse shortened at assertion only reaches registers
+that are already held in reset. The test-mode bypass of each reset
+synchronizer and the select of the SPI clear are kit mux cells, because a mux
+built from gates carries a consensus term through which ``rst_n`` would reach
+every synchronized reset in functional mode too.
+
 Floorplan
 ---------
 
