@@ -121,6 +121,14 @@ from = ["rst_n", "u_core.u_reg_file.soft_reset_core", "u_core.u_reg_file.soft_re
 modes = ["func"]
 reason = "the reset pin and the soft-reset bits, each asserted at once and released through a reset synchronizer of its domain"
 
+# The bench again with checks bound to the clock gate and RAM cells, which
+# follow the power modes from the pins
+[[extra_bench]]
+top = "mci_tb"
+files = ["tb/mci_tb.sv", "tb/power_checks.sv"]
+plusargs = ["+test=idle", "+test=passthrough", "+test=modes", "+test=leading",
+            "+test=stopping", "+test=resets", "+test=workload"]
+
 # Power over the workload run's window of eight output lines after the window fills
 [power]
 workload = "test=workload"
