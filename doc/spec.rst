@@ -359,6 +359,13 @@ Idle closes every root gate but the ungated branches, and no RAM is enabled.
 Pass-through keeps one frame path and the mix path open; the blend and median
 stages sit behind local gates that stay closed in pass-through.
 
+A root gate is open while its domain is in reset. It closes within 32 video
+cycles after a reset ends in idle, and within 32 video cycles after the leading
+frame start at which a mode that does not need its path takes effect (or after
+idle takes effect at once). A line RAM's read-data register is clocked only in
+the cycle after a read of that RAM. The testbench checks these rules, the RAM
+enables of each mode and the test enable of every gate in its power-mode runs.
+
 Floorplan
 ---------
 
