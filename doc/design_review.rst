@@ -236,3 +236,28 @@ Found while writing the specification
      - Stated as the outcome: those lines may be dropped with the overrun flag,
        and the next frame start realigns both streams.
      - ``errors``
+
+Verification review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - The bench does not check the power modes, so a stopped unit that keeps
+       its clock, a RAM enabled in idle or a clock gate whose test enable is
+       lost passes every run.
+     - medium
+     - A second bench binds watchers to every clock gate and RAM and follows
+       the mode at the pins: stopped paths keep their root gates closed within
+       32 video cycles, RAMs are enabled only on running paths, a line RAM's
+       read-data register is clocked only after a read, and every gate opens
+       with ``scan_en`` high (specification, Power and clock gating).
+     - ``idle``, ``passthrough``, ``modes``, ``leading``, ``stopping``,
+       ``resets``, ``workload`` with the power-mode checks (RTL only)
