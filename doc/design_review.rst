@@ -261,4 +261,15 @@ Found in the first full sign-off
        The bypass and the SPI clear select are kit mux cells.
      - ``resets``, four-state reset check (``make reset-sim``), sign-off
        crossings
-
+   * - F6
+     - The bench does not check the power modes, so a stopped unit that keeps
+       its clock, a RAM enabled in idle or a clock gate whose test enable is
+       lost passes every run.
+     - medium
+     - A second bench binds watchers to every clock gate and RAM and follows
+       the mode at the pins: stopped paths keep their root gates closed within
+       32 video cycles, RAMs are enabled only on running paths, a line RAM's
+       read-data register is clocked only after a read, and every gate opens
+       with ``scan_en`` high (specification, Power and clock gating).
+     - ``idle``, ``passthrough``, ``modes``, ``leading``, ``stopping``,
+       ``resets``, ``workload`` with the power-mode checks (RTL only)

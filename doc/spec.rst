@@ -376,6 +376,13 @@ synchronizer and the select of the SPI clear are kit mux cells, because a mux
 built from gates carries a consensus term through which ``rst_n`` would reach
 every synchronized reset in functional mode too.
 
+A root gate is open while its domain is in reset. It closes within 32 video
+cycles after a reset ends in idle, and within 32 video cycles after the leading
+frame start at which a mode that does not need its path takes effect (or after
+idle takes effect at once). A line RAM's read-data register is clocked only in
+the cycle after a read of that RAM. The testbench checks these rules, the RAM
+enables of each mode and the test enable of every gate in its power-mode runs.
+
 Floorplan
 ---------
 
