@@ -15,7 +15,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth place check-floorplan cts route gds FORCE
+.PHONY: all synth place check-floorplan cts route eco gds FORCE
 all: place
 
 # Content keys
@@ -34,7 +34,8 @@ KEY_check := $(call key,$(KEY_place),flow/place_report.tcl scripts/check_floorpl
 KEY_cts := $(call key,$(KEY_place),flow/cts_repair.tcl)
 KEY_grt := $(call key,$(KEY_cts),scripts/judge_global_route.tcl)
 KEY_route := $(call key,$(KEY_grt),flow/decaps.tcl)
-KEY_gds := $(call key,$(KEY_route),scripts/seal_and_fill.py scripts/layout_image.tcl)
+KEY_eco := $(call key,$(KEY_route),flow/eco.tcl flow/eco_extract.tcl)
+KEY_gds := $(call key,$(KEY_eco),scripts/seal_and_fill.py scripts/layout_image.tcl)
 
 $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -109,12 +110,24 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key $(REPORTS)/global_route_judged
 
 route: $(RESULTS)/5_route.odb
 
+# Electrical ECO
+# Drivers over a capacitance, slew or fanout limit on the extracted layout
+# are resized and their nets routed again. The stage fails while any
+# remains, and passes an unchanged layout on when there are none.
+$(RESULTS)/5_4_eco.odb: $(KEYS)/eco.key $(RESULTS)/5_route.odb
+	rm -f $@
+	TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+eco: $(RESULTS)/5_4_eco.odb
+
 # Final database, DEF and GDS, then seal ring, metal fill and a picture
 FINAL := $(BUILD)/mci_chip/final
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(FINAL)/mci_chip.gds: $(KEYS)/gds.key $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# The ECO's layout stands in for the flow's density fill, which is unused.
+$(FINAL)/mci_chip.gds: $(KEYS)/gds.key $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/mci_chip.def
 	cp $(RESULTS)/6_final.v $(FINAL)/mci_chip.v
