@@ -15,8 +15,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extraction
-# The layout tool's own extraction differs from sign-off's by up to a
-# quarter on single nets. Each round therefore writes a DEF, which OpenRCX
+# The layout tool's own extraction reads single nets between 7% under and
+# 31% over sign-off's. Each round therefore writes a DEF, which OpenRCX
 # extracts with the kit's rules in a session of its own, as sign-off does,
 # and the timer reads that corner's SPEF at each corner.
 proc extract {name} {
