@@ -18,3 +18,4 @@ frozen_outline,GDS with seal ring and fill,-0.647,-3.545,0.013,2162,0,868200,sig
 stream_gates_0.45,GDS with seal ring and fill,-0.603,-3.392,-0.004,n/a,0,n/a,sign-off (slack and clocks),rtl_freeze.rst
 stream_gates_0.22,GDS with seal ring and fill,-0.640,-3.570,-0.066,n/a,0,n/a,sign-off (slack and clocks),rtl_freeze.rst
 freeze_final,GDS with seal ring and fill,-0.632,-3.524,0.045,2402,0,867060,sign-off (slack and clocks; whole run in rtl_freeze.rst),rtl_freeze.rst
+eco_electrical,GDS with seal ring and fill,-0.632,-3.524,0.045,n/a,0,n/a,sign-off (electrical; slack; routing; antenna),eco.rst
