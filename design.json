@@ -13,6 +13,7 @@
     "rtl/pad_iovss.v",
     "rtl/ddr_in.v",
     "rtl/ddr_out.v",
+    "rtl/clock_forward.v",
     "rtl/async_fifo.v",
     "rtl/settings_sync.v",
     "rtl/status_sync.v",

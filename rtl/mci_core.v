@@ -585,19 +585,15 @@ module mci_core (
     ) u_ddr_out (
         .clk       (video_clk_free),
         .hold_clk  (video_clk_output),
+        .rst_n     (video_rst_n),
         .rise_data ({out_valid, out_y}),
         .fall_data ({out_frame_start, out_c}),
         .pin       ({vout_ctl, vout_data})
     );
 
-    ddr_out #(
-        .WIDTH (1)
-    ) u_ddr_clock (
-        .clk       (video_clk_free),
-        .hold_clk  (video_clk_free),
-        .rise_data (1'b1),
-        .fall_data (1'b0),
-        .pin       (clk_vid_out)
+    clock_forward u_ddr_clock (
+        .clk (video_clk_free),
+        .pin (clk_vid_out)
     );
 
 endmodule
