@@ -25,7 +25,7 @@ all: place
 key = $(firstword $(shell { echo '$(1)'; cat $(2) /dev/null; } | sha256sum))
 
 KEY_synth := $(call key,$(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(VERILOG_FILES) $(SDC_FILES) tools/synth.tcl)
-KEY_floorplan := $(call key,$(KEY_synth),flow/config.mk flow/outline.tcl flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_replace.tcl)
+KEY_floorplan := $(call key,$(KEY_synth),flow/config.mk flow/ddr_keep.tcl flow/outline.tcl flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_replace.tcl)
 KEY_macro := $(call key,$(KEY_floorplan),flow/macro_place.tcl flow/regions.tcl)
 KEY_tapcell := $(call key,$(KEY_macro),flow/tapcell.tcl)
 KEY_pdn := $(call key,$(KEY_tapcell),flow/pdn.tcl)

@@ -46,6 +46,8 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Floorplan
+# The video DDR output cells are held before the first repair.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ddr_keep.tcl
 # Die and core come from flow/outline.tcl, the pads from the pad ring script.
 export DIE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl die)
 export CORE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl core)

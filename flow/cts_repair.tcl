@@ -159,6 +159,35 @@ foreach gate $stream_gates {
     utl::info FLW 765 [format "%s moved from %.3f to %.3f ns, %d chain cells removed." [$gate getName] $start [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] $removed]
 }
 
+# Video DDR output
+# The tree has now connected the launch registers, their clock inverters and
+# the forwarded clock's delay, which are held from here on as the output
+# cells are. The tree step clones clock inverters under new names, so each
+# falling-edge register's inverter is found as the driver of its clock pin.
+# Each cell's leaf and latency go to a report, since the window at the pins
+# rests on their common path.
+set ddr_launch [get_cells {u_core.u_ddr_out.g_bit*.rise_launch* u_core.u_ddr_out.g_bit*.fall_launch*}]
+set ddr_inverters {}
+foreach pin [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.fall_launch*] -filter "name == CLK"] {
+    lappend ddr_inverters [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+set ddr_clocked [concat $ddr_launch $ddr_inverters [get_cells u_core.u_ddr_clock.u_delay]]
+if {[llength $ddr_clocked] != 34} {
+    utl::error FLW 772 "DDR output: [llength $ddr_clocked] of 34 clocked cells found."
+}
+set_dont_touch $ddr_clocked
+set ddr_file [open $::env(REPORTS_DIR)/4_cts_ddr_out.rpt w]
+puts $ddr_file [format "%-48s %-36s %8s" pin leaf latency_ns]
+foreach pin [get_pins -of_objects $ddr_clocked -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    puts $ddr_file [format "%-48s %-36s %8.3f" [get_full_name $pin] [get_full_name [get_cells -of_objects $driver]] \
+        [get_property $pin arrival_max_rise]]
+}
+close $ddr_file
+
 # Repair
 repair_timing_helper
 
