@@ -6,6 +6,7 @@ module clock_forward (
 );
 
     wire delayed;
+    wire offset;
     wire trimmed;
     wire combined;
 
@@ -14,8 +15,13 @@ module clock_forward (
         .X (delayed)
     );
 
-    (* keep *) sg13g2_buf_2 u_trim (
+    (* keep *) sg13g2_dlygate4sd2_1 u_offset (
         .A (delayed),
+        .X (offset)
+    );
+
+    (* keep *) sg13g2_buf_2 u_trim (
+        .A (offset),
         .X (trimmed)
     );
 
