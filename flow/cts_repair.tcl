@@ -160,12 +160,9 @@ foreach gate $stream_gates {
 }
 
 # Video DDR output
-# The tree has now connected the launch registers, their clock inverters and
-# the forwarded clock's delay, which are held from here on as the output
-# cells are. The tree step clones clock inverters under new names, so each
-# falling-edge register's inverter is found as the driver of its clock pin.
-# Each cell's leaf and latency go to a report, since the window at the pins
-# rests on their common path.
+# The tree step clones clock inverters under new names, so each falling-edge
+# register's inverter is found as the driver of its clock pin.
+set block [ord::get_db_block]
 set ddr_launch [get_cells {u_core.u_ddr_out.g_bit*.rise_launch* u_core.u_ddr_out.g_bit*.fall_launch*}]
 set ddr_inverters {}
 foreach pin [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.fall_launch*] -filter "name == CLK"] {
@@ -175,15 +172,171 @@ set ddr_clocked [concat $ddr_launch $ddr_inverters [get_cells u_core.u_ddr_clock
 if {[llength $ddr_clocked] != 34} {
     utl::error FLW 772 "DDR output: [llength $ddr_clocked] of 34 clocked cells found."
 }
+
+# Tree pins of the stage: the forwarded clock's delay, the rising-edge
+# registers and the falling-edge inverters, in that order
+set ddr_sinks [list [get_pins u_core.u_ddr_clock.u_delay/A]]
+foreach pin [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.rise_launch*] -filter "name == CLK"] {
+    lappend ddr_sinks $pin
+}
+foreach inverter $ddr_inverters {
+    lappend ddr_sinks [get_pins [get_full_name $inverter]/A]
+}
+
+proc db_iterm {pin} {
+    set name [get_full_name $pin]
+    set split [string last / $name]
+    [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# One branch for the stage
+# The tree builder spreads these pins over leaves that part about a
+# nanosecond up the tree, so the 5% derates act on that much tree on either
+# side of the window. They are moved onto one branch buffer of their own,
+# with a leaf for every eight pins by height, so that only the leaf is left
+# unshared.
+proc centre {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set box [[[db_iterm $pin] getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+}
+
+proc new_clock_cell {master name input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set rise_pins [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.rise_launch*] -filter "name == CLK"]
+set fall_pins [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.fall_launch*] -filter "name == CLK"]
+set half_period [expr {[get_property [get_clocks vid_clk] period] / 2}]
+set edge_gap [expr {[mean_arrival $fall_pins] - $half_period - [mean_arrival $rise_pins]}]
+set ddr_before [mean_arrival $rise_pins]
+
+set old_drivers {}
+set by_height {}
+foreach pin $ddr_sinks {
+    set iterm [db_iterm $pin]
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [lsearch -exact $old_drivers [$other getInst]] < 0} {
+            lappend old_drivers [$other getInst]
+        }
+    }
+    lappend by_height [list [lindex [centre [list $pin]] 1] $pin]
+}
+set ddr_sinks [lmap entry [lsort -integer -index 0 $by_height] { lindex $entry 1 }]
+
+set old_net [[db_iterm [lindex $ddr_sinks 0]] getNet]
+lassign [centre $ddr_sinks] x y
+set branch [new_clock_cell sg13g2_buf_8 clkbuf_ddr_branch $old_net $x $y]
+for {set first 0} {$first < [llength $ddr_sinks]} {incr first 8} {
+    set group [lrange $ddr_sinks $first [expr {$first + 7}]]
+    lassign [centre $group] x y
+    set leaf [new_clock_cell sg13g2_buf_8 clkbuf_ddr_leaf_[expr {$first / 8}] [[$branch findITerm X] getNet] $x $y]
+    foreach pin $group {
+        set iterm [db_iterm $pin]
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm X] getNet]
+    }
+}
+
+# Branch source
+# The port registers of vid_clk must lie within 0.6 ns of the mean latency
+# of all its registers, and the falling-edge registers come about 0.7 ns
+# after the rising-edge ones at the slow corner, where the input pad passes
+# a falling edge slower. The branch is fed from the net above the stage's
+# old leaves that puts the rising-edge registers nearest half that gap
+# ahead of the mean, among those of the same polarity with room for one
+# more load under the fanout limit of 8.
+set vid_pins [get_pins -of_objects [all_registers -rise_clock [get_clocks vid_clk]] -filter "name == CLK"]
+set ddr_target [expr {[mean_arrival $vid_pins] - $edge_gap / 2}]
+set ddr_source ""
+set parity 0
+set upstream $old_net
+for {set level 0} {$level < 32} {incr level} {
+    set driver ""
+    foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        break
+    }
+    if {[inverts $driver]} {
+        set parity [expr {1 - $parity}]
+    }
+    set upstream [[$driver findITerm A] getNet]
+    if {$parity == 0 && [llength [$upstream getITerms]] <= 8} {
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $upstream
+        estimate_parasitics -placement
+        set gap [expr {abs([mean_arrival $rise_pins] - $ddr_target)}]
+        if {$ddr_source eq "" || $gap < [lindex $ddr_source 1]} {
+            set ddr_source [list $upstream $gap]
+        }
+    }
+}
+if {$ddr_source eq ""} {
+    utl::error FLW 773 "DDR output: no tree net above [$old_net getName]."
+}
+[$branch findITerm A] disconnect
+[$branch findITerm A] connect [lindex $ddr_source 0]
+
+# Old leaves and chain cells that now drive nothing
+set removed 0
+foreach driver $old_drivers {
+    while {$driver ne ""} {
+        set out [[$driver findITerm [expr {[inverts $driver] ? "Y" : "X"}]] getNet]
+        if {$out ne "NULL" && [llength [$out getITerms]] > 1} {
+            break
+        }
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+        incr removed
+        set driver ""
+        if {[llength [$above getITerms]] == 1} {
+            set driver [[lindex [$above getITerms] 0] getInst]
+            if {![string match clkbuf_* [$driver getName]]} {
+                set driver ""
+            }
+        }
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 774 [format "DDR output: %d tree pins on one branch from %s; rising-edge registers at %.3f ns before, %.3f after, aim %.3f (vid_clk mean less half the %.3f ns edge gap); %d old tree cells removed." \
+    [llength $ddr_sinks] [[lindex $ddr_source 0] getName] $ddr_before [mean_arrival $rise_pins] $ddr_target $edge_gap $removed]
+
+# The stage is held from here on, as its output cells are. Each tree pin's
+# leaf and latency go to a report.
 set_dont_touch $ddr_clocked
 set ddr_file [open $::env(REPORTS_DIR)/4_cts_ddr_out.rpt w]
-puts $ddr_file [format "%-48s %-36s %8s" pin leaf latency_ns]
-foreach pin [get_pins -of_objects $ddr_clocked -filter "direction == input"] {
-    if {![sta::is_clock $pin]} {
-        continue
-    }
+puts $ddr_file [format "%-52s %-24s %8s" pin leaf latency_ns]
+foreach pin $ddr_sinks {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    puts $ddr_file [format "%-48s %-36s %8.3f" [get_full_name $pin] [get_full_name [get_cells -of_objects $driver]] \
+    puts $ddr_file [format "%-52s %-24s %8.3f" [get_full_name $pin] [get_full_name [get_cells -of_objects $driver]] \
         [get_property $pin arrival_max_rise]]
 }
 close $ddr_file
