@@ -236,3 +236,30 @@ Found while writing the specification
      - Stated as the outcome: those lines may be dropped with the overrun flag,
        and the next frame start realigns both streams.
      - ``errors``
+
+First full pass
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock is the data of the output muxes, so the 5% derates act on
+       the 3 ns of tree from clk_vid_in to their selects with no common-path
+       credit, and the pad rises slower than it falls: -0.632 ns of setup at
+       the slow corner and -0.228 ns at typical.
+     - high
+     - Each bit is launched by a rising-edge and a falling-edge register
+       beside the east pads, combined by an XOR, with the forwarded clock
+       through the same XOR and drive cells from the same clock branch. Delay
+       cells after the rising registers and in the forwarded clock centre
+       each edge's window (specification, Video output window).
+     - sign-off slack check, ``output_setup`` and ``output_hold`` in func at
+       every corner (run record ``ddr_output.rst``); the bench's DDR output
+       sampling for the same-edge relation

@@ -159,7 +159,7 @@ Units and pipeline
      -
      -
    * - DDR capture and output
-     - ``ddr_in``, ``ddr_out``
+     - ``ddr_in``, ``ddr_out``, ``clock_forward``
      - vid
      - stream, output
    * - Stream receivers (parse, pack)
@@ -410,11 +410,96 @@ passes a falling edge about 0.6 ns later than a rising one, so the falling-edge
 capture flops are the latest of the video domain's port registers, which must
 lie within 0.6 ns of the domain's mean latency. The stream gates therefore
 take their clock about 0.2 ns earlier in the tree than balancing would put it. The DDR outputs
-come from a clock-selected mux per pin, with the forwarded clock through the
-same cells. Of the 1.5 ns output window, the 0.6 ns setup uncertainty and the
-pad's rise and fall asymmetry with OCV (about 0.7 ns at 10 pF) leave about
-0.2 ns for the muxes and the tree, so the output cells are matched and placed
-alike.
+are launched beside the east pads, as the next subsection describes.
+
+Video output window
+~~~~~~~~~~~~~~~~~~~
+
+Each output bit has a rising-edge and a falling-edge launch register on the
+free video clock, and the pin is their XOR. At the rising edge the rising
+register takes the rise data XOR the falling register, and at the falling
+edge the falling register takes the fall data XOR the rising register, so
+only one XOR input moves at each edge and the pin carries no glitch. The fall
+data is held from the rising edge that starts its cycle, so Y_k is on the pin
+while the clock is high and C_k in the low phase that follows. Each falling
+register has its own clock inverter. The forwarded clock leaves the same
+clock branch through two delay cells and then the XOR (other input low) and
+drive cell that every data bit uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cells after the branch leaf
+   * - Rise data
+     - launch register, ``sg13g2_dlygate4sd2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
+   * - Fall data
+     - clock inverter, launch register, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
+   * - Forwarded clock
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
+
+The pins must see data minus clock within [-1.45, +0.9] ns at each edge:
+the 1.5 ns window less 0.6 ns of setup uncertainty on the late side and
+0.05 ns of hold uncertainty on the early side. Every cell of the three paths
+above is unshared, about 5 ns at the slow corner, and the 5% derates on both
+sides take about 0.5 ns from each check. The tree above the stage's own
+branch buffer is shared and earns common-path credit (0.14 to 0.30 ns).
+
+The output pad is slower on a rising edge than on a falling one. With the
+drive cell ahead of it the pad gives, into 10 pF and before derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rise (ns)
+     - Fall (ns)
+     - Difference (ns)
+   * - Slow
+     - 4.11
+     - 3.91
+     - 0.20
+   * - Typical
+     - 2.53
+     - 2.18
+     - 0.35
+   * - Fast
+     - 1.81
+     - 1.45
+     - 0.36
+
+At the clock's rising edge a rising data bit matches the clock and a falling
+one comes early by that difference. At the falling edge a rising bit comes
+late by the same amount. The offsets therefore differ by edge: the rising
+register's clock-to-output plus its delay cell (about 0.7 ns at slow) and the
+falling register's inverter and clock-to-output (about 0.35 ns) are set
+against the forwarded clock's 0.9 ns of delay cells. The falling register
+sees its edge about 0.7 ns after the rising one at the slow corner, because
+the input pad passes a falling edge slower, and that comes on top of its
+offset.
+
+The sign-off run of the slack, clocks and electrical checks on the layout
+of the stage's last change gives these output margins (worst bit and edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - Slow
+     - 0.316
+     - 0.357
+   * - Typical
+     - 0.341
+     - 0.618
+   * - Fast
+     - 0.389
+     - 0.746
+
+The timing session of the stage alone on a hand-built tree, with no wires,
+gives 0.20 to 0.95 ns by edge and corner. The layout adds the scan launch
+registers' slower clock-to-output and the skew between the branch's leaves.
 
 Sign-off
 --------

@@ -1,0 +1,121 @@
+Video output window with per-edge launch registers
+==================================================
+
+The freeze pass missed the video output window by 0.632 ns of setup at the
+slow corner and 0.228 ns at typical. Each output mux switched on the clock
+itself, so the path ran from clk_vid_in through about 3 ns of tree to the mux
+select and out through the pad, against the forwarded clock through another
+leaf. The timer gives no common-path credit where the clock is the data, and
+the 5% derates acted on the whole tree. The pad also rose 4.48 ns and fell
+3.97 ns into 10 pF behind the mux's slow edge.
+
+We now launch each bit from a rising-edge and a falling-edge register on the
+free video clock, combined by an XOR, and forward the clock through the same
+XOR and drive cells (specification, Video output window). A delay cell after
+each rising register and two in the forwarded clock set the offsets. After
+the clock tree, the repair hook moves the 23 clock pins of the stage onto one
+branch buffer with three leaves, and holds the stage's cells and output nets
+against repair.
+
+Common-path credit before layout
+--------------------------------
+
+``tests/ddr_out_crpr/crpr.tcl`` times two bits of the stage and the forwarded
+clock on a hand-built buffer tree in OpenROAD's timer, with the kit's Liberty
+at each corner (``CORNER=slow openroad -no_init -exit
+tests/ddr_out_crpr/crpr.tcl``). It is a timing session, not a check. At the
+slow corner, with the clock paths expanded:
+
+.. code-block:: text
+
+   0.097    0.918 ^ u_branch/X (sg13g2_buf_8)
+   0.133    1.051 ^ u_leaf_b/X (sg13g2_buf_4)
+   ...
+   4.321    6.354 ^ u_pad_vout_1/pad (sg13g2_IOPadOut30mA)
+  -0.600    5.405   clock uncertainty
+   0.139    5.544   clock reconvergence pessimism
+
+   slow rise-edge launch: setup 0.690 ns, hold 0.270 ns
+   slow fall-edge launch: setup 0.778 ns, hold 0.204 ns
+   typ rise-edge launch: setup 0.771 ns, hold 0.509 ns
+   typ fall-edge launch: setup 0.622 ns, hold 0.691 ns
+   fast rise-edge launch: setup 0.811 ns, hold 0.673 ns
+   fast fall-edge launch: setup 0.577 ns, hold 0.946 ns
+
+The credit is 0.139 ns on the rising edge and 0.211 ns on the falling edge,
+where the input pad is slower.
+
+Layouts
+-------
+
+Each layout was built with ``make gds NUM_CORES=4`` and checked with
+``signoff run signoff/mci_chip.toml --only slack,clocks,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Setup slow / typ / fast (ns)
+     - Hold slow / typ / fast (ns)
+     - vid_clk port skew (ns)
+   * - Freeze pass
+     - muxes with the clock on the select
+     - -0.632 / -0.228 / met
+     - met
+     - 0.590
+   * - 1
+     - launch registers, tree as built
+     - 0.053 / 0.219 / 0.308
+     - 0.535 / 0.688 / 0.797
+     - 0.707
+   * - 2
+     - one clock branch for the stage, output nets held
+     - 0.005 / 0.182 / 0.289
+     - 0.620 / 0.736 / 0.828
+     - 0.727
+   * - 3
+     - branch fed to put the registers about the vid_clk mean
+     - 0.082 / 0.210 / 0.302
+     - 0.689 / 0.780 / 0.861
+     - 0.668
+   * - 4
+     - 0.3 ns more delay in the forwarded clock
+     - 0.316 / 0.341 / 0.389
+     - 0.357 / 0.618 / 0.746
+     - 0.735
+
+In layout 1 the tree put the forwarded clock's delay on a leaf 0.38 ns
+earlier than some launch registers, the two paths parted 1.2 ns up the tree,
+and repair put hold and rebuffering cells between the drive cells and the
+pads. Layout 2 had one leaf net too long (233 ps of clock slew at typical),
+and the registers 0.44 ns later than before. In layout 3 the common path
+ended at the branch buffer (0.305 ns of credit), but the data was about
+0.3 ns later than in the timing session, from the scan registers' slower
+clock-to-output and the skew between leaves, so setup had 0.08 ns against
+0.69 ns of hold. Layout 4 moves the clock by that much. Its slow setup path:
+
+.. code-block:: text
+
+   clkbuf_ddr_branch/X ... fall_launch/Q ... u_pad_vout_data_5.u_cell/pad
+   0.316 slack (MET), output_setup/func/slow_1p08V_125C
+
+What fails
+----------
+
+In layout 4 the clocks check fails on the vid_clk port skew, 0.735 ns
+against 0.6. The mean of all vid_clk sinks came out at 2.958 ns, and the
+falling-edge capture registers of u_ddr_next and u_ddr_prev lie up to 0.74 ns
+above it, as in every layout of this series (0.64 to 0.68 ns in layouts 1 to
+3), while the freeze pass had 0.59 ns. In layout 4 the rising-edge launch
+registers also came out 0.64 ns under the mean: the hook aims with the
+flow's placement estimate, which put them 0.3 ns later than sign-off does.
+The slack check also fails on test-mode hold in the west strip (-0.143 ns at
+slow, u_fifo_prev to the line writer), which layout 3 did not have and which
+the stage does not touch. The electrical check fails only on the pending
+capacitance row, since none of these layouts has those three buffers.
+
+Not run here: the whole sign-off, the gate-level runs, equivalence, the scan
+shift simulation and the four-state reset check on the layout netlist. The
+bench (17 of 17) and the four-state reset check on the RTL pass after each
+RTL change.
