@@ -1,8 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and first-word fall-through.
-// We write the storage on a clock gated by the push and read it through a mux
-// at the read pointer. Both resets must come from one source and be released
-// on each side's own clock, so a reset of either side empties both sides
-// before either side takes new data.
+// We write each storage word on a clock gated by a push into that word and
+// read the words through a mux at the read pointer. Both resets must come
+// from one source and be released on each side's own clock, so a reset of
+// either side empties both sides before either side takes new data.
 module async_fifo #(
     parameter WIDTH         = 8,
     parameter ADDRESS_WIDTH = 3
@@ -36,7 +36,6 @@ module async_fifo #(
     wire [ADDRESS_WIDTH:0] read_binary_synced;
     wire [ADDRESS_WIDTH:0] write_used;
     wire                   write_now;
-    wire                   storage_clk;
 
     reg  [ADDRESS_WIDTH:0] read_binary;
     reg  [ADDRESS_WIDTH:0] read_gray;
@@ -80,16 +79,26 @@ module async_fifo #(
     end
 
     // Storage
-    clock_gate u_storage_gate (
-        .clk         (write_clk),
-        .enable      (write_now),
-        .test_enable (scan_en),
-        .gated_clk   (storage_clk)
-    );
+    // Each word has a clock gate of its own, opened only by a push into that
+    // word, so a push clocks one word and not the whole array.
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_word
+            wire word_clk;
 
-    always @(posedge storage_clk) begin
-        storage[write_binary[ADDRESS_WIDTH-1:0]] <= write_data;
-    end
+            clock_gate u_word_gate (
+                .clk         (write_clk),
+                .enable      (write_now & (write_binary[ADDRESS_WIDTH-1:0] == i)),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            /* verilator lint_off MULTIDRIVEN */
+            always @(posedge word_clk) begin
+                storage[i] <= write_data;
+            end
+            /* verilator lint_on MULTIDRIVEN */
+        end
+    endgenerate
 
     // Read side
     sync_2ff #(

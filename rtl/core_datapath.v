@@ -183,6 +183,10 @@ module core_datapath #(
     wire [39:0]  blend_static_second;
     wire         push_probe;
 
+    // Compensated-row branches
+    wire         prev_clk_compensated;
+    wire         next_clk_compensated;
+
     // A conflict in either frame holds C0 of both
     assign advance = ~(prev_hold | next_hold);
 
@@ -375,8 +379,18 @@ module core_datapath #(
     );
 
     // Previous frame path
+    // The compensated rows' fetch, crossbar, extraction and interpolation run
+    // on a branch that only convert mode opens.
+    clock_gate u_prev_compensated_gate (
+        .clk         (clk_prev),
+        .enable      (convert),
+        .test_enable (scan_en),
+        .gated_clk   (prev_clk_compensated)
+    );
+
     fetch_engine u_prev_fetch (
         .clk             (clk_prev),
+        .clk_compensated (prev_clk_compensated),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .flush           (frame_start),
@@ -488,38 +502,41 @@ module core_datapath #(
     );
 
     fetch_crossbar u_prev_crossbar (
-        .clk         (clk_prev),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .fill        (prev_fill),
-        .request_ram (prev_request_ram),
-        .read_data   (prev_read_data),
-        .cache_a     (prev_cache_a),
-        .cache_b     (prev_cache_b),
-        .cache_s     (prev_cache_s)
+        .clk             (clk_prev),
+        .clk_compensated (prev_clk_compensated),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .fill            (prev_fill),
+        .request_ram     (prev_request_ram),
+        .read_data       (prev_read_data),
+        .cache_a         (prev_cache_a),
+        .cache_b         (prev_cache_b),
+        .cache_s         (prev_cache_s)
     );
 
     pixel_extract u_prev_extract (
-        .clk            (clk_prev),
-        .scan_en        (scan_en),
-        .mc_enable      (convert),
-        .c0_exit        (c0_exit),
-        .c1_valid       (c1_valid),
-        .c2_valid       (c2_valid),
-        .c3_valid       (c3_valid),
-        .extract_params (prev_params),
-        .cache_a        (prev_cache_a),
-        .cache_b        (prev_cache_b),
-        .cache_s        (prev_cache_s),
-        .samples_a      (prev_samples_a),
-        .samples_b      (prev_samples_b),
-        .static_pair    (prev_static_c4),
-        .weight         (prev_weight),
-        .half_y         (prev_half_y)
+        .clk             (clk_prev),
+        .clk_compensated (prev_clk_compensated),
+        .scan_en         (scan_en),
+        .mc_enable       (convert),
+        .c0_exit         (c0_exit),
+        .c1_valid        (c1_valid),
+        .c2_valid        (c2_valid),
+        .c3_valid        (c3_valid),
+        .extract_params  (prev_params),
+        .cache_a         (prev_cache_a),
+        .cache_b         (prev_cache_b),
+        .cache_s         (prev_cache_s),
+        .samples_a       (prev_samples_a),
+        .samples_b       (prev_samples_b),
+        .static_pair     (prev_static_c4),
+        .weight          (prev_weight),
+        .half_y          (prev_half_y)
     );
 
     halfpel_interp u_prev_interp (
         .clk              (clk_prev),
+        .clk_compensated  (prev_clk_compensated),
         .scan_en          (scan_en),
         .mc_enable        (convert),
         .c4_valid         (c4_valid),
@@ -533,8 +550,16 @@ module core_datapath #(
     );
 
     // Next frame path
+    clock_gate u_next_compensated_gate (
+        .clk         (clk_next),
+        .enable      (convert),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk_compensated)
+    );
+
     fetch_engine u_next_fetch (
         .clk             (clk_next),
+        .clk_compensated (next_clk_compensated),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .flush           (frame_start),
@@ -646,38 +671,41 @@ module core_datapath #(
     );
 
     fetch_crossbar u_next_crossbar (
-        .clk         (clk_next),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .fill        (next_fill),
-        .request_ram (next_request_ram),
-        .read_data   (next_read_data),
-        .cache_a     (next_cache_a),
-        .cache_b     (next_cache_b),
-        .cache_s     (next_cache_s)
+        .clk             (clk_next),
+        .clk_compensated (next_clk_compensated),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .fill            (next_fill),
+        .request_ram     (next_request_ram),
+        .read_data       (next_read_data),
+        .cache_a         (next_cache_a),
+        .cache_b         (next_cache_b),
+        .cache_s         (next_cache_s)
     );
 
     pixel_extract u_next_extract (
-        .clk            (clk_next),
-        .scan_en        (scan_en),
-        .mc_enable      (convert),
-        .c0_exit        (c0_exit),
-        .c1_valid       (c1_valid),
-        .c2_valid       (c2_valid),
-        .c3_valid       (c3_valid),
-        .extract_params (next_params),
-        .cache_a        (next_cache_a),
-        .cache_b        (next_cache_b),
-        .cache_s        (next_cache_s),
-        .samples_a      (next_samples_a),
-        .samples_b      (next_samples_b),
-        .static_pair    (next_static_c4),
-        .weight         (next_weight),
-        .half_y         (next_half_y)
+        .clk             (clk_next),
+        .clk_compensated (next_clk_compensated),
+        .scan_en         (scan_en),
+        .mc_enable       (convert),
+        .c0_exit         (c0_exit),
+        .c1_valid        (c1_valid),
+        .c2_valid        (c2_valid),
+        .c3_valid        (c3_valid),
+        .extract_params  (next_params),
+        .cache_a         (next_cache_a),
+        .cache_b         (next_cache_b),
+        .cache_s         (next_cache_s),
+        .samples_a       (next_samples_a),
+        .samples_b       (next_samples_b),
+        .static_pair     (next_static_c4),
+        .weight          (next_weight),
+        .half_y          (next_half_y)
     );
 
     halfpel_interp u_next_interp (
         .clk              (clk_next),
+        .clk_compensated  (next_clk_compensated),
         .scan_en          (scan_en),
         .mc_enable        (convert),
         .c4_valid         (c4_valid),

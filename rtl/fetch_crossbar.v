@@ -4,6 +4,7 @@
 // that were filled. Merged requests fill entries of two rows from one read.
 module fetch_crossbar (
     input  wire         clk,
+    input  wire         clk_compensated,
     input  wire         rst_n,
     input  wire         scan_en,
 
@@ -20,6 +21,10 @@ module fetch_crossbar (
     reg  [5:0]  fill_c2;
     wire [59:0] row_data [0:2];
     wire [59:0] entry_data [0:5];
+
+    // Rows a and b and their entries serve compensated rows only, so they
+    // are clocked from the compensated branch.
+    localparam [2:0] ROW_COMPENSATED = 3'b011;
 
     // Fill control for C1 and C2
     always @(posedge clk or negedge rst_n) begin
@@ -40,8 +45,10 @@ module fetch_crossbar (
             reg  [5:0] ram_c1;
             reg  [5:0] ram_c2;
 
+            wire       row_clk = ROW_COMPENSATED[row] ? clk_compensated : clk;
+
             clock_gate u_c1_gate (
-                .clk         (clk),
+                .clk         (row_clk),
                 .enable      (fill[2*row] | fill[2*row+1]),
                 .test_enable (scan_en),
                 .gated_clk   (c1_clk)
@@ -52,7 +59,7 @@ module fetch_crossbar (
             end
 
             clock_gate u_c2_gate (
-                .clk         (clk),
+                .clk         (row_clk),
                 .enable      (fill_c1[2*row] | fill_c1[2*row+1]),
                 .test_enable (scan_en),
                 .gated_clk   (c2_clk)
@@ -80,8 +87,10 @@ module fetch_crossbar (
             wire        entry_clk;
             reg  [59:0] word;
 
+            wire        branch_clk = ROW_COMPENSATED[entry / 2] ? clk_compensated : clk;
+
             clock_gate u_entry_gate (
-                .clk         (clk),
+                .clk         (branch_clk),
                 .enable      (fill_c2[entry]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)

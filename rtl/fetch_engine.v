@@ -5,6 +5,7 @@
 // that are still on their way. C0 holds the six requests until all are served.
 module fetch_engine (
     input  wire        clk,
+    input  wire        clk_compensated,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        flush,
@@ -38,7 +39,9 @@ module fetch_engine (
 );
 
     wire        s3_clk;
+    wire        s3_compensated_clk;
     wire        c0_clk;
+    wire        c0_compensated_clk;
     wire        tag_a_clk;
     wire        tag_b_clk;
     wire        tag_s_clk;
@@ -179,6 +182,25 @@ module fetch_engine (
     assign slot_a_next = y_a[10] ? 4'd0 : ((y_a[9:0] > last_line) ? 4'd11 : slot_wrap(slot_sum_a));
     assign slot_b_next = y_b[10] ? 4'd0 : ((y_b[9:0] > last_line) ? 4'd11 : slot_wrap(slot_sum_b));
 
+    // The compensated rows' fields sit on the compensated branch, which
+    // runs in convert mode only.
+    clock_gate u_s3_compensated_gate (
+        .clk         (clk_compensated),
+        .enable      (advance & s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s3_compensated_clk)
+    );
+
+    always @(posedge s3_compensated_clk) begin
+        s3_start <= window_start;
+        s3_y_index <= y_index;
+        s3_c_mode <= {right, left};
+        s3_weight <= {odd, dx[0]};
+        s3_half_y <= dy[0];
+        s3_slot_a <= slot_a_next;
+        s3_slot_b <= slot_b_next;
+    end
+
     clock_gate u_s3_gate (
         .clk         (clk),
         .enable      (advance & s2_valid),
@@ -187,13 +209,6 @@ module fetch_engine (
     );
 
     always @(posedge s3_clk) begin
-        s3_start <= window_start;
-        s3_y_index <= y_index;
-        s3_c_mode <= {right, left};
-        s3_weight <= {odd, dx[0]};
-        s3_half_y <= dy[0];
-        s3_slot_a <= slot_a_next;
-        s3_slot_b <= slot_b_next;
         s3_slot_s <= tile_slot;
         s3_word_s <= tile_word;
         s3_offset_s <= tile_offset;
@@ -260,7 +275,7 @@ module fetch_engine (
     end
 
     clock_gate u_tag_a_gate (
-        .clk         (clk),
+        .clk         (clk_compensated),
         .enable      (enter & need_a),
         .test_enable (scan_en),
         .gated_clk   (tag_a_clk)
@@ -273,7 +288,7 @@ module fetch_engine (
     end
 
     clock_gate u_tag_b_gate (
-        .clk         (clk),
+        .clk         (clk_compensated),
         .enable      (enter & need_b),
         .test_enable (scan_en),
         .gated_clk   (tag_b_clk)
@@ -317,6 +332,21 @@ module fetch_engine (
         end
     end
 
+    clock_gate u_c0_compensated_gate (
+        .clk         (clk_compensated),
+        .enable      (enter),
+        .test_enable (scan_en),
+        .gated_clk   (c0_compensated_clk)
+    );
+
+    always @(posedge c0_compensated_clk) begin
+        {half_a, ram_a} <= slot_decode(s3_slot_a);
+        {half_b, ram_b} <= slot_decode(s3_slot_b);
+        c0_word0 <= word0;
+        c0_word1 <= word1;
+        c0_params[16:3] <= {start_offset, word0[0], s3_y_index, s3_c_mode, s3_weight, s3_half_y};
+    end
+
     clock_gate u_c0_gate (
         .clk         (clk),
         .enable      (enter),
@@ -325,11 +355,7 @@ module fetch_engine (
     );
 
     always @(posedge c0_clk) begin
-        {half_a, ram_a} <= slot_decode(s3_slot_a);
-        {half_b, ram_b} <= slot_decode(s3_slot_b);
         {half_s, ram_s} <= slot_decode(s3_slot_s);
-        c0_word0 <= word0;
-        c0_word1 <= word1;
         c0_word_s0 <= s3_word_s;
         c0_word_s1 <= word_s1;
         c0_same[6] <= s3_slot_a == s3_slot_b;
@@ -339,7 +365,7 @@ module fetch_engine (
         c0_same[2] <= (s3_slot_b == s3_slot_s) & (word0 == s3_word_s);
         c0_same[1] <= (s3_slot_b == s3_slot_s) & (word0 == word_s1);
         c0_same[0] <= (s3_slot_b == s3_slot_s) & (word1 == s3_word_s);
-        c0_params <= {start_offset, word0[0], s3_y_index, s3_c_mode, s3_weight, s3_half_y, s3_offset_s, s3_word_s[0]};
+        c0_params[2:0] <= {s3_offset_s, s3_word_s[0]};
     end
 
     // Requests to the bank arbiter

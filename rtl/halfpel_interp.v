@@ -4,6 +4,7 @@
 // averaged on a vertical half pel. Pairs are {Y1, Cr, Y0, Cb}, ten bits each.
 module halfpel_interp (
     input  wire        clk,
+    input  wire        clk_compensated,
     input  wire        scan_en,
     input  wire        mc_enable,
     input  wire        c4_valid,
@@ -72,7 +73,7 @@ module halfpel_interp (
 
     // Horizontal stage
     clock_gate u_a_gate (
-        .clk         (clk),
+        .clk         (clk_compensated),
         .enable      (c4_valid & mc_enable),
         .test_enable (scan_en),
         .gated_clk   (a_clk)
@@ -84,7 +85,7 @@ module halfpel_interp (
     end
 
     clock_gate u_b_gate (
-        .clk         (clk),
+        .clk         (clk_compensated),
         .enable      (c4_valid & mc_enable & half_y_in),
         .test_enable (scan_en),
         .gated_clk   (b_clk)

@@ -5,6 +5,7 @@
 // x and x+1. The extraction parameters travel with the tile from C0 to C3.
 module pixel_extract (
     input  wire         clk,
+    input  wire         clk_compensated,
     input  wire         scan_en,
     input  wire         mc_enable,
 
@@ -118,7 +119,7 @@ module pixel_extract (
 
     // Compensated rows
     clock_gate u_a_gate (
-        .clk         (clk),
+        .clk         (clk_compensated),
         .enable      (c3_valid & mc_enable),
         .test_enable (scan_en),
         .gated_clk   (a_clk)
@@ -131,7 +132,7 @@ module pixel_extract (
     end
 
     clock_gate u_b_gate (
-        .clk         (clk),
+        .clk         (clk_compensated),
         .enable      (c3_valid & mc_enable & params_c3[3]),
         .test_enable (scan_en),
         .gated_clk   (b_clk)
