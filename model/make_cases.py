@@ -246,6 +246,10 @@ def case_passthrough():
     return case_workload("passthrough", model.MODE_PASS_PREV, seed=2)
 
 
+def case_passthrough_next():
+    return case_workload("passthrough_next", model.MODE_PASS_NEXT, seed=13)
+
+
 def case_idle():
     case = Case("idle", 3)
     case.read(model.ADDR_CTRL)
@@ -808,6 +812,7 @@ CASES = {
     "edges": case_edges,
     "leading": case_leading,
     "stopping": case_stopping,
+    "passthrough_next": case_passthrough_next,
 }
 
 

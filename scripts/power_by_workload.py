@@ -13,9 +13,13 @@ ANNOTATED_MIN = 0.95
 RAM_COUNT = 14
 CLOCK_GATE = "sg13g2_slgcp_1"
 
-# The passthrough run passes the previous frame, so the next frame's six
-# RAMs must stay off.
-PASSTHROUGH_OFF = "u_next_ram_"
+# Limits on standard-cell power by run, as a share of the workload's
+LIMITS = {"idle": IDLE_LIMIT, "stopping": IDLE_LIMIT,
+          "passthrough": PASSTHROUGH_LIMIT, "passthrough_next": PASSTHROUGH_LIMIT}
+
+# Each pass-through run passes one frame, so the other frame's six RAMs
+# must stay off.
+PASSTHROUGH_OFF = {"passthrough": "u_next_ram_", "passthrough_next": "u_prev_ram_"}
 
 
 class Failure(Exception):
@@ -315,8 +319,9 @@ def ram_instance(path):
 def command_report(arguments):
     folder = Path(arguments.dir)
     runs = arguments.runs
-    if "workload" not in runs:
-        fail("the workload run is needed for the ratios")
+    for run in ["workload"] + sorted(LIMITS):
+        if run not in runs:
+            fail(f"the {run} run is missing, so its figures cannot be judged")
     period_ns = arguments.period_ns
     misses = []
 
@@ -358,8 +363,9 @@ def command_report(arguments):
             enables[ram_instance(path)] = int(values[0][0])
         if sorted(enables) != sorted(duty):
             fail(f"{run}: the RAMs of the simulation and of the layout differ")
-        if len([ram for ram in enables if PASSTHROUGH_OFF in ram]) != 6:
-            fail(f"{run}: not six RAMs named {PASSTHROUGH_OFF}*")
+        for frame in PASSTHROUGH_OFF.values():
+            if len([ram for ram in enables if frame in ram]) != 6:
+                fail(f"{run}: not six RAMs named {frame}*")
 
         figures_by_run[run] = {
             "total": total,
@@ -387,7 +393,7 @@ def command_report(arguments):
         figures_run = figures_by_run[run]
         cell_ratio = figures_run["cells"] / full["cells"]
         total_ratio = figures_run["total"] / full["total"]
-        limit = {"idle": IDLE_LIMIT, "stopping": IDLE_LIMIT, "passthrough": PASSTHROUGH_LIMIT}.get(run)
+        limit = LIMITS.get(run)
         output.append(f"Run {run}: window {figures_run['window_ns'] / 1000:.1f} us "
                       f"({figures_run['window_ns'] / period_ns:.0f} core cycles), "
                       f"{100 * figures_run['annotated']:.1f}% of pins annotated")
@@ -395,7 +401,9 @@ def command_report(arguments):
         rows = [("Standard cells", figures_run["cells"], cell_ratio, limit),
                 ("RAMs", figures_run["macro"], figures_run["macro"] / full["macro"], None),
                 ("Pads", figures_run["pad"], figures_run["pad"] / full["pad"], None),
-                ("Total", figures_run["total"], total_ratio, PASSTHROUGH_LIMIT if run == "passthrough" else None)]
+                ("Core", figures_run["cells"] + figures_run["macro"],
+                 (figures_run["cells"] + figures_run["macro"]) / (full["cells"] + full["macro"]), None),
+                ("Total", figures_run["total"], total_ratio, None)]
         for label, value, ratio, row_limit in rows:
             limit_text = f"{100 * row_limit:.0f}%" if row_limit else ""
             output.append(f"  {label:16} {1000 * value:9.3f} {100 * ratio:12.1f}% {limit_text:>7}")
@@ -406,7 +414,7 @@ def command_report(arguments):
             accesses = figures_run["enables"][ram]
             high = figures_run["high_cycles"][ram]
             output.append(f"  {ram:42} {accesses:9d} {high:11.0f}")
-            must_be_off = run in ("idle", "stopping") or (run == "passthrough" and PASSTHROUGH_OFF in ram)
+            must_be_off = run in ("idle", "stopping") or (run in PASSTHROUGH_OFF and PASSTHROUGH_OFF[run] in ram)
             if must_be_off and (accesses or high >= 0.5):
                 misses.append(f"{run}: {ram} enabled ({accesses} accesses, A_MEN high for {high:.0f} cycles)")
         output.append("")
@@ -418,6 +426,238 @@ def command_report(arguments):
     Path(arguments.out).write_text(text)
     print(text, end="")
     return 1 if misses else 0
+
+
+# Power by unit and by clock tree
+def unit_of(name):
+    parts = name.split(".")
+    if parts[0].startswith("u_pad"):
+        return "pads"
+    if parts[0] == "u_core":
+        parts = parts[1:]
+    if len(parts) < 2:
+        return "top"
+    if parts[0] == "u_datapath" and len(parts) > 2 and parts[1].startswith("u_"):
+        return f"{parts[0]}.{parts[1]}"
+    return parts[0]
+
+
+def clock_graph(netlist, liberty):
+    """Parent node of every clock-tree cell and clock sink.
+
+    A node is a clock gate or a clock source (pad or port). Each cell on a
+    clock path and each clocked cell is given the nearest node above it."""
+    cells = read_liberty(liberty)
+    instances, ports = read_netlist(netlist)
+    drivers = {}
+    for label, (cell, pins) in instances.items():
+        if cell not in cells:
+            fail(f"cell {cell} of {label} is in no Liberty file")
+        for pin, net in pins.items():
+            if cells[cell]["pins"].get(pin) == "output" and net:
+                drivers[net] = (label, pin)
+
+    tree_cells = {}
+    sink_node = {}
+    for label, (cell, pins) in sorted(instances.items()):
+        for clock_pin in sorted(cells[cell]["clocks"]):
+            net = pins.get(clock_pin, "")
+            if not net:
+                continue
+            path = []
+            while True:
+                if net not in drivers:
+                    if re.sub(r"\[\d+\]$", "", net) not in ports:
+                        fail(f"the clock of {label} is undriven at {net}")
+                    node = net
+                    break
+                source, _ = drivers[net]
+                source_cell, source_pins = instances[source]
+                if source_cell.startswith("sg13g2_tie"):
+                    node = None
+                    break
+                if (source_cell == CLOCK_GATE or cells[source_cell]["flop"]
+                        or source_cell.startswith("sg13g2_IOPad")):
+                    node = source
+                    break
+                path.append(source)
+                inputs = [pin for pin, direction in cells[source_cell]["pins"].items() if direction == "input"]
+                if source_cell.startswith("sg13g2_mux2"):
+                    net = source_pins["A0"]
+                    continue
+                if len(inputs) != 1:
+                    fail(f"the clock of {label} passes {source} ({source_cell}), which the trace does not know")
+                net = source_pins[inputs[0]]
+            if node is None:
+                continue
+            for tree_cell in path:
+                tree_cells[tree_cell] = node
+            sink_node.setdefault(label, node)
+    parent = {label: node for label, node in sink_node.items()
+              if instances[label][0] == CLOCK_GATE}
+    return instances, cells, tree_cells, sink_node, parent
+
+
+ROOT_GATE = re.compile(r"^u_core\.u_clock_control\.u_gate_(\w+)\.u_cell$")
+
+
+def root_of(node, parent):
+    seen = set()
+    while node in parent and node not in seen and not ROOT_GATE.match(node):
+        seen.add(node)
+        node = parent[node]
+    return node
+
+
+def tree_name(node):
+    found = ROOT_GATE.match(node)
+    if found:
+        return found.group(1)
+    found = re.match(r"^u_pad_(\w+)\.u_cell$", node)
+    if found:
+        return f"{found.group(1)} free"
+    return node
+
+
+def read_instances(path):
+    if not Path(path).is_file():
+        fail(f"missing {path}")
+    power = {}
+    for line_number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail(f"{path}:{line_number}: cannot read '{line}'")
+        power[fields[0].replace("\\", "")] = (fields[1], number(fields[2], f"{path}:{line_number}"))
+    if not power:
+        fail(f"{path}: no instances")
+    return power
+
+
+def command_breakdown(arguments):
+    folder = Path(arguments.dir)
+    runs = arguments.runs
+    instances, cells, tree_cells, sink_node, parent = clock_graph(arguments.netlist, arguments.liberty)
+
+    # Unit of every standard cell. Buffers that the layout added at the top
+    # take the unit of the logic that drives them.
+    drivers = {}
+    for label, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if cells[cell]["pins"].get(pin) == "output" and net:
+                drivers[net] = label
+
+    def owner(label):
+        seen = set()
+        while unit_of(label) == "top" and label not in seen:
+            seen.add(label)
+            cell, pins = instances[label]
+            inputs = [net for pin, net in pins.items() if cells[cell]["pins"].get(pin) == "input" and net in drivers]
+            if not inputs:
+                break
+            label = drivers[inputs[0]]
+        return unit_of(label)
+
+    units = {}
+    trees = {}
+    for label, (cell, _) in instances.items():
+        if cell.startswith("RM_IHPSG13") or cell.startswith("sg13g2_IOPad"):
+            continue
+        if label in tree_cells:
+            trees[label] = (tree_name(root_of(tree_cells[label], parent)), "buffers")
+        elif ROOT_GATE.match(label):
+            trees[label] = (tree_name(label), "root gate")
+        elif cell == CLOCK_GATE:
+            trees[label] = (tree_name(root_of(parent[label], parent)), "local gates")
+        units[label] = owner(label)
+
+    # Decaps and fill cells are in the layout only
+    power_by_run = {}
+    physical_by_run = {}
+    for run in runs:
+        power = read_instances(folder / f"{run}.instances")
+        power_rows = read_table(folder / f"{run}.power")
+        total = sum(number(power_rows[key][0][3], f"{run} {key}") for key in ("total",))
+        macro = number(power_rows["macro"][0][3], f"{run} macro")
+        pad = number(power_rows["pad"][0][3], f"{run} pad")
+        missing = [label for label in units if label not in power]
+        if missing:
+            fail(f"{run}: {len(missing)} cells of the netlist have no power, {missing[0]} first")
+        physical = sum(value for label, (cell, value) in power.items()
+                       if label not in instances and not cell.startswith(("RM_IHPSG13", "sg13g2_IOPad")))
+        physical_by_run[run] = physical
+        cell_sum = sum(power[label][1] for label in units) + physical
+        if abs(cell_sum - (total - macro - pad)) > 1e-3 * (total - macro - pad):
+            fail(f"{run}: the cells add up to {1000 * cell_sum:.3f} mW, the report has "
+                 f"{1000 * (total - macro - pad):.3f} mW")
+        power_by_run[run] = power
+
+    def table(title, keys, value):
+        lines = [title, f"  {'':40}" + "".join(f" {run:>16}" for run in runs)]
+        rows = []
+        for key in keys:
+            values = [value(run, key) for run in runs]
+            rows.append((key, values))
+        rows.sort(key=lambda row: -row[1][0])
+        for key, values in rows:
+            lines.append(f"  {key:40}" + "".join(f" {1000 * v:16.3f}" for v in values))
+        lines.append(f"  {'Sum':40}" + "".join(f" {1000 * sum(row[1][i] for row in rows):16.3f}"
+                                               for i in range(len(runs))))
+        lines.append("")
+        return lines
+
+    tsv = []
+    output = ["Standard-cell power by unit and by clock tree on the final netlist, mW", ""]
+
+    # Units without their clock trees
+    unit_names = sorted({units[label] for label in units if label not in trees}) + ["decaps"]
+    sums = {(run, unit): 0.0 for run in runs for unit in unit_names}
+    for run in runs:
+        sums[(run, "decaps")] = physical_by_run[run]
+        for label, unit in units.items():
+            if label not in trees:
+                sums[(run, unit)] += power_by_run[run][label][1]
+    output += table("Units, logic and registers", unit_names, lambda run, unit: sums[(run, unit)])
+    for unit in unit_names:
+        tsv.append("\t".join(["unit", unit] + [f"{sums[(run, unit)]:.6e}" for run in runs]))
+
+    # Clock trees from each root: buffers, root gate and local gates
+    tree_keys = sorted({f"{tree} {part}" for tree, part in trees.values()})
+    tree_sums = {(run, key): 0.0 for run in runs for key in tree_keys}
+    for run in runs:
+        for label, (tree, part) in trees.items():
+            tree_sums[(run, f"{tree} {part}")] += power_by_run[run][label][1]
+    output += table("Clock trees, buffers and gates by root", tree_keys, lambda run, key: tree_sums[(run, key)])
+    for key in tree_keys:
+        tsv.append("\t".join(["tree", key] + [f"{tree_sums[(run, key)]:.6e}" for run in runs]))
+
+    # Local gates with the buffers and registers right below them
+    below = {}
+    for label in units:
+        if label in tree_cells:
+            node = tree_cells[label]
+        elif instances[label][0] == CLOCK_GATE:
+            node = label
+        else:
+            node = sink_node.get(label)
+        if node in instances and instances[node][0] == CLOCK_GATE and not ROOT_GATE.match(node):
+            below.setdefault(node, []).append(label)
+    key_runs = runs
+    gate_rows = []
+    for gate, members in below.items():
+        values = [sum(power_by_run[run][label][1] for label in members) for run in key_runs]
+        gate_rows.append((gate, len(members), values))
+    gate_rows.sort(key=lambda row: -max(row[2]))
+    output.append("Local clock gates with the buffers and clocked cells right below them, largest 40")
+    output.append(f"  {'':60} {'cells':>6}" + "".join(f" {run:>16}" for run in key_runs))
+    for gate, count, values in gate_rows[:40]:
+        output.append(f"  {gate[:60]:60} {count:6d}" + "".join(f" {1000 * v:16.3f}" for v in values))
+        tsv.append("\t".join(["gate", gate, str(count)] + [f"{v:.6e}" for v in values]))
+    output.append("")
+
+    Path(arguments.out).write_text("\n".join(output) + "\n")
+    Path(arguments.out).with_suffix(".tsv").write_text("\t".join(["kind", "name"] + runs) + "\n" + "\n".join(tsv) + "\n")
+    print("\n".join(output))
+    return 0
 
 
 def main():
@@ -445,8 +685,16 @@ def main():
     parser_report.add_argument("--period-ns", type=float, required=True)
     parser_report.add_argument("--out", required=True)
 
+    parser_breakdown = commands.add_parser("breakdown", help="standard-cell power by unit and clock tree")
+    parser_breakdown.add_argument("--dir", required=True)
+    parser_breakdown.add_argument("--runs", nargs="+", required=True)
+    parser_breakdown.add_argument("--netlist", required=True)
+    parser_breakdown.add_argument("--liberty", nargs="+", required=True)
+    parser_breakdown.add_argument("--out", required=True)
+
     arguments = parser.parse_args()
-    handler = {"gating": command_gating, "window": command_window, "report": command_report}[arguments.command]
+    handler = {"gating": command_gating, "window": command_window, "report": command_report,
+               "breakdown": command_breakdown}[arguments.command]
     try:
         return handler(arguments)
     except Failure as error:

@@ -124,4 +124,12 @@ foreach pad [get_cells -filter "ref_name =~ sg13g2_IOPad*"] {
 }
 close $output
 
+# Every instance, for the power by unit and by clock tree
+set output [open $::env(POWER_INSTANCES) w]
+foreach instance [get_cells *] {
+  set instance_power [lindex [sta::instance_power $instance $scene] 3]
+  puts $output "[get_full_name $instance]\t[get_property $instance ref_name]\t$instance_power"
+}
+close $output
+
 report_power

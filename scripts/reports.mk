@@ -12,7 +12,7 @@ TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(IO_VIEWS)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                $(foreach ram,$(RAM_MACROS),$(SRAM_VIEWS)/lib/$(ram)_typ_1p20V_25C.lib)
 
-.PHONY: power power-gating clocks pins
+.PHONY: power power-doc power-gating clocks pins
 
 # The final views come with the GDS
 $(FINAL_VIEWS)/mci_chip.def $(FINAL_VIEWS)/mci_chip.sdc $(FINAL_VIEWS)/mci_chip.v: $(FINAL_VIEWS)/mci_chip.gds
@@ -43,7 +43,7 @@ $(REPORT_SPEF): $(REPORT_VIEWS)/mci_chip.def scripts/power_by_workload.tcl
 # and up to its window end, and the window's activity is the difference.
 POWER_DIR = $(REPORT_DIR)/power
 POWER_NETLIST ?= $(REPORT_VIEWS)/mci_chip.v
-POWER_RUNS = workload idle passthrough stopping
+POWER_RUNS = workload idle passthrough passthrough_next stopping
 POWER_PERIOD_NS = 9.615
 POWER_SIM = $(POWER_DIR)/sim/Vmci_tb
 POWER_SIM_ARGS = +period_ns=$(POWER_PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+1
@@ -78,7 +78,8 @@ $(POWER_DIR)/%.window.saif: $(POWER_DIR)/%.to_start.saif $(POWER_DIR)/%.to_end.s
 	    --until $(POWER_DIR)/$*.to_end.saif --start-log $(POWER_DIR)/$*.start.log --end-log $(POWER_DIR)/$*.log --out $@
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.window.saif $(REPORT_SPEF) $(REPORT_VIEWS)/mci_chip.sdc scripts/power_by_workload.tcl
-	POWER_RUN=$* POWER_SAIF=$< POWER_OUT=$@.partial REPORT_LEFS="$(REPORT_LEFS)" \
+	POWER_RUN=$* POWER_SAIF=$< POWER_OUT=$@.partial POWER_INSTANCES=$(POWER_DIR)/$*.instances \
+	    REPORT_LEFS="$(REPORT_LEFS)" \
 	    TYPICAL_LIBS="$(TYPICAL_LIBS)" REPORT_DEF=$(REPORT_VIEWS)/mci_chip.def \
 	    REPORT_SDC=$(REPORT_VIEWS)/mci_chip.sdc REPORT_SPEF=$(REPORT_SPEF) REPORT_THREADS=1 \
 	    $(OPENROAD_REPORT) scripts/power_by_workload.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
@@ -89,9 +90,20 @@ $(POWER_DIR)/gating.tsv: $(POWER_NETLIST) scripts/power_by_workload.py
 	mkdir -p $(@D)
 	python3 scripts/power_by_workload.py gating --netlist $< --liberty $(TYPICAL_LIBS) --out $@
 
+# The breakdown by unit and clock tree is written first, so that it is
+# there to read when a limit is missed.
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power) $(POWER_DIR)/gating.tsv
+	python3 scripts/power_by_workload.py breakdown --dir $(POWER_DIR) --runs $(POWER_RUNS) \
+	    --netlist $(POWER_NETLIST) --liberty $(TYPICAL_LIBS) --out $(POWER_DIR)/breakdown.rpt > /dev/null
+	echo "the layout of commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl flow constraints tools | grep -q . && echo ' with local changes')" \
+	    > $(POWER_DIR)/source.txt
 	python3 scripts/power_by_workload.py report --dir $(POWER_DIR) --runs $(POWER_RUNS) \
 	    --period-ns $(POWER_PERIOD_NS) --out $(POWER_DIR)/power.rpt
+
+# Tables of the power document from the last power run
+power-doc: $(POWER_DIR)/power.rpt $(POWER_DIR)/source.txt scripts/power_doc.py
+	python3 scripts/power_doc.py --report $(POWER_DIR)/power.rpt --source $(POWER_DIR)/source.txt \
+	    --out doc/power_figures.rst
 
 .PRECIOUS: $(POWER_DIR)/%.window.saif
 
