@@ -1,11 +1,13 @@
 // Asynchronous FIFO with Gray-coded pointers and first-word fall-through.
-// We write each storage word on a clock gated by a push into that word and
-// read the words through a mux at the read pointer. Both resets must come
+// We write the storage on a clock gated by the push, or with WORD_GATES on a
+// clock gate per word opened by a push into that word, and read it through a
+// mux at the read pointer. Both resets must come
 // from one source and be released on each side's own clock, so a reset of
 // either side empties both sides before either side takes new data.
 module async_fifo #(
     parameter WIDTH         = 8,
-    parameter ADDRESS_WIDTH = 3
+    parameter ADDRESS_WIDTH = 3,
+    parameter WORD_GATES    = 0
 ) (
     input  wire                   scan_en,
 
@@ -27,7 +29,9 @@ module async_fifo #(
     localparam                   DEPTH       = 1 << ADDRESS_WIDTH;
     localparam [ADDRESS_WIDTH:0] DEPTH_COUNT = DEPTH;
 
+    /* verilator lint_off MULTIDRIVEN */
     reg  [WIDTH-1:0]       storage [0:DEPTH-1];
+    /* verilator lint_on MULTIDRIVEN */
 
     reg  [ADDRESS_WIDTH:0] write_binary;
     reg  [ADDRESS_WIDTH:0] write_gray;
@@ -79,24 +83,38 @@ module async_fifo #(
     end
 
     // Storage
-    // Each word has a clock gate of its own, opened only by a push into that
-    // word, so a push clocks one word and not the whole array.
+    // With word gates a push clocks one word and not the whole array. The
+    // input FIFOs keep one gate, so that their video-side clock tree, which
+    // the port skew of the DDR capture rests on, stays as it is.
     generate
-        for (i = 0; i < DEPTH; i = i + 1) begin : g_word
-            wire word_clk;
+        if (WORD_GATES) begin : g_word_gates
+            for (i = 0; i < DEPTH; i = i + 1) begin : g_word
+                wire word_clk;
 
-            clock_gate u_word_gate (
+                clock_gate u_word_gate (
+                    .clk         (write_clk),
+                    .enable      (write_now & (write_binary[ADDRESS_WIDTH-1:0] == i)),
+                    .test_enable (scan_en),
+                    .gated_clk   (word_clk)
+                );
+
+                always @(posedge word_clk) begin
+                    storage[i] <= write_data;
+                end
+            end
+        end else begin : g_array_gate
+            wire storage_clk;
+
+            clock_gate u_storage_gate (
                 .clk         (write_clk),
-                .enable      (write_now & (write_binary[ADDRESS_WIDTH-1:0] == i)),
+                .enable      (write_now),
                 .test_enable (scan_en),
-                .gated_clk   (word_clk)
+                .gated_clk   (storage_clk)
             );
 
-            /* verilator lint_off MULTIDRIVEN */
-            always @(posedge word_clk) begin
-                storage[i] <= write_data;
+            always @(posedge storage_clk) begin
+                storage[write_binary[ADDRESS_WIDTH-1:0]] <= write_data;
             end
-            /* verilator lint_on MULTIDRIVEN */
         end
     endgenerate
 

@@ -513,7 +513,8 @@ module mci_core (
 
     async_fifo #(
         .WIDTH         (42),
-        .ADDRESS_WIDTH (5)
+        .ADDRESS_WIDTH (5),
+        .WORD_GATES    (1)
     ) u_fifo_out (
         .scan_en     (scan_en),
         .write_clk   (core_clk_mix),
