@@ -236,3 +236,30 @@ Found while writing the specification
      - Stated as the outcome: those lines may be dropped with the overrun flag,
        and the next frame start realigns both streams.
      - ``errors``
+
+Findings from the first full pass
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F2
+     - Pads take 53.8 of 75.6 mW at full load and the same in pass-through,
+       so no design reaches 40% of total power. Standard cells were at 55.4%
+       of full load in pass-through: the output FIFO clocked its 1,344
+       storage flops on every push, and the passed frame path clocked its
+       compensated rows.
+     - high
+     - The ratio is standard-cell power, as for idle, with core and pad
+       power reported beside it. The output FIFO has a clock gate per word,
+       and a branch gate in each frame path, open in convert mode only,
+       clocks the compensated rows. Pass-through is at about 50% in both
+       modes and still misses its limit (see Power).
+     - ``make power`` (``passthrough``, ``passthrough_next``, with the
+       breakdown by unit and clock tree)

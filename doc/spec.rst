@@ -355,9 +355,17 @@ A synchronizer that restarts with a stale pointer only delays data. On the
 video side, frame-start detection and the push into the input FIFOs stay on
 the ungated branch.
 
+The output FIFO's storage has a clock gate for each word, opened by a push into
+that word, so a push clocks 42 flip-flops. The input FIFOs write their storage
+through one gate. In each frame path a branch gate under the root, open in
+convert mode only, clocks the compensated rows' fetch fields, crossbar rows,
+cache entries, extraction and interpolation.
+
 Idle closes every root gate but the ungated branches, and no RAM is enabled.
 Pass-through keeps one frame path and the mix path open; the blend and median
-stages sit behind local gates that stay closed in pass-through.
+stages sit behind local gates that stay closed in pass-through, and so does
+the frame path's compensated branch. The power document gives the figures by
+workload.
 
 Floorplan
 ---------

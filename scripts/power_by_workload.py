@@ -107,16 +107,18 @@ def read_netlist(path):
     return instances, ports
 
 
-def bypass_gate(netlist, gate, out):
+def bypass_gates(netlist, gates, out):
     text = Path(netlist).read_text()
-    pattern = re.compile(CLOCK_GATE + r"\s+\\?" + re.escape(gate) + r"\s+\((.*?)\);", re.S)
-    found = pattern.search(text)
-    if found is None:
-        fail(f"no clock gate {gate} in {netlist}")
-    pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+ |[^()]*?)\s*\)", found.group(1)))
-    buffer = f"sg13g2_buf_1 \\{gate} (.A({pins['CLK']}),\n    .X({pins['GCLK']}));"
-    Path(out).write_text(text[:found.start()] + buffer + text[found.end():])
-    print(f"clock gate {gate} bypassed in {out}")
+    for gate in gates:
+        pattern = re.compile(CLOCK_GATE + r"\s+\\?" + re.escape(gate) + r"\s+\((.*?)\);", re.S)
+        found = pattern.search(text)
+        if found is None:
+            fail(f"no clock gate {gate} in {netlist}")
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+ |[^()]*?)\s*\)", found.group(1)))
+        buffer = f"sg13g2_buf_1 \\{gate} (.A({pins['CLK']}),\n    .X({pins['GCLK']}));"
+        text = text[:found.start()] + buffer + text[found.end():]
+    Path(out).write_text(text)
+    print(f"{len(gates)} clock gates bypassed in {out}")
 
 
 def gating(netlist, liberty):
@@ -179,9 +181,11 @@ def gating(netlist, liberty):
 def command_gating(arguments):
     netlist = arguments.netlist
     if arguments.bypass:
-        gate = Path(arguments.bypass).read_text().split()[0]
+        gates = Path(arguments.bypass).read_text().split()
+        if not gates:
+            fail(f"{arguments.bypass} names no clock gate")
         netlist = Path(arguments.out).with_name("mci_chip_bypass.v")
-        bypass_gate(arguments.netlist, gate, netlist)
+        bypass_gates(arguments.netlist, gates, netlist)
     flops, gated, roots = gating(netlist, arguments.liberty)
     lines = [f"flops\t{flops}", f"gated\t{gated}"]
     for (root, behind_gate), count in sorted(roots.items(), key=lambda item: (-item[1], item[0])):
@@ -669,7 +673,7 @@ def main():
     parser_gating.add_argument("--liberty", nargs="+", required=True)
     parser_gating.add_argument("--out", required=True)
     parser_gating.add_argument("--check", action="store_true", help="exit 1 below the limit")
-    parser_gating.add_argument("--bypass", help="file that names one clock gate to bypass in a copy of the netlist")
+    parser_gating.add_argument("--bypass", help="file that names the clock gates to bypass in a copy of the netlist")
 
     parser_window = commands.add_parser("window", help="activity of one run's window")
     parser_window.add_argument("--run", required=True)

@@ -1,0 +1,94 @@
+Power
+=====
+
+Most of the chip's power goes into the output pads. They drive the video
+stream into the board's 10 pF whenever video is sent, so pad power is about
+the same in conversion and in pass-through (54 mW at full load). The core
+takes the rest: about 18 mW in the standard cells and 2.5 mW in the 14 RAMs
+at full load. The power limits of the specification are therefore set on
+standard-cell power. Idle must stay at or below 12% of full load and each
+pass-through mode at or below 40%, and core and pad power are reported beside
+them for every workload.
+
+Clock gating
+------------
+
+Each clock has an ungated branch for the crossing logic and control, and root
+clock gates for the previous-frame path, the next-frame path, the vector path
+and the mix path in the core, and for each stream and the output in the video
+domain. Local gates under them follow the valid and write enables. Two kinds
+of local gate matter most for pass-through:
+
+* Every word of the output FIFO has its own gate, opened only by a push into
+  that word, so a push clocks 42 flip-flops and not all 1,344 of its storage.
+  The input FIFOs keep one storage gate each on the video side, where the
+  port skew of the DDR capture rests on the tree as it is.
+* Each frame path has a branch gate under its root that is open in convert
+  mode only. The compensated rows' fetch registers, crossbar rows and cache
+  entries, extraction and interpolation sit behind it, so a path that passes
+  its frame clocks the static row alone.
+
+Every gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on
+``scan_en``.
+
+Workloads
+---------
+
+Each figure comes from the testbench's activity on the final netlist over a
+window of the named run, with the power of the final layout at the typical
+corner. The windows are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Workload
+     - Run
+     - Window
+   * - Full load
+     - ``workload``
+     - Noise video and random full-range vectors at 1280 x 720, convert
+       mode, over output lines 0 to 7 after the line window fills
+   * - Idle from reset
+     - ``idle``
+     - No source frames, mode idle from reset
+   * - Idle after conversion
+     - ``stopping``
+     - 10,000 idle cycles after two converted frames, once idle has been
+       written
+   * - Pass-through, previous frame
+     - ``passthrough``
+     - The workload's streams and window in pass-through of the previous
+       frame
+   * - Pass-through, next frame
+     - ``passthrough_next``
+     - The same in pass-through of the next frame
+
+RAM power rests on the PDK's SRAM models, whose Liberty power tables are
+not characterized from silicon, so every RAM figure and the core and total
+figures that include it are estimates.
+
+.. include:: power_figures.rst
+
+The tables above are written by ``make power-doc`` from the report of the
+last ``make power`` run (``build/reports/power/power.rpt``). ``make power``
+also writes ``breakdown.rpt`` beside it, with the standard-cell power of
+every unit and of every clock tree by root, and the local gates with the
+cells below them. That is the place to start when a figure moves.
+
+Pass-through
+------------
+
+The ratio stands at about 50% in both modes, against the limit of 40%. The
+breakdown shows why: a pass-through keeps one frame path receiving its stream
+and fetching the static row, and keeps the output FIFO, the output timing and
+the static path through the join and blend running. These take about as
+much power as in convert mode. The passed path's clock trees alone take
+about 1.1 mW, because the core tree reaches six RAMs spread over the core.
+The ungated branches of the core and video clocks and the decaps add about
+1.9 mW in every workload, idle included.
+
+Static IR drop
+--------------
+
+The static IR drop at 1.25 times full-load power is given by the IR run.

@@ -1,0 +1,250 @@
+Pass-through power
+==================
+
+At the freeze pass, pass-through of the previous frame took 10.70 mW of
+standard-cell power against 19.31 mW at full load (55.4%, limit 40%). To see
+where it went, ``make power`` now writes the power of every instance and sums
+it by unit and by clock tree (``breakdown.rpt``), and it has a fifth run,
+``passthrough_next``, with the workload's streams in pass-through of the next
+frame. Both tables below come from that breakdown. The "before" figures are
+the frozen layout (the freeze build, commit 7d1c506), with the new run
+simulated on its netlist. The "after" figures are the second layout of this
+branch (commit 8508bdd), built from synthesis with ``make gds NUM_CORES=4``
+and measured with ``make power``.
+
+Cause
+-----
+
+Two things ran in pass-through that its function does not need:
+
+* The output FIFO clocked all 1,344 storage flip-flops on every push through
+  one gate, and each flop held its word through an enable mux. The input
+  FIFOs did the same with their 528 flops on the video side. The
+  breakdown put the output FIFO's gate, tree and flops at 1.68 mW in every
+  workload but idle.
+* The passed frame path clocked the compensated rows' S3 and C0 fields,
+  their tag registers and the gates of their crossbar rows, cache entries,
+  extraction and interpolation. The S3 fields changed with every tile, so
+  the extraction's sample muxes switched with nothing to capture (0.52 mW in
+  ``u_prev_extract``).
+
+Fix
+---
+
+Each word of the output FIFO now has a gate of its own, opened by a push into
+that word, so a push clocks 42 flops and the enable muxes are gone. Each frame
+path has a branch gate under its root, enabled by convert mode, and the
+compensated rows' registers and local gates hang below it. The storage keeps
+its name, so the crossing entries for the FIFO storage still apply. The bench
+passes (17 of 17 items), and so do the ``passthrough_next`` runs on both
+netlists.
+
+The first layout (commit 76c4007) had word gates in the input FIFOs as well.
+It reached 50.3% and 49.9%, but sign-off's clock check failed on the port
+skew of ``vid_clk``::
+
+    fail port_skew/func/slow_1p08V_125C/vid_clk: 0.74223 ns (at most 0.6),
+      u_core.u_ddr_next.fall_capture[7]$_DFF_NP0_/CLK at 3.438, mean 2.695
+
+The 48 new gates on the video free branch had changed the tree that the
+stream-gate step balances against. The input FIFOs went back to one storage
+gate (commit 8508bdd), which costs about 0.3 mW at full load and 0.2 mW in
+pass-through, and the skew came back to 0.598 ns. Synthesis gives 31,245
+cells against 34,378 at the freeze.
+
+Results
+-------
+
+Standard-cell power in mW, from ``power.rpt`` of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+     - Of full load, before
+     - Of full load, after
+   * - ``workload``
+     - 19.310
+     - 18.291
+     - 100%
+     - 100%
+   * - ``idle``
+     - 2.098
+     - 1.947
+     - 10.9%
+     - 10.6%
+   * - ``stopping``
+     - 2.093
+     - 1.943
+     - 10.8%
+     - 10.6%
+   * - ``passthrough``
+     - 10.701
+     - 9.191
+     - 55.4%
+     - 50.2%
+   * - ``passthrough_next``
+     - 10.710
+     - 9.150
+     - 55.5%
+     - 50.0%
+
+RAM power is 2.52 mW at full load and 0.70 mW in either pass-through mode,
+unchanged, and pad power 53.8 mW and 54.0 mW. The largest rows of the
+breakdown, in mW (W full load, P pass-through of the previous frame, N of
+the next frame):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or tree
+     - W before
+     - W after
+     - P before
+     - P after
+     - N before
+     - N after
+   * - ``u_fifo_out``
+     - 1.418
+     - 0.854
+     - 1.418
+     - 0.856
+     - 1.418
+     - 0.857
+   * - core mix tree
+     - 1.367
+     - 0.900
+     - 1.185
+     - 0.705
+     - 1.185
+     - 0.705
+   * - core previous-frame tree
+     - 0.990
+     - 1.105
+     - 0.832
+     - 0.822
+     - 0
+     - 0
+   * - core next-frame tree
+     - 0.951
+     - 1.011
+     - 0
+     - 0
+     - 0.802
+     - 0.743
+   * - video free tree
+     - 0.807
+     - 0.766
+     - 0.637
+     - 0.590
+     - 0.638
+     - 0.590
+   * - core free tree
+     - 0.537
+     - 0.415
+     - 0.537
+     - 0.415
+     - 0.537
+     - 0.415
+   * - ``u_prev_extract``
+     - 0.686
+     - 0.666
+     - 0.523
+     - 0.262
+     - 0.002
+     - 0.001
+   * - ``u_next_extract``
+     - 0.660
+     - 0.651
+     - 0
+     - 0
+     - 0.515
+     - 0.258
+   * - ``u_prev_fetch``
+     - 0.326
+     - 0.325
+     - 0.260
+     - 0.159
+     - 0.012
+     - 0.011
+   * - ``u_next_fetch``
+     - 0.328
+     - 0.317
+     - 0.011
+     - 0.008
+     - 0.258
+     - 0.153
+   * - ``u_fifo_prev``
+     - 0.543
+     - 0.534
+     - 0.543
+     - 0.534
+     - 0.035
+     - 0.035
+   * - ``u_sequencer``
+     - 0.583
+     - 0.562
+     - 0.577
+     - 0.555
+     - 0.576
+     - 0.555
+
+The first layout's figures, with word gates in every FIFO, were 17.865 mW at
+full load, 11.4% in idle, 50.3% and 49.9% in pass-through.
+
+What stays open
+---------------
+
+Pass-through still misses its limit, at 50.2% and 50.0%. What is left is
+mostly what a pass-through needs. In pass-through of the previous frame the
+receiver, input FIFO, writer and DDR capture take 1.5 mW, the static fetch,
+crossbar, extraction, interpolation and RAM read registers 0.9 mW, and the
+path's clock trees 1.1 mW, since the core tree reaches six RAMs spread over
+the core. The output side (output FIFO, writer, timing, the static stages of
+join and blend, the sequencer, the DDR launch and the mix and output trees)
+takes 3.5 mW, and the ungated branches and decaps 1.9 mW, as in idle. Those
+parts run as in convert mode, so gating at a cause cannot bring the ratio
+near 40%. A lower ratio would need a cheaper frame-path tree or a smaller
+output side, which are layout and architecture changes.
+
+The output FIFO's storage still takes 0.67 mW in both workloads, because
+every push changes the write data at the D pins of all 32 words.
+
+``make power`` fails as it should: with the figures of the first layout (two
+``MISS`` lines and ``POWER FAIL``), when ``passthrough_next`` is left out of the runs
+(``ERROR the passthrough_next run is missing``), when a group is missing from
+a run's power file (``ERROR passthrough_next.power has no pad``), and when
+idle is raised by 1 mW in a copy of its power file
+(``MISS idle: standard cells at 17.0% of full load, limit 12%``).
+
+Sign-off on the second layout (``--only bench,power,clocks``) passes all
+three: bench 17 of 17, power 5 of 5, clocks 18 of 18, with the ``vid_clk``
+port skew at 0.598 ns against 0.6 ns, which leaves almost no margin.
+
+``make power-gating`` with ``tests/cases/power_gate_bypass`` named the output
+FIFO's single storage gate, which no longer exists. It now bypasses the
+eight root gates and fails as it must (86.9% against 90%). A bypassed local
+gate cannot fail it any more, because its flops still count behind their root
+gate.
+
+Sign-off's crossings and slack checks were also run on the second layout
+(``--only crossings,slack``). Slack is as at the freeze: the open video
+output setup (-0.623 ns at the slow corner, -0.220 ns at typical) and hold
+at +0.065 ns. Crossings fails on two items. One is the open reset item
+(929 registers). The other is new::
+
+    fail other/rst_n: u_core.u_reg_file.soft_reset_video: matches no crossing
+      that an earlier entry has not taken
+
+At the freeze that entry had eight crossings, one of them from
+``soft_reset_video`` to the gate of ``u_video_control.u_settings_gate``,
+whose enable holds the gate open in reset. On this netlist the check finds
+the seven from ``rst_n`` only. Neither the video control nor the reset logic
+changed, and synthesis built that enable differently (an ``a21o`` in place of
+an ``or2``). The cause was not traced. The qualified entries for the FIFO
+storage passed.
+
+Not checked here: equivalence and the gate-level bench runs of this netlist,
+and sign-off's checks other than bench, power, clocks, crossings and slack.
