@@ -580,7 +580,7 @@ def command_breakdown(arguments):
     for run in runs:
         power = read_instances(folder / f"{run}.instances")
         power_rows = read_table(folder / f"{run}.power")
-        total = sum(number(power_rows[key][0][3], f"{run} {key}") for key in ("total",))
+        total = number(power_rows["total"][0][3], f"{run} total")
         macro = number(power_rows["macro"][0][3], f"{run} macro")
         pad = number(power_rows["pad"][0][3], f"{run} pad")
         missing = [label for label in units if label not in power]
@@ -645,14 +645,13 @@ def command_breakdown(arguments):
             node = sink_node.get(label)
         if node in instances and instances[node][0] == CLOCK_GATE and not ROOT_GATE.match(node):
             below.setdefault(node, []).append(label)
-    key_runs = runs
     gate_rows = []
     for gate, members in below.items():
-        values = [sum(power_by_run[run][label][1] for label in members) for run in key_runs]
+        values = [sum(power_by_run[run][label][1] for label in members) for run in runs]
         gate_rows.append((gate, len(members), values))
     gate_rows.sort(key=lambda row: -max(row[2]))
     output.append("Local clock gates with the buffers and clocked cells right below them, largest 40")
-    output.append(f"  {'':60} {'cells':>6}" + "".join(f" {run:>16}" for run in key_runs))
+    output.append(f"  {'':60} {'cells':>6}" + "".join(f" {run:>16}" for run in runs))
     for gate, count, values in gate_rows[:40]:
         output.append(f"  {gate[:60]:60} {count:6d}" + "".join(f" {1000 * v:16.3f}" for v in values))
         tsv.append("\t".join(["gate", gate, str(count)] + [f"{v:.6e}" for v in values]))
