@@ -263,6 +263,20 @@ Found in the first full sign-off
      - sign-off slack check, ``output_setup`` and ``output_hold`` in func at
        every corner (run record ``ddr_output.rst``); the bench's DDR output
        sampling for the same-edge relation
+   * - F2
+     - Pads take 53.8 of 75.6 mW at full load and the same in pass-through,
+       so no design reaches 40% of total power. Standard cells were at 55.4%
+       of full load in pass-through: the output FIFO clocked its 1,344
+       storage flops on every push, and the passed frame path clocked its
+       compensated rows.
+     - high
+     - The ratio is standard-cell power, as for idle, with core and pad
+       power reported beside it. The output FIFO has a clock gate per word,
+       and a branch gate in each frame path, open in convert mode only,
+       clocks the compensated rows. Pass-through is at about 50% in both
+       modes and still misses its limit (see Power).
+     - ``make power`` (``passthrough``, ``passthrough_next``, with the
+       breakdown by unit and clock tree)
    * - F4
      - Each domain's reset set the root gate enables asynchronously, so an
        assertion near a rising edge could cut a gated clock pulse short. The
