@@ -17,6 +17,43 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Function of each port, as the interface document gives it
+set functions {
+  clk_core       "core clock, 104 MHz; scan clock in test mode"
+  rst_n          "asynchronous reset, active low"
+  clk_spi        "SPI clock, up to 12.5 MHz, low when idle"
+  spi_cs_n       "SPI chip select, active low"
+  spi_mosi       "SPI data in"
+  spi_miso       "SPI data out"
+  clk_vid_in     "forwarded video clock, 50 MHz"
+  vin_prev_ctl   "previous frame: valid (rise), frame start (fall)"
+  vin_prev*      "previous frame: Y (rise), C (fall)"
+  vin_next_ctl   "next frame: valid (rise), frame start (fall)"
+  vin_next*      "next frame: Y (rise), C (fall)"
+  vin_vec_ctl    "vectors: valid (rise), frame start (fall)"
+  vin_vec*       "vectors: high nibble (rise), low nibble (fall)"
+  clk_vid_out    "forwarded output clock, 50 MHz"
+  vout_ctl       "output: valid (rise), frame start (fall)"
+  vout_data*     "output: Y (rise), C (fall)"
+  test_mode      "test mode, low in operation"
+  scan_en        "scan shift enable, low in operation"
+  scan_in*       "scan chain input"
+  scan_out*      "scan chain output, low in operation"
+  VDD            "core supply, 1.2 V"
+  VSS            "core ground"
+  IOVDD          "pad supply, 3.3 V"
+  IOVSS          "pad ground"
+}
+
+proc function {port} {
+  dict for {pattern text} $::functions {
+    if {[string match $pattern $port]} {
+      return $text
+    }
+  }
+  error "no function listed for port $port"
+}
+
 # Bond pads by the pad cell they sit on
 set bond_pads {}
 foreach inst [$block getInsts] {
@@ -82,7 +119,22 @@ foreach inst [$block getInsts] {
     south [expr {$y - [$die yMin]}] \
     north [expr {[$die yMax] - $y}]]
   set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
-  lappend rows [list $side $port $direction [$master getName] $x $y $name]
+  # Supplies of the pad cell, by the nets on its own supply pins
+  set supplies {}
+  foreach pin {iovdd iovss vdd vss} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "pad $name has no net on $pin"
+    }
+    dict set supplies $pin [[$iterm getNet] getName]
+  }
+  if {$direction eq "supply"} {
+    set supply $port
+  } else {
+    set supply "[dict get $supplies iovdd], [dict get $supplies iovss]"
+  }
+
+  lappend rows [list $side $port $direction [$master getName] $x $y $name $supply [function $port]]
 }
 
 if {[llength $rows] != 76} {
@@ -101,8 +153,11 @@ puts $out ""
 puts $out "The chip has [llength $rows] pads on a die of [microns [$die dx]] x [microns [$die dy]] um."
 puts $out "Each location is the center of the pad's bond pad, in um from the lower left"
 puts $out "corner of the die. A supply pad is listed by the supply net on its bond pad."
+puts $out "Every pad cell takes IOVDD and IOVSS for its driver or receiver and VDD and"
+puts $out "VSS for its core side, from the pad ring."
 
 set titles {west West north North east East south South}
+set rule "=====  ==================  =========  ========================  =======  =======  ============  =================================================="
 foreach {side title} $titles {
   set side_rows [lsearch -all -inline -index 0 $rows $side]
   if {$side in {west east}} {
@@ -115,19 +170,40 @@ foreach {side title} $titles {
   puts $out $heading
   puts $out [string repeat - [string length $heading]]
   puts $out ""
-  set rule "=====  ==================  =========  ========================  =======  ======="
   puts $out $rule
-  puts $out [format "%-5s  %-18s  %-9s  %-24s  %7s  %7s" Order Port Direction "Pad cell" "X (um)" "Y (um)"]
+  puts $out [format "%-5s  %-18s  %-9s  %-24s  %7s  %7s  %-12s  %s" Order Port Direction "Pad cell" "X (um)" "Y (um)" \
+    Supply Function]
   puts $out $rule
   set order 0
   foreach row $side_rows {
-    lassign $row side port direction cell x y
+    lassign $row side port direction cell x y name supply function
     incr order
-    puts $out [format "%-5s  %-18s  %-9s  %-24s  %7s  %7s" $order "``$port``" $direction "``$cell``" \
-      [microns $x] [microns $y]]
+    puts $out [format "%-5s  %-18s  %-9s  %-24s  %7s  %7s  %-12s  %s" $order "``$port``" $direction "``$cell``" \
+      [microns $x] [microns $y] $supply $function]
   }
   puts $out $rule
 }
+
+# Supply pads
+puts $out ""
+puts $out "Supply pads"
+puts $out "-----------"
+puts $out ""
+puts $out "============  =====  =============================================="
+puts $out "Net           Pads   Edges"
+puts $out "============  =====  =============================================="
+foreach net {VDD VSS IOVDD IOVSS} {
+  set net_rows [lsearch -all -inline -index 1 $rows $net]
+  set edges {}
+  foreach {side title} $titles {
+    set count [llength [lsearch -all -index 0 $net_rows $side]]
+    if {$count > 0} {
+      lappend edges "$title $count"
+    }
+  }
+  puts $out [format "%-12s  %5d  %s" "``$net``" [llength $net_rows] [join $edges ", "]]
+}
+puts $out "============  =====  =============================================="
 close $out
 
 foreach {side title} $titles {
