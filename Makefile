@@ -152,7 +152,7 @@ ci-early: place
 .PHONY: signoff
 signoff: gds
 	status=0; $(SIGNOFF) --record --out $(CI_OUT)/full || status=$$?; \
-	$(MAKE) -k scan-sim reset-sim check-signal-layers power clocks pins handoff || status=1; \
+	$(MAKE) -k scan-sim reset-sim check-signal-layers power clocks pins handoff ir || status=1; \
 	exit $$status
 include scripts/checks.mk
 
@@ -167,3 +167,4 @@ check-signal-layers-bad:
 	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_bad/wire_on_topmetal.def Metal5
 include scripts/reports.mk
 include scripts/handoff.mk
+include scripts/ir.mk
