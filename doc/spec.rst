@@ -402,20 +402,55 @@ The twelve 1024x64 RAMs (784.48 x 336.46 um) take 3.17 mm2 and the two 256x32
 RAMs (416.64 x 118.78 um) 0.10 mm2, 3.27 mm2 in all. The outline was fixed at
 RTL freeze from the standard-cell area measured on the layout before it,
 847,340 um2 with scan, clock trees and repair buffers. At 53% utilization RAMs
-and cells ask for 7.76 mm2 of core. Three RAMs in a row and the west strip set
-the width at 2,699.52 um, so the core is 2,699.52 x 2,876.58 um (761 rows,
-aspect ratio 1.07). With the pad ring and 40 um between the core and the pad
-cells on each side, the die is 3.60 mm.
+and cells ask for 7.76 mm2 of core. The short side is three RAMs, the west strip
+and two 88 um gaps (2,698.92 um on the row grid), and the area sets the long side
+at 2,875.68 um (714 rows, aspect ratio 1.07). The long side runs along x, so the
+gaps between RAM columns are 175.68 um, twice what they were with the core
+upright. With the pad ring and 40 um between the core and the pad cells on each
+side, the die is 3.60 mm.
 
 Each frame's six RAMs form a bank of two rows of three, flush with the north or
-south core edge, facing each other across a channel of about 220 um that holds
-that frame's read-data registers, arbiter, crossbar, extractors and
-interpolators. A row of three RAMs with 40 um gaps is 2.43 mm long, which leaves
-a west strip of about 170 um for the stream receivers, input FIFOs and line
-writers beside their pads. Four RAM rows and two channels take 1.79 mm of the
-height, and the spine between the banks (about 1.09 mm) holds the vector unit
-and its RAMs, the tile sequencer, blend and median. The output FIFO, output
-timing and DDR output sit at the east end of the spine, beside their pads.
+south core edge, facing each other across a channel of 220 um. The west strip of
+170 um holds the stream receivers, input FIFOs and line writers beside their
+pads. Four RAM rows and two channels take 1.79 mm of the height, and the spine
+between the banks (0.91 mm) holds the vector unit and its RAMs, the fetch
+engines, the tile sequencer, blend and median. The output FIFO, output timing
+and DDR output sit at the east end of the spine, beside their pads. Every RAM
+and its 20 um halo lie under a hard placement blockage, and no row reaches into
+it.
+
+Every word between a frame's channel and the spine passes the gaps between its
+inner RAMs. We counted the nets that would cross the inner row on the
+synthesized netlist for each split of a frame's units between channel and
+spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the channel (per frame)
+     - Nets crossing to the rest
+   * - RAM read registers only
+     - 468
+   * - with the crossbar
+     - 477
+   * - with the crossbar and extractors
+     - 322
+   * - with the crossbar, extractors and interpolators
+     - 262 (about 215 of them to the spine)
+   * - with the fetch engine as well
+     - 357
+
+The best split holds the crossbar, extractors and interpolators in the channel.
+Held there by placement regions, however, those units were packed into the west
+half of each channel, and global routing failed with more than 60,000 tracks of
+overflow in every variant we tried (channels of 220 and 340 um, with and without
+the RAM rows and their gaps as keep-outs). The global placer reserves a region's
+area for its members, so the channel logic could not spread beside the RAMs it
+reads. Left free on the turned core, the placer keeps each frame's read
+registers and about half its crossbar in the channel and the rest in the spine,
+and global routing ends with 136 tracks over the adjusted capacity on 105 gcell
+edges, all with free tracks (2,271 with the core upright). The run record
+``runs/floorplan_turn.rst`` has the figures.
 
 The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
 the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins

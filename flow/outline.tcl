@@ -29,12 +29,16 @@ namespace eval outline {
     proc snap {value step} { expr {round($value / $step) * $step} }
 
     # Core
-    # Three RAMs and the west strip set the width, the area sets the height.
+    # The short side is three RAMs, the west strip and two 88 um gaps, and
+    # the area sets the long side. The long side runs along x, so that the
+    # gaps between RAM columns, which every word between a frame's channel
+    # and the spine must pass, come out at about 176 um.
     variable west_strip 170.0
-    variable ram_gap 88.0
     variable channel 220.0
-    variable core_width [snap [expr {$west_strip + 3 * $line_ram_width + 2 * $ram_gap}] $site_width]
-    variable core_height [snap [expr {($ram_area + $cell_area) / $utilization / $core_width}] $row_height]
+    variable short_side [expr {$west_strip + 3 * $line_ram_width + 2 * 88.0}]
+    variable core_height [snap $short_side $row_height]
+    variable core_width [snap [expr {($ram_area + $cell_area) / $utilization / $core_height}] $site_width]
+    variable ram_gap [expr {floor(($core_width - $west_strip - 3 * $line_ram_width) / 2 / $site_width) * $site_width}]
 
     # Pad ring
     # Each edge has 140 um of seal ring and bond pads, then 180 um of pad cells.
@@ -96,6 +100,7 @@ if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
         default {
             puts [format "die %.2f x %.2f, core %.2f x %.2f at (%.2f, %.2f)" $die_side $die_side $core_width $core_height $core_x $core_y]
             puts [format "spine %.2f to %.2f (%.2f high)" $spine_bottom $spine_top [expr {$spine_top - $spine_bottom}]]
+            puts [format "gaps between RAM columns %.2f um" $outline::ram_gap]
             puts [format "utilization %.1f%% of the core" [expr {100 * ($ram_area + $cell_area) / ($core_width * $core_height)}]]
             puts [format "aspect ratio %.3f" [expr {max($core_width, $core_height) / min($core_width, $core_height)}]]
         }

@@ -284,6 +284,61 @@ foreach inst $pads {
     }
 }
 
+# Regions
+# Each unit held to a region has every cell in the region's group, placed
+# inside its box.
+set region_units {
+    west_prev    {u_core\.u_(ddr_prev|rx_prev|fifo_prev)|u_core\.u_datapath\.u_prev_writer}
+    west_vector  {u_core\.u_(ddr_vector|rx_vector|fifo_vector)}
+    west_next    {u_core\.u_(ddr_next|rx_next|fifo_next)|u_core\.u_datapath\.u_next_writer}
+    east_output  {u_core\.u_(ddr_out|ddr_clock|output_timing|fifo_out)}
+}
+foreach {name pattern} $region_units {
+    set region [$block findRegion $name]
+    set group [$block findGroup $name]
+    if {$region eq "NULL" || $group eq "NULL"} {
+        miss "no region $name"
+        continue
+    }
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} {
+        miss "region $name has [llength $boxes] boxes, not one"
+        continue
+    }
+    lassign [box_um [lindex $boxes 0]] rx0 ry0 rx1 ry1
+    set members [dict create]
+    foreach inst [$group getInsts] {
+        dict set members [$inst getName] 1
+    }
+    set outside 0
+    set missing 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" || ![regexp "^($pattern)\[./\]" [$inst getName]]} {
+            continue
+        }
+        incr count
+        if {![dict exists $members [$inst getName]]} {
+            incr missing
+            continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        if {$x0 < $rx0 - 0.01 || $y0 < $ry0 - 0.01 || $x1 > $rx1 + 0.01 || $y1 > $ry1 + 0.01} {
+            incr outside
+        }
+    }
+    puts [format "Region %-12s %6d cells in (%.1f %.1f) (%.1f %.1f)" $name $count $rx0 $ry0 $rx1 $ry1]
+    if {!$count} {
+        miss "region $name: no cell matches its units"
+    }
+    if {$missing} {
+        miss "region $name: $missing cells of its units are not in its group"
+    }
+    if {$outside} {
+        miss "region $name: $outside cells lie outside its box"
+    }
+}
+
 # Routing layers
 if {$::env(MIN_ROUTING_LAYER) ne "Metal2" || $::env(MAX_ROUTING_LAYER) ne "Metal5"} {
     miss "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not Metal2 to Metal5"
