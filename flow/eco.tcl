@@ -110,6 +110,10 @@ proc worst_slacks {} {
 # every corner, which covers the small change of the rerouted wires.
 set ::headroom 0.9
 
+# A driver with no larger size, such as sg13g2_nand3_1, gets a buffer
+# after it that takes all its loads.
+set ::split_cell sg13g2_buf_4
+
 proc stronger_cells {inst} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_(\d+)$} $master -> family size]} {
@@ -208,6 +212,7 @@ while {[llength $found] && $round < $max_rounds} {
         dict set drivers [[lindex $driver 0] getName] $driver
     }
     set sizes {}
+    set splits {}
     foreach name [lsort [dict keys $drivers]] {
         lassign [dict get $drivers $name] inst net
         set master [[$inst getMaster] getName]
@@ -222,10 +227,11 @@ while {[llength $found] && $round < $max_rounds} {
         if {[dict exists $sizes $name]} {
             note "  $name: $master to [dict get $sizes $name]"
         } else {
-            note "  $name: no size of $master clears $net"
+            note "  $name: no size of $master clears $net, so a $::split_cell takes its loads"
+            dict set splits $name $net
         }
     }
-    if {![dict size $sizes]} {
+    if {![dict size $sizes] && ![dict size $splits]} {
         break
     }
 
@@ -235,6 +241,11 @@ while {[llength $found] && $round < $max_rounds} {
     foreach name [dict keys $sizes] {
         replace_cell $name [dict get $sizes $name]
         lappend resized [$block findInst $name]
+    }
+    foreach name [dict keys $splits] {
+        set buffer [insert_buffer -buffer_cell $::split_cell -net [dict get $splits $name] \
+            -buffer_name eco${round}_split -net_name eco${round}_split]
+        lappend resized [$block findInst [get_full_name $buffer]]
     }
 
     # Room for the larger cells
@@ -299,8 +310,8 @@ while {[llength $found] && $round < $max_rounds} {
         foreach net [nets_of $inst] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                incr touched
             }
+            incr touched
         }
     }
     global_route -end_incremental
@@ -319,7 +330,7 @@ while {[llength $found] && $round < $max_rounds} {
     global_connect
     check_placement
 
-    note "Round $round: [dict size $sizes] cells resized, $removed filler cells removed, $touched nets rerouted"
+    note "Round $round: [dict size $sizes] cells resized, [dict size $splits] nets split, $removed filler cells removed, $touched nets rerouted"
 
     # Fresh extraction
     extract 5_4_eco_$round
