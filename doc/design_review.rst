@@ -277,6 +277,18 @@ Found in the first full sign-off
        modes and still misses its limit (see Power).
      - ``make power`` (``passthrough``, ``passthrough_next``, with the
        breakdown by unit and clock tree)
+   * - F3
+     - The placer pulled each frame's extractors and interpolators into the
+       spine, so 64-bit read words crossed the inner RAM row through two
+       88 um gaps: 2,271 tracks over the adjusted global-route capacity and
+       detours that fed the capacitance misses.
+     - medium
+     - The core is turned within the frozen die, so the gaps are 175.68 um.
+       Placement regions holding the channel logic made global routing fail
+       in every variant tried, so none is used (specification, Floorplan).
+       The electrical ECO stage mends the last slew and capacitance misses.
+     - global routing judge and floorplan check in ``make place`` and
+       ``make gds`` (run record ``floorplan_turn.rst``); sign-off electrical
    * - F4
      - Each domain's reset set the root gate enables asynchronously, so an
        assertion near a rising edge could cut a gated clock pulse short. The
@@ -289,6 +301,13 @@ Found in the first full sign-off
        The bypass and the SPI clear select are kit mux cells.
      - ``resets``, four-state reset check (``make reset-sim``), sign-off
        crossings
+   * - F5
+     - The top-layer limit counted the pads' pins, which the kit draws on
+       TopMetal2, so 56 nets failed with no signal wire above Metal5.
+     - low
+     - The limit is removed. The project's own check holds signal wires to
+       Metal2 to Metal5.
+     - ``make check-signal-layers`` (and ``make check-signal-layers-bad``)
    * - F6
      - The bench does not check the power modes, so a stopped unit that keeps
        its clock, a RAM enabled in idle or a clock gate whose test enable is
@@ -301,3 +320,57 @@ Found in the first full sign-off
        with ``scan_en`` high (specification, Power and clock gating).
      - ``idle``, ``passthrough``, ``modes``, ``leading``, ``stopping``,
        ``resets``, ``workload`` with the power-mode checks (RTL only)
+
+Review of the DDR output stage
+------------------------------
+
+The redesigned output stage (finding F1) was reviewed from the requirements
+and the stage's RTL, constraints, flow steps and budget alone, with a timing
+model of one bit on a hand-built tree. No fault of function or timing in
+ordinary operation was found. The findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Disposition
+   * - O1
+     - The launch registers' output nets are not held, and their load includes
+       the scan chain's wire, which stitching sets. About 0.08 ns of slow setup
+       is lost for each 10 fF, so a rebuild with another chain order could use
+       up the margin.
+     - medium
+     - Open. Sign-off's slack check on every rebuild covers it; a bound on the
+       load in the clock-tree step and a local chain segment are not done.
+   * - O2
+     - In the scan modes the outputs also change after the falling edge of
+       ``clk_core``, at a time that depends on the corner, so a strobe between
+       about 28 and 34 ns can read either launch.
+     - medium
+     - The interface now tells the tester to strobe the video outputs 35 to
+       40 ns after a rising edge, in the low phase.
+   * - O3
+     - A reset asserted mid-line can pulse a pin for up to the rising delay
+       cell's delay.
+     - low
+     - Stated in the interface; the resets stay, since the XOR loop would
+       otherwise stay unknown.
+   * - O4
+     - The clock-tree step takes the driver of each falling register's clock
+       pin to be its inverter without checking.
+     - low
+     - Open; sign-off's slack check would show a wrong edge.
+   * - O5 to O8
+     - Wording: the falling edge's lag, the trim buffer, ``clk_vid_out`` in
+       test mode, and the reference edge of pixel 0.
+     - low
+     - Corrected in the specification and the interface.
+   * - O9
+     - The nets from the drive cells to the pads are held, so a drive cell
+       placed far from its pad would fail only at sign-off.
+     - low
+     - Open; the ``east_output`` region keeps the stage within 250 um of the
+       east edge.

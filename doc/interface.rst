@@ -100,7 +100,11 @@ before the rising edge, and ``spi_miso`` valid 35% of the period before it.
 In the scan modes (``test_mode`` high) every pin is timed against ``clk_core``
 at 20 MHz. The tester must hold ``rst_n`` high, change each data input 5 to
 10 ns after the rising edge of ``clk_core``, and strobe each output no later
-than 10 ns before the next rising edge. An input that changes earlier than
+than 10 ns before the next rising edge. The video outputs keep their DDR
+launch in the scan modes, so they change after both edges of ``clk_core``;
+strobe them in the low phase, between 35 ns after a rising edge and 10 ns
+before the next, where they hold what the falling edge launched at every
+corner. An input that changes earlier than
 5 ns after the edge can be taken by the first flop of a chain on that same
 edge, because the clock tree reaches it about 3.5 ns late at the slow corner.
 
@@ -208,8 +212,10 @@ The output uses the same format as the source streams, on ``vout_data`` and
 the rising edge, C and frame start after the falling edge.
 
 Output line y (0 to H-1) is sent as W consecutive pixels. Its pixel 0 is driven
-after the rising edge of ``clk_vid_out`` that comes exactly D + y*P video cycles
-after the rising edge of ``clk_vid_in`` that captured the leading frame start.
+after the rising edge of ``clk_vid_out`` that is forwarded from the rising edge
+of ``clk_vid_in`` exactly D + y*P video cycles after the one that captured the
+leading frame start (the forwarded edge leaves about 5 to 7 ns after its input
+edge at the slow corner).
 Valid is high for exactly those W cycles of each line, and the frame-start bit is
 high with pixel 0 of line 0. Outside the lines valid is low and the data pins are
 low. The timing never depends on bank conflicts or vectors.
@@ -220,7 +226,10 @@ discarded when it arrives. Each frame start realigns the output, so one late
 pair damages at most the rest of its frame.
 
 In idle, and from a reset until the first frame of a non-idle mode, valid stays
-low. ``clk_vid_out`` runs whenever ``clk_vid_in`` runs.
+low. ``clk_vid_out`` runs whenever ``clk_vid_in`` runs, and in the test modes
+it carries ``clk_core``. The output pins are undefined while the video reset is
+asserted, and a pin may carry a pulse under 1 ns when the reset is asserted in
+mid-line; they are low from the first cycle after it ends.
 
 SPI
 ---

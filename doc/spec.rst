@@ -490,8 +490,8 @@ only one XOR input moves at each edge and the pin carries no glitch. The fall
 data is held from the rising edge that starts its cycle, so Y_k is on the pin
 while the clock is high and C_k in the low phase that follows. Each falling
 register has its own clock inverter. The forwarded clock leaves the same
-clock branch through two delay cells and then the XOR (other input low) and
-drive cell that every data bit uses.
+clock branch through two delay cells and a trim buffer, then the XOR (other
+input low) and drive cell that every data bit uses.
 
 .. list-table::
    :header-rows: 1
@@ -542,11 +542,14 @@ register's clock-to-output plus its delay cell (about 0.7 ns at slow) and the
 falling register's inverter and clock-to-output (about 0.35 ns) are set
 against the forwarded clock's 0.9 ns of delay cells. The falling register
 sees its edge about 0.7 ns after the rising one at the slow corner, because
-the input pad passes a falling edge slower, and that comes on top of its
-offset.
+the input pad passes a falling edge slower. The forwarded clock's falling edge
+carries the same lag, so it cancels at the pins; it matters only for the
+spread of the vid_clk port registers, which the clock tree step keeps within
+the port-skew limit.
 
-The sign-off run of the slack, clocks and electrical checks on the layout
-of the stage's last change gives these output margins (worst bit and edge):
+The sign-off run of the slack, clocks and electrical checks on the stage's
+own trial layout gave these output margins (worst bit and edge); the release
+figures are in the README:
 
 .. list-table::
    :header-rows: 1
