@@ -159,37 +159,41 @@ foreach gate $stream_gates {
     utl::info FLW 765 [format "%s moved from %.3f to %.3f ns, %d chain cells removed." [$gate getName] $start [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] $removed]
 }
 
-proc mean_capture {pins} {
-    set total 0.0
+proc pin_centre {pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
-    return [expr {$total / [llength $pins]}]
+    list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
 }
+
 
 # Video rising-edge capture
 # The rising-edge capture flops of each stream then come earliest of the
 # vid_clk port registers, up to 0.7 ns under the mean of all vid_clk
-# registers, which the FIFO storage behind its gates sets. A buffer on each
-# of their leaf nets brings them about 0.25 ns towards that mean. The delay
-# cells would do the same with a clock slew over 150 ps. Their hold against
-# the pins had 0.75 ns or more at every corner before.
+# registers, which the FIFO storage behind its gates sets. A buffer beside
+# each of them brings it about 0.14 ns towards that mean. The delay cells, or
+# one buffer for several flops of a leaf, gave a clock slew over 150 ps at
+# the typical corner. Their hold against the pins had 0.75 ns or more at
+# every corner before.
 set capture_cells 0
 foreach stream {prev vector next} {
-    set nets {}
+    set shifts {}
     foreach pin [get_pins -quiet u_core.u_ddr_$stream.rise_capture*/CLK] {
-        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    foreach net [dict keys $nets] {
-        set pins [dict get $nets $net]
-        set before [mean_capture $pins]
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+        set before [get_property $pin arrival_max_rise]
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_centre $pin] \
             -buffer_name capture_delay_$capture_cells -net_name capture_delay_net_$capture_cells
         incr capture_cells
         estimate_parasitics -placement
-        utl::info FLW 766 [format "%d rising-edge capture flops of %s on %s, %.3f ns later." \
-            [llength $pins] $stream $net [expr {[mean_capture $pins] - $before}]]
+        lappend shifts [expr {[get_property $pin arrival_max_rise] - $before}]
     }
+    utl::info FLW 766 [format "%d rising-edge capture flops of %s, %.3f to %.3f ns later." \
+        [llength $shifts] $stream [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 }
 
 # Video DDR output
