@@ -70,7 +70,7 @@ logic was left with nowhere but the gaps and the outer rows.
 Turning the core alone doubles the gaps to 175.68 um, and the placer then
 keeps each frame's read registers and about half its crossbar in the channel.
 We kept that floorplan without channel regions. On the integrated netlist
-(output stage, FIFO word gates, gate-enable synchronizers) global routing ends
-689 tracks over the adjusted capacity on 592 gcell edges, all with free tracks,
+(output stage, FIFO word gates, gate-enable synchronizers) of release 1.0, global routing ends
+736 tracks over the adjusted capacity on 623 gcell edges, all with free tracks,
 so the judge lets detailed routing start; the design's target of no overflow at
 all before detailed routing is not met, and ``signoff/pending`` lists it.

@@ -20,3 +20,5 @@ stream_gates_0.22,GDS with seal ring and fill,-0.640,-3.570,-0.066,n/a,0,n/a,sig
 freeze_final,GDS with seal ring and fill,-0.632,-3.524,0.045,2402,0,867060,sign-off (slack and clocks; whole run in rtl_freeze.rst),rtl_freeze.rst
 reset_crossings,GDS with seal ring and fill,-0.658,-4.172,0.045,3448,0,n/a,sign-off (slack and clocks),reset_crossings.rst
 eco_electrical,GDS with seal ring and fill,-0.632,-3.524,0.045,n/a,0,n/a,sign-off (electrical; slack; routing; antenna),eco.rst
+release_1.0,GDS with seal ring and fill,0.052,0,0.004,736,0,833646,sign-off (whole run; SIGNOFF PASS),release_1.0.rst
+floorplan_turn,global routing,n/a,n/a,n/a,136,n/a,n/a,flow global-route judge (frozen netlist),floorplan_turn.rst
