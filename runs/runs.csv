@@ -22,3 +22,7 @@ reset_crossings,GDS with seal ring and fill,-0.658,-4.172,0.045,3448,0,n/a,sign-
 eco_electrical,GDS with seal ring and fill,-0.632,-3.524,0.045,n/a,0,n/a,sign-off (electrical; slack; routing; antenna),eco.rst
 release_1.0,GDS with seal ring and fill,0.052,0,0.004,736,0,833646,sign-off (whole run; SIGNOFF PASS),release_1.0.rst
 floorplan_turn,global routing,n/a,n/a,n/a,136,n/a,n/a,flow global-route judge (frozen netlist),floorplan_turn.rst
+integration_1,GDS with seal ring and fill,n/a,n/a,n/a,689,0,n/a,sign-off (slack clocks electrical crossings placement routing antenna structure; port skew 0.709 fail),capture_clocks.rst
+capture_delay_cells,GDS with seal ring and fill,0.144,0,0.007,n/a,0,n/a,sign-off (slack clocks electrical; clock slew 194.9 ps fail),capture_clocks.rst
+capture_buffer_per_leaf,GDS with seal ring and fill,0.144,0,0.011,n/a,0,n/a,sign-off (slack clocks electrical; clock slew 186.4 ps fail),capture_clocks.rst
+capture_buffer_per_flop,GDS with seal ring and fill,0.052,0,0.004,736,0,n/a,sign-off (slack clocks electrical; all pass),capture_clocks.rst
