@@ -452,6 +452,18 @@ and global routing ends with 136 tracks over the adjusted capacity on 105 gcell
 edges, all with free tracks (2,271 with the core upright). The run record
 ``runs/floorplan_turn.rst`` has the figures.
 
+Three keep-outs then serve the wires. Each gap of an inner RAM row lies under
+a placement blockage that leaves cells at most 20% of it, because every word
+between a frame's channel and the spine passes there. The west end of each
+RAM row edge, over the strip's last 40 um and the halo and 25 um either side
+of the edge, is a hard blockage, because the wires from the strip to the
+channels and the spine turn around those corners. Logic that synthesis moved
+out of the strip's units (the input FIFOs' read multiplexers, for example)
+joins their region by its connections, so that it stays in the strip and off
+the channels' mouths. Global routing then ends 47 tracks over the adjusted
+capacity on 43 gcell edges, against 736 before (``runs/global_route_overflow.rst``);
+the target of none is not yet met.
+
 The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
 the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins
 and tie up to TopMetal1. Signals route on Metal2 to Metal5.

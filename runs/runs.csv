@@ -26,3 +26,14 @@ integration_1,GDS with seal ring and fill,n/a,n/a,n/a,689,0,n/a,sign-off (slack 
 capture_delay_cells,GDS with seal ring and fill,0.144,0,0.007,n/a,0,n/a,sign-off (slack clocks electrical; clock slew 194.9 ps fail),capture_clocks.rst
 capture_buffer_per_leaf,GDS with seal ring and fill,0.144,0,0.011,n/a,0,n/a,sign-off (slack clocks electrical; clock slew 186.4 ps fail),capture_clocks.rst
 capture_buffer_per_flop,GDS with seal ring and fill,0.052,0,0.004,736,0,n/a,sign-off (slack clocks electrical; all pass),capture_clocks.rst
+gaps_partial_20,global routing,n/a,n/a,n/a,311,n/a,n/a,flow global-route judge,global_route_overflow.rst
+gaps_hard,global routing,n/a,n/a,n/a,299,n/a,n/a,flow global-route judge,global_route_overflow.rst
+gaps_connectivity,global routing,n/a,n/a,n/a,58,n/a,n/a,flow global-route judge,global_route_overflow.rst
+gaps_mouths_30,global routing,n/a,n/a,n/a,3875,n/a,n/a,flow global-route judge,global_route_overflow.rst
+gaps_writer_regions,global routing,n/a,n/a,n/a,3150,n/a,n/a,flow global-route judge,global_route_overflow.rst
+gaps_row_ends_30,global routing,n/a,n/a,n/a,31,n/a,n/a,flow global-route judge,global_route_overflow.rst
+gaps_row_ends_hard,global routing,n/a,n/a,n/a,23,n/a,n/a,flow global-route judge,global_route_overflow.rst
+two_capture_buffers,GDS with seal ring and fill,0.055,0,0.010,736,0,n/a,sign-off (slack clocks electrical; port skew 0.534 pass),capture_clocks.rst
+integration_gaps_east_growth,GDS with seal ring and fill,n/a,n/a,n/a,40,0,n/a,sign-off (slack electrical placement antenna pass; port skew 0.704 fail),global_route_overflow.rst
+integration_gaps_west_growth,GDS with seal ring and fill,n/a,n/a,-0.032,47,0,n/a,sign-off (electrical placement antenna clocks pass; hold in shift and capture -0.032 fail),eco.rst
+integration_hold_eco,GDS with seal ring and fill,0.058,0,0.088,47,0,n/a,sign-off (slack clocks electrical; all pass),eco.rst

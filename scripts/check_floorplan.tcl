@@ -205,6 +205,52 @@ foreach macro $macros {
     }
 }
 
+# Inner-row gaps
+# Each gap between the RAMs of an inner row lies under a placement blockage
+# that leaves cells at most 20% of it, so that the words between a frame's
+# channel and the spine have room there.
+foreach row_y [list $outline::next_inner_y $outline::prev_inner_y] {
+    foreach column {0 1} {
+        set gx0 [expr {[outline::ram_column_x $column] + $outline::line_ram_width}]
+        set gx1 [outline::ram_column_x [expr {$column + 1}]]
+        set gy0 $row_y
+        set gy1 [expr {$row_y + $outline::line_ram_height}]
+        set kept 0
+        foreach blockage [$block getBlockages] {
+            lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
+            set density [$blockage getMaxDensity]
+            if {$bx0 <= $gx0 + 0.01 && $by0 <= $gy0 + 0.01 && $bx1 >= $gx1 - 0.01 && $by1 >= $gy1 - 0.01 \
+                    && ![$blockage isSoft] && $density <= 20.0} {
+                set kept 1
+            }
+        }
+        if {!$kept} {
+            miss [format "no placement blockage of at most 20%% density covers the inner-row gap (%.1f %.1f) (%.1f %.1f)" $gx0 $gy0 $gx1 $gy1]
+        }
+    }
+}
+
+# RAM row ends
+# At the west end of each RAM row edge, the strip's last 40 um and the halo
+# lie under a hard placement blockage 25 um either side of the edge.
+foreach edge_y [list [expr {$outline::next_outer_y + $outline::line_ram_height}] $outline::next_inner_y \
+    $outline::spine_bottom $outline::spine_top [expr {$outline::prev_inner_y + $outline::line_ram_height}] \
+    $outline::prev_outer_y] {
+    set cx0 [expr {$outline::core_x + $outline::west_strip - $halo_x - 40.0}]
+    set cx1 [outline::ram_column_x 0]
+    set kept 0
+    foreach blockage [$block getBlockages] {
+        lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
+        if {$bx0 <= $cx0 + 0.01 && $by0 <= $edge_y - 25.0 + 0.01 && $bx1 >= $cx1 - 0.01 && $by1 >= $edge_y + 25.0 - 0.01 \
+                && ![$blockage isSoft] && [$blockage getMaxDensity] == 0.0} {
+            set kept 1
+        }
+    }
+    if {!$kept} {
+        miss [format "no hard placement blockage covers the west end of the RAM row edge at y %.2f" $edge_y]
+    }
+}
+
 # Pads
 # The side of each port follows the pin list; supplies carry their side in
 # their name. The west edge runs prev, vector, next from north to south.
