@@ -176,19 +176,23 @@ proc pin_centre {pins} {
 # Video rising-edge capture
 # The rising-edge capture flops of each stream then come earliest of the
 # vid_clk port registers, up to 0.7 ns under the mean of all vid_clk
-# registers, which the FIFO storage behind its gates sets. A buffer beside
-# each of them brings it about 0.14 ns towards that mean. The delay cells, or
-# one buffer for several flops of a leaf, gave a clock slew over 150 ps at
-# the typical corner. Their hold against the pins had 0.75 ns or more at
-# every corner before.
+# port registers, while the falling-edge ones of the next stream come
+# 0.59 ns over it. Two buffers in series beside each rising-edge flop bring
+# it about 0.25 ns towards that mean, which also raises the mean. The delay
+# cells, or one buffer for several flops of a leaf, gave a clock slew over
+# 150 ps at the typical corner. Their hold against the pins had 0.75 ns or
+# more at every corner before.
+set capture_buffers 2
 set capture_cells 0
 foreach stream {prev vector next} {
     set shifts {}
     foreach pin [get_pins -quiet u_core.u_ddr_$stream.rise_capture*/CLK] {
         set before [get_property $pin arrival_max_rise]
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_centre $pin] \
-            -buffer_name capture_delay_$capture_cells -net_name capture_delay_net_$capture_cells
-        incr capture_cells
+        for {set stage 0} {$stage < $capture_buffers} {incr stage} {
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_centre $pin] \
+                -buffer_name capture_delay_$capture_cells -net_name capture_delay_net_$capture_cells
+            incr capture_cells
+        }
         estimate_parasitics -placement
         lappend shifts [expr {[get_property $pin arrival_max_rise] - $before}]
     }

@@ -41,3 +41,33 @@ The kept step is in ``flow/cts_repair.tcl`` ("Video rising-edge capture") and
 moves each flop 0.10 to 0.15 ns later. The margin left is small (0.004 ns at
 the slow corner in release 1.0), so any change to the video tree should be
 judged on this item first.
+
+Two buffers per flop
+--------------------
+
+The falling-edge capture flops of the next stream then came 0.59 ns over the
+mean of the 76 port registers (``u_ddr_next_ctl.fall_capture`` at 3.719 ns,
+mean 3.13 ns), as close to the limit as the earliest rising-edge flop was
+under it (``u_ddr_prev.rise_capture[5]`` at 2.534 ns). Delaying the 24
+rising-edge data capture flops raises the mean as well as those flops, so a
+second ``sg13g2_buf_1`` in series beside each of them narrows both ends. The
+flops move 0.19 to 0.24 ns later in place of 0.10 to 0.15 ns, and the hold of
+their inputs against the pins still had 0.5 ns or more. Partial sign-off
+(slack, clocks, electrical) on the release floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture buffers per flop
+     - vid_clk port skew, slow
+     - Extreme register
+   * - One (release 1.0)
+     - 0.596 ns
+     - ``u_ddr_prev.rise_capture[5]``, 0.596 under the mean
+   * - Two
+     - 0.534 ns
+     - ``u_ddr_next_ctl.fall_capture``, 0.534 over the mean
+
+On the integrated layout with the floorplan steps of
+``runs/global_route_overflow.rst`` it is 0.541 ns, with
+``u_ddr_next.fall_capture[0]`` the latest.
