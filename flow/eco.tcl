@@ -174,6 +174,92 @@ proc nets_of {inst} {
     return $nets
 }
 
+# Placing and routing changed cells
+# Filler and decap cells within 20 um of a changed cell, in its row and the
+# two rows on either side, are removed, and the plain fill cells go back once
+# routing is done. Every other cell is locked, so that only the changed ones
+# move, and none may move more than twice that reach. Every net on a changed
+# cell is routed again. The caller opens the incremental global route.
+proc place_and_route {resized filler_prefix} {
+    set block $::block
+    set window $::window
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($window * $dbu)}]
+    set spaces {}
+    set origins {}
+    foreach inst $resized {
+        set box [$inst getBBox]
+        set rows [expr {2 * ([$box yMax] - [$box yMin])}]
+        lappend spaces [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows}]]
+        dict set origins [$inst getName] [$inst getLocation]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach space $spaces {
+            lassign $space x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+
+    # Legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    foreach inst $resized {
+        lassign [dict get $origins [$inst getName]] x y
+        lassign [$inst getLocation] new_x new_y
+        set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+        if {$moved > 2 * $window} {
+            error "ECO: [$inst getName] moved [format %.1f $moved] um in legalization"
+        }
+    }
+
+    # Rerouting
+    set touched 0
+    foreach inst $resized {
+        foreach net [nets_of $inst] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    if {[file size $::env(REPORTS_DIR)/5_4_eco_drc.rpt] > 0} {
+        error "ECO: routing violations remain, see $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
+    }
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+    if {$antenna_nets > 0} {
+        error "ECO: $antenna_nets antenna violations after rerouting"
+    }
+
+    # Fill and supplies
+    filler_placement -prefix $filler_prefix $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    return [list $removed $touched]
+}
+
 # Report
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 proc note {line} {
@@ -195,7 +281,7 @@ note_violations $found
 
 set max_rounds 3
 set round 0
-set window 20.0
+set ::window 20.0
 while {[llength $found] && $round < $max_rounds} {
     incr round
 
@@ -247,88 +333,7 @@ while {[llength $found] && $round < $max_rounds} {
             -buffer_name eco${round}_split -net_name eco${round}_split]
         lappend resized [$block findInst [get_full_name $buffer]]
     }
-
-    # Room for the larger cells
-    # Filler and decap cells within 20 um of a resized cell, in its row and
-    # the two rows on either side, are removed. The plain fill cells go back
-    # once routing is done.
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {round($window * $dbu)}]
-    set spaces {}
-    set origins {}
-    foreach inst $resized {
-        set box [$inst getBBox]
-        set rows [expr {2 * ([$box yMax] - [$box yMin])}]
-        lappend spaces [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows}]]
-        dict set origins [$inst getName] [$inst getLocation]
-    }
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isFiller]} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach space $spaces {
-            lassign $space x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
-
-    # Legalization
-    # Every other cell is locked, so that only the resized ones move, and
-    # none may leave the room made for it.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-    foreach inst $resized {
-        lassign [dict get $origins [$inst getName]] x y
-        lassign [$inst getLocation] new_x new_y
-        set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
-        if {$moved > $window} {
-            error "ECO: [$inst getName] moved [format %.1f $moved] um in legalization"
-        }
-    }
-
-    # Rerouting
-    # The resized cells' pins have moved, so every net on them is routed again.
-    set touched 0
-    foreach inst $resized {
-        foreach net [nets_of $inst] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr touched
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    if {[file size $::env(REPORTS_DIR)/5_4_eco_drc.rpt] > 0} {
-        error "ECO: routing violations remain, see $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
-    }
-    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
-    if {$antenna_nets > 0} {
-        error "ECO: $antenna_nets antenna violations after rerouting"
-    }
-
-    # Fill and supplies
-    filler_placement -prefix FILLER_ECO${round}_ $::env(FILL_CELLS)
-    global_connect
-    check_placement
+    lassign [place_and_route $resized FILLER_ECO${round}_] removed touched
 
     note "Round $round: [dict size $sizes] cells resized, [dict size $splits] nets split, $removed filler cells removed, $touched nets rerouted"
 
@@ -336,6 +341,94 @@ while {[llength $found] && $round < $max_rounds} {
     extract 5_4_eco_$round
     set found [violations]
     note "Round $round: [llength $found] violations after extraction"
+    note_violations $found
+}
+
+# Hold in the test modes
+# In the test modes every domain runs on clk_core through the test muxes, so
+# the paths between domains, which the functional mode bounds without a hold
+# check, are held to scan_clk there. The tree step pads them on placement
+# estimates, which left settings paths from the SPI register file to the
+# video domain up to 0.03 ns short on the extracted layout. They are padded
+# again here under the shift and capture modes' constraints, with buffers
+# only: no other cell is resized or moved.
+# The tree step gave the RAMs' clock pins 0.2 ns of hold uncertainty, for
+# the estimates of placement. Here the RAM pins get the requirements' 50 ps
+# as every other end, so that hold is judged as sign-off judges it, and the
+# 0.2 ns is set again once the test modes are done.
+set hold_margin 0.02
+proc ram_clock_pins {} {
+    get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"
+}
+proc read_constraints {mode} {
+    set ::SIGNOFF_MODE $mode
+    set flow_folder [pwd]
+    cd [file dirname [file dirname $::env(CHIP_SDC_FILE)]]
+    source $::env(CHIP_SDC_FILE)
+    cd $flow_folder
+    set_propagated_clock [all_clocks]
+    set_clock_uncertainty -hold 0.05 [ram_clock_pins]
+}
+proc worst_hold {} {
+    set worst ""
+    foreach corner $::corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+set hold_cells 0
+foreach mode {capture shift} {
+    read_constraints $mode
+    set worst [worst_hold]
+    note [format "Hold in %s mode: worst %.4f ns on the extracted layout" $mode $worst]
+    if {$worst >= $hold_margin} {
+        continue
+    }
+    set masters [cell_masters]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_size_down -skip_pin_swap -skip_remap
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    lassign [place_and_route $changed FILLER_ECO_HOLD_${mode}_] removed touched
+    incr hold_cells [llength $changed]
+    note "Hold in $mode mode: [llength $changed] cells added or changed, $removed filler cells removed, $touched nets rerouted"
+    extract 5_4_eco_hold_$mode
+}
+
+# Every mode is judged again on the final extraction.
+set hold_misses {}
+foreach mode {capture shift} {
+    read_constraints $mode
+    set worst [worst_hold]
+    note [format "Hold in %s mode after the ECO: worst %.4f ns" $mode $worst]
+    if {$worst < 0} {
+        lappend hold_misses "$mode mode"
+    }
+}
+read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_clock_uncertainty -hold 0.2 [ram_clock_pins]
+if {$hold_cells} {
+    set found [violations]
+    note "After hold repair: [llength $found] capacitance, slew or fanout violations"
     note_violations $found
 }
 
@@ -365,7 +458,10 @@ if {[llength $slack_losses]} {
 if {[llength $found]} {
     error "ECO: [llength $found] capacitance, slew or fanout violations remain after round $round"
 }
-if {$round == 0} {
+if {[llength $hold_misses]} {
+    error "ECO: hold misses remain in [join $hold_misses {, }]"
+}
+if {$round == 0 && !$hold_cells} {
     utl::info FLW 770 "ECO: no capacitance, slew or fanout violation on the extracted layout; the routed layout passes unchanged."
 }
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -159,3 +159,40 @@ Not done
   layout, nor a whole sign-off. Equivalence was not rerun: the netlist
   differs from the checked one by three buffer sizes.
 * The stage was not tried on a layout of the changed floorplan.
+
+Hold in the test modes
+----------------------
+
+The layout with the floorplan steps of ``runs/global_route_overflow.rst``
+failed sign-off's slack check in the shift and capture modes at the fast
+corner::
+
+    fail hold/shift/fast_1p32V_m40C: -0.031833 ns (at least 0),
+      u_core.u_reg_file.width[3]$_DFF_PN0_/Q to
+      u_core.u_video_settings.settings[12]$_DFF_PN0_/D; 2 of 16886 endpoints miss
+
+In the test modes every domain runs on ``clk_core``, so the settings paths
+from the SPI register file to the video domain are timed for hold there. The
+tree step pads them under the capture mode's constraints on placement
+estimates, and release 1.0 had only 0.004 ns left on the same kind of path.
+The ECO stage now judges hold in the capture and shift modes on its own
+extraction, with the RAMs' clock pins at the requirements' 50 ps of
+uncertainty as sign-off has them, and pads what is under 0.02 ns with
+buffers, sizing only where the repair asks. Those cells are placed with every
+other cell locked and their nets routed again, as for a resize. It fails
+when a hold miss remains in either mode.
+
+A first try with a margin of 0.05 ns and the tree step's 0.2 ns on the RAM
+clock pins went after the RAMs' write data and inserted 299 buffers before
+it was stopped. With 0.02 ns and the RAM pins as sign-off judges them:
+
+.. code-block:: text
+
+    Hold in capture mode: worst -0.0309 ns on the extracted layout
+    Hold in capture mode: 246 cells added or changed, 5835 filler cells removed, 492 nets rerouted
+    Hold in capture mode after the ECO: worst 0.0879 ns
+    Hold in shift mode after the ECO: worst 0.0879 ns
+
+Partial sign-off (slack, clocks, electrical) then passed, with hold at
+0.088 ns in every mode and setup unchanged (0.058 ns, the video output at the
+slow corner).
