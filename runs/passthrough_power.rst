@@ -248,3 +248,68 @@ storage passed.
 
 Not checked here: equivalence and the gate-level bench runs of this netlist,
 and sign-off's checks other than bench, power, clocks, crossings and slack.
+
+What 40% would take
+-------------------
+
+The release 1.0 layout (commit ef278a0) was measured again with ``make power``
+on a rebuild of commit b0a5955, which gives the same layout. Pass-through of
+the previous frame takes 9.16 mW of standard-cell power against 18.71 mW at
+full load (49.0%), and of the next frame 9.57 mW (51.2%). The breakdown puts
+6.16 mW of the first in units and 3.01 mW in clock trees. The flip-flops alone
+take 4.36 mW in pass-through and 9.09 mW at full load.
+
+Power that pass-through and full load share lowers the ratio when it is
+removed, because pass-through is the smaller of the two. To reach 40% that way,
+(9.16 - X) / (18.71 - X) = 0.40 needs X = 2.79 mW for the previous frame, and
+3.48 mW for the next. The units that pass-through needs at the same rate as
+convert mode take, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Pass-through (previous frame)
+     - Full load
+   * - ``u_fifo_out`` (storage 0.67)
+     - 0.844
+     - 0.842
+   * - ``u_fifo_prev`` (storage 0.33)
+     - 0.555
+     - 0.555
+   * - ``u_sequencer``
+     - 0.553
+     - 0.559
+   * - ``u_prev_writer``
+     - 0.410
+     - 0.409
+   * - ``u_rx_prev``
+     - 0.374
+     - 0.374
+   * - ``u_output_timing``
+     - 0.358
+     - 0.357
+   * - ``u_output``
+     - 0.320
+     - 0.394
+   * - ``u_ddr_prev`` and ``u_ddr_out``
+     - 0.423
+     - 0.422
+   * - pad cells' core side and decap cells
+     - 0.432
+     - 0.432
+   * - clk_core and clk_vid_in free branches
+     - 1.096
+     - 1.249
+
+These come to 5.37 mW, more than half of pass-through. Most of their flops
+already sit behind local gates or change on every cycle (the output timing's
+counters, the receiver's lanes, the DDR capture). The candidates we found are
+small: local gates for the sequencer's enabled registers (about 90 flops on
+the mix root, clocked at 104 MHz, about 0.3 mW), isolating the output FIFO's
+write data from the words that are not written (part of the 0.67 mW of its
+storage), and the receiver's word register (about 0.1 mW). Together they
+would bring the ratio to about 47%. The limit of 40% would need the shared
+parts to cost about a third less, which is a change of architecture (a
+narrower output FIFO in a RAM, a cheaper frame-path tree), so the target
+stays open after the three layouts above with this analysis as its cause.
