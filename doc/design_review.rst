@@ -286,9 +286,15 @@ Found in the first full sign-off
      - The core is turned within the frozen die, so the gaps are 175.68 um.
        Placement regions holding the channel logic made global routing fail
        in every variant tried, so none is used (specification, Floorplan).
-       The electrical ECO stage mends the last slew and capacitance misses.
+       The inner-row gaps are kept at 20% cell density, the west ends of the
+       RAM rows are kept free of cells, and logic that synthesis moved out of
+       the strip's units joins their regions. Global routing ends 47 tracks
+       over the adjusted capacity (736 before), so the target of none is
+       still open. The electrical ECO stage mends the last slew and
+       capacitance misses.
      - global routing judge and floorplan check in ``make place`` and
-       ``make gds`` (run record ``floorplan_turn.rst``); sign-off electrical
+       ``make gds`` (run records ``floorplan_turn.rst`` and
+       ``global_route_overflow.rst``); sign-off electrical
    * - F4
      - Each domain's reset set the root gate enables asynchronously, so an
        assertion near a rising edge could cut a gated clock pulse short. The
@@ -372,5 +378,10 @@ ordinary operation was found. The findings and what was done:
      - The nets from the drive cells to the pads are held, so a drive cell
        placed far from its pad would fail only at sign-off.
      - low
-     - Open; the ``east_output`` region keeps the stage within 250 um of the
-       east edge.
+     - Open. The ``east_output`` region keeps the stage within 250 um of the
+       east edge, but not level with its pads: the ``vout_ctl`` drive cell
+       stands 900 um below its pad, at the region's lower edge. Placing each
+       bit's cells beside its pad spread the stage's clock leaves over
+       870 um, and sign-off then failed output setup (-0.010 ns) and the
+       vid_clk port skew (0.633 ns), so the stage stays clustered (run
+       record ``ddr_output.rst``).

@@ -119,3 +119,31 @@ Not run here: the whole sign-off, the gate-level runs, equivalence, the scan
 shift simulation and the four-state reset check on the layout netlist. The
 bench (17 of 17) and the four-state reset check on the RTL pass after each
 RTL change.
+
+Drive cells beside their pads
+-----------------------------
+
+Finding O9 of the stage's review asked whether a drive cell could stand far
+from its pad. On the layout of commit 2388ab3 ten of the twelve drive cells
+are within 230 um of their pads, but the ``vout_ctl`` bit's cells sit at the
+lower edge of the ``east_output`` region, 900 um below its pad at y 2,304 um,
+and the held net from its drive cell runs that far. A trial placed each bit's
+launch registers, delay, XOR and drive cell side by side on the row nearest
+its pad, after global placement. Partial sign-off (slack, clocks, electrical)
+on that layout failed:
+
+.. code-block:: text
+
+    fail output_setup/func/slow_1p08V_125C: -0.010139 ns (at least 0),
+      u_core.u_ddr_out.g_bit[2].rise_launch$_DFF_PN0_/Q to vout_data[2]
+    fail port_skew/func/slow_1p08V_125C/vid_clk: 0.63332 ns (at most 0.6),
+      u_core.u_ddr_next.fall_capture[7]$_DFF_NN0_/CLK at 3.82, mean 3.186;
+      1 of 76 port registers over
+
+With the bits spread over 870 um of the east edge, the stage's branch buffer
+drives three leaves far apart (153 fF) and the common path ends earlier. The
+launch registers' clocks also arrive earlier, which lowers the mean of the
+port registers, so a falling-edge capture flop of the next stream ends up
+0.63 ns over it. The clustered
+placement stays, and O9 stays open. A stage spread along its pads would need
+its own branch per group of pads, balanced again against the port-skew limit.
