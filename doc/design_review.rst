@@ -288,9 +288,9 @@ Found in the first full sign-off
        in every variant tried, so none is used (specification, Floorplan).
        The inner-row gaps are kept at 20% cell density, the west ends of the
        RAM rows are kept free of cells, and logic that synthesis moved out of
-       the strip's units joins their regions. Global routing ends 47 tracks
-       over the adjusted capacity (736 before), so the target of none is
-       still open. The electrical ECO stage mends the last slew and
+       the strip's units joins their regions, and the router routes without
+       timing. Global routing ends 14 tracks over the adjusted capacity (736
+       before), so the target of none is still open. The electrical ECO stage mends the last slew and
        capacitance misses.
      - global routing judge and floorplan check in ``make place`` and
        ``make gds`` (run records ``floorplan_turn.rst`` and

@@ -460,9 +460,9 @@ of the edge, is a hard blockage, because the wires from the strip to the
 channels and the spine turn around those corners. Logic that synthesis moved
 out of the strip's units (the input FIFOs' read multiplexers, for example)
 joins their region by its connections, so that it stays in the strip and off
-the channels' mouths. Global routing then ends 47 tracks over the adjusted
-capacity on 43 gcell edges, against 736 before (``runs/global_route_overflow.rst``);
-the target of none is not yet met.
+the channels' mouths. Routed without timing, global routing then ends 14
+tracks over the adjusted capacity on 13 gcell edges, against 736 before
+(``runs/global_route_overflow.rst``); the target of none is not yet met.
 
 The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
 the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins

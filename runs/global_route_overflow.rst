@@ -82,15 +82,53 @@ What is left
 ------------
 
 On the integrated layout (the same steps with two capture buffers per rising
-capture flop, ``runs/capture_clocks.rst``) global routing ends 47 tracks over
+capture flop, ``runs/capture_clocks.rst``) global routing ended 47 tracks over
 the adjusted capacity on 43 gcell edges, all with free tracks, and 57 on the
-first routes. The rest lies at the RAM row ends next to the strip, where the
-core grid's TopMetal1 stripes at x 489.4 and 527.2 um bring via stacks down
-to every rail, and one new spot of 10 tracks at the east end of the spine
-(x 2,900 um, y 1,400 um), where the east region's loose cells now sit. The
-repairs at global routing add about 990 buffers and 440 hold buffers, and
-their incremental routing gets three passes to settle them. The target of no
-overflow is still missed, and ``signoff/pending`` keeps it with this figure.
+first routes.
+
+The router's log showed why the first routes stopped there: with each net
+weighted by its slack it ended after eight rounds, at 57 tracks. A scratch
+session on the same placed database routed the nets without timing and with
+a limit of 100 rounds, and went on for 26 rounds to 8 tracks on 8 edges; with
+the slack weighting and the same limit it stopped at 57 again. The flow now
+routes without timing (``GLOBAL_ROUTE_ARGS`` in ``flow/config.mk``). The
+repairs at global routing are still timed on those routes, and the partial
+sign-off (slack, clocks, electrical) of that layout passed with setup at
+0.051 ns, hold at 0.086 ns and the vid_clk port skew at 0.526 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing of the integrated layout
+     - First routes
+     - After the repairs
+   * - Weighted by slack, limit 30 rounds
+     - 57 tracks on 46 edges
+     - 47 on 43
+   * - Weighted by slack, limit 100 rounds
+     - 57 on 46
+     - 47 on 43
+   * - Without timing, limit 100 rounds (kept)
+     - 8 on 8
+     - 14 on 13
+   * - Kept, routed again in full after the repairs (scratch)
+     - n/a
+     - 36 on 31
+   * - Kept, with the output writer in the east region
+     - n/a
+     - 30
+   * - Kept, with the rows cut under the row-end keep-outs
+     - n/a
+     - 34
+
+Changes of placement move the figure by 15 to 20 tracks either way at this
+level, so the last two were not kept. The 14 tracks that are left, one or two on each edge, lie at the RAM
+row ends next to the strip, where the core grid's TopMetal1 stripes at x
+489.4 and 527.2 um bring via stacks down to every rail, and at the west edge
+of the east region (x 2,981 um, y 1,454 to 1,483 um). The repairs at global
+routing add about 990 buffers and 440 hold buffers, and their incremental
+routing gets three passes to settle them. The target of no overflow is still
+missed, and ``signoff/pending`` keeps it with this figure.
 
 Not checked here: detailed routing and sign-off of the variants that were
 not kept.

@@ -37,3 +37,7 @@ two_capture_buffers,GDS with seal ring and fill,0.055,0,0.010,736,0,n/a,sign-off
 integration_gaps_east_growth,GDS with seal ring and fill,n/a,n/a,n/a,40,0,n/a,sign-off (slack electrical placement antenna pass; port skew 0.704 fail),global_route_overflow.rst
 integration_gaps_west_growth,GDS with seal ring and fill,n/a,n/a,-0.032,47,0,n/a,sign-off (electrical placement antenna clocks pass; hold in shift and capture -0.032 fail),eco.rst
 integration_hold_eco,GDS with seal ring and fill,0.058,0,0.088,47,0,n/a,sign-off (slack clocks electrical; all pass),eco.rst
+drive_beside_pads,GDS with seal ring and fill,-0.010,-0.012,0.086,49,0,n/a,sign-off (slack clocks electrical; output setup and port skew 0.633 fail),ddr_output.rst
+grt_untimed_100,GDS with seal ring and fill,0.051,0,0.086,14,0,n/a,sign-off (slack clocks electrical; all pass),global_route_overflow.rst
+grt_untimed_output_writer_east,global routing,n/a,n/a,n/a,30,n/a,n/a,flow global-route judge,global_route_overflow.rst
+grt_untimed_rows_cut,global routing,n/a,n/a,n/a,34,n/a,n/a,flow global-route judge,global_route_overflow.rst
