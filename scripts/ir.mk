@@ -7,12 +7,18 @@ IR_LIMIT_PCT = 2.0
 
 .PHONY: ir ir-bad
 
-$(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv $(IR_DIR)/power.tsv &: $(POWER_DIR)/workload.power \
-        $(POWER_DIR)/workload.window.saif $(REPORT_SPEF) scripts/ir_drop.tcl
+# Instance power in a timing session, then the solver in one without Liberty
+$(IR_DIR)/instance_power.tcl $(IR_DIR)/power.tsv &: $(POWER_DIR)/workload.power \
+        $(POWER_DIR)/workload.window.saif $(REPORT_SPEF) scripts/ir_power.tcl
 	mkdir -p $(IR_DIR)
 	REPORT_LEFS="$(REPORT_LEFS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" REPORT_DEF=$(REPORT_VIEWS)/mci_chip.def \
 	    POWER_SDC=$(POWER_DIR)/workload.power.sdc REPORT_SPEF=$(REPORT_SPEF) POWER_SAIF=$(POWER_DIR)/workload.window.saif \
 	    POWER_REPORT=$(POWER_DIR)/workload.power IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) IR_DIR=$(IR_DIR) \
+	    REPORT_THREADS=$(REPORT_THREADS) $(OPENROAD_REPORT) scripts/ir_power.tcl > $(IR_DIR)/power.log 2>&1 \
+	    || { tail -20 $(IR_DIR)/power.log; exit 1; }
+
+$(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv &: $(IR_DIR)/instance_power.tcl scripts/ir_drop.tcl
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_DEF=$(REPORT_VIEWS)/mci_chip.def IR_VOLTS=$(IR_VOLTS) IR_DIR=$(IR_DIR) \
 	    REPORT_THREADS=$(REPORT_THREADS) $(OPENROAD_REPORT) scripts/ir_drop.tcl > $(IR_DIR)/ir.log 2>&1 \
 	    || { tail -20 $(IR_DIR)/ir.log; exit 1; }
 
