@@ -103,11 +103,17 @@ specification asks for a static drop of at most 2% on each rail (24 mV at
 the activity that ``make power`` simulates on the final netlist, at the
 typical corner with extracted parasitics. The sum must equal the core power of
 the power report (standard cells and RAMs) within 0.1%. Each instance's power
-is then multiplied by 1.25 and OpenROAD's ``analyze_power_grid`` solves each
-rail at 1.2 V, with the DEF's ``VDD`` and ``VSS`` pins, which are the bond pads
-of the supply pads, as the sources. The pad cells are set to zero power on
-these rails, because their drivers draw from ``IOVDD`` and ``IOVSS``. The I/O
-rails are not analysed.
+is then multiplied by 1.25, and OpenROAD's ``analyze_power_grid`` solves each
+rail at 1.2 V in a second session, which reads only the LEF views and the DEF,
+with the DEF's ``VDD`` and ``VSS`` pins, which are the bond pads of the supply
+pads, as the sources. The pad cells carry no power on these rails, because
+their drivers draw from ``IOVDD`` and ``IOVSS``. The I/O rails are not
+analysed.
+
+The solver must run without the timing libraries. With them loaded, as in
+release 1.0, it drew its currents from its own power analysis rather than
+from the instance powers it was given: the drop came out about four times
+sign-off's, and changed by 3% when the scale went from 1.0 to 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -119,35 +125,33 @@ rails are not analysed.
      - Limit
      - Worst node
    * - ``VDD``
-     - 26.54 mW (1.25 x 21.23 mW)
-     - 9.53 mV
-     - 0.79%
+     - 26.78 mW (1.25 x 21.42 mW)
+     - 2.36 mV
+     - 0.20%
      - 2%
-     - (3306.3, 1753.0) um, ``vdd`` of ``u_pad_clk_vid_out.u_cell``
+     - (874.6, 1367.8) um, a cell rail at the west end of the spine
    * - ``VSS``
-     - 26.54 mW
-     - 7.02 mV
-     - 0.59%
+     - 26.78 mW
+     - 1.95 mV
+     - 0.16%
      - 2%
-     - (3295.7, 1753.0) um, ``vss`` of ``u_pad_clk_vid_out.u_cell``
+     - (1471.2, 1349.8) um, a cell rail at the south edge of the spine
 
-Both rails meet the limit with a margin of more than 2.5 times. The worst
-point of each rail is at the middle of the east edge, halfway between the two
-east supply pads and next to the output FIFO, output timing and DDR output at
-the east end of the spine. The west edge, with its pads beside
-the stream receivers, sees the least drop.
+Both rails meet the limit ten times over. The worst points lie in the spine,
+farthest from the five pads of each rail along the grid, just above the
+inner row of the next frame's RAMs.
 
 .. figure:: ir_map.png
    :width: 600
 
    Drop at every node, ``VDD`` on the left and ``VSS`` on the right, on one
-   scale from 0 mV (blue) to 9.53 mV (red). The white areas are the RAMs,
+   scale from 0 mV (blue) to 2.36 mV (red). The white areas are the RAMs,
    whose supply pins are the only nodes inside them. The picture is
    ``build/reports/ir/ir_map.png`` of the run below, copied.
 
-The figures come from ``make ir`` on the final layout at commit ef278a0
-(release 1.0 build, report ``build/reports/ir/ir.rpt``). Sign-off's own
-``ir`` check, which runs at 1.0 times the workload's power with the same
-sources, read 0.16% on ``VDD`` (0.13% on ``VSS``) in the release run. Its node voltages
-differ from this run's by a factor of about 4 at 1.25 times the power, and the
-cause has not been traced, so this run's higher figure is the one stated.
+The figures come from ``make ir`` at commit f1c5878 on a rebuild of the
+release 1.1 layout (commit 71f869d); the earlier script gave the release run's
+figures exactly on that rebuild (9.611 mV on ``VDD``), so the layout is the
+same. Sign-off's own ``ir`` check, at 1.0 times the workload's power with the
+same sources, read 1.88 mV on ``VDD`` (0.157%) in the release 1.1 run, and
+every node of this run lies at 1.24 to 1.26 times sign-off's drop.

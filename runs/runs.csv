@@ -41,3 +41,4 @@ drive_beside_pads,GDS with seal ring and fill,-0.010,-0.012,0.086,49,0,n/a,sign-
 grt_untimed_100,GDS with seal ring and fill,0.051,0,0.086,14,0,n/a,sign-off (slack clocks electrical; all pass),global_route_overflow.rst
 grt_untimed_output_writer_east,global routing,n/a,n/a,n/a,30,n/a,n/a,flow global-route judge,global_route_overflow.rst
 grt_untimed_rows_cut,global routing,n/a,n/a,n/a,34,n/a,n/a,flow global-route judge,global_route_overflow.rst
+release_1.1,GDS with seal ring and fill,0.051,0,0.086,14,0,845706,sign-off (whole run; SIGNOFF PASS),release_1.1.rst
