@@ -350,8 +350,9 @@ while {[llength $found] && $round < $max_rounds} {
 # check, are held to scan_clk there. The tree step pads them on placement
 # estimates, which left settings paths from the SPI register file to the
 # video domain up to 0.03 ns short on the extracted layout. They are padded
-# again here under the shift and capture modes' constraints, with buffers
-# only: no other cell is resized or moved.
+# again here under the capture and shift modes' constraints. The repair may
+# also size cells up; every added or resized cell is legalized with all
+# others locked, and its nets are routed again.
 # The tree step gave the RAMs' clock pins 0.2 ns of hold uncertainty, for
 # the estimates of placement. Here the RAM pins get the requirements' 50 ps
 # as every other end, so that hold is judged as sign-off judges it, and the

@@ -66,17 +66,24 @@ Own checks
 
 .. code-block:: text
 
-    SCAN-SHIFT PASS     chains of 1953, 1974, 1974 and 1974 cycles
-    RESET-X PASS        750 samples of 63 signals (RTL), 0 unknown
-    RESET-X PASS        750 samples of 143 signals (final netlist), 0 unknown
-    check_signal_layers: PASS   46630 signal nets, top layer Metal5
+    SCAN-SHIFT PASS
+    RESET-X PASS
+    RESET-X PASS
+    check_signal_layers: 46630 signal nets, 796788 wire segments, top layer Metal5
+    check_signal_layers: PASS
     Gated flops: 7633 of 7895 (96.7%), limit 90%
-    idle 11.8%, stopping 11.8% of full load (limit 12%)
     MISS passthrough: standard cells at 49.6% of full load, limit 40%
     MISS passthrough_next: standard cells at 51.7% of full load, limit 40%
     POWER FAIL
-    handoff: every view read back; 18 of 18 mode and corner slacks agree with sign-off
-    IR at 1.25 times: VDD 9.611 mV (0.80%), VSS 7.092 mV (0.59%), limit 2%
+    rail	nodes	worst_mv	worst_pct	x_um	y_um	verdict
+    VDD	307908	9.611	0.8009	3306.3	1753.0	met
+    VSS	307894	7.092	0.5910	3295.7	1753.0	met
+
+The scan shift ran chains of 1953, 1974, 1974 and 1974 cycles, and the
+four-state runs had 0 unknown of 63 signals (RTL) and of 143 (final netlist)
+over 750 samples. Idle and stopping came to 11.8% of full load (limit 12%).
+The hand-off views were each read back, and all 18 mode and corner slacks of
+the read-back agree with sign-off's (``build/handoff/check/timing.rpt``).
 
 The IR figure of the release run comes from the script of that commit, whose
 solver took its own currents. Commit f1c5878 runs the solver without the
