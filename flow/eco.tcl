@@ -174,7 +174,64 @@ proc nets_of {inst} {
     return $nets
 }
 
+# Where repair put a new cell over a macro or a placement blockage, it
+# starts at the nearest logic cell on its nets instead. The legalizer places
+# no cell under any blockage, the partial ones over the inner-row gaps
+# included, and would otherwise take it to the nearest free row, as far as
+# half a macro away.
+proc blocked_boxes {} {
+    if {[info exists ::blocked_boxes]} {
+        return $::blocked_boxes
+    }
+    set ::blocked_boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        lappend ::blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $::blocked_boxes
+}
+proc start_beside_logic {inst} {
+    lassign [$inst getLocation] x y
+    set blocked 0
+    foreach box [blocked_boxes] {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set blocked 1
+            break
+        }
+    }
+    if {!$blocked} {
+        return
+    }
+    set best ""
+    foreach net [nets_of $inst] {
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {$other eq $inst || ![string match CORE* [[$other getMaster] getType]]} {
+                continue
+            }
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $other_x $other_y]
+            }
+        }
+    }
+    if {$best ne ""} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        utl::info FLW 791 [format "ECO: %s starts beside its nearest logic cell, %.1f um from where repair put it over a blocked area." \
+            [$inst getName] [expr {[lindex $best 0] / double([$::block getDbUnitsPerMicron])}]]
+    }
+}
+
 # Placing and routing changed cells
+# A new cell over a blocked area starts beside its nearest logic cell.
 # Filler and decap cells within 20 um of a changed cell, in its row and the
 # two rows on either side, are removed, and the plain fill cells go back once
 # routing is done. Every other cell is locked, so that only the changed ones
@@ -188,6 +245,7 @@ proc place_and_route {resized filler_prefix} {
     set spaces {}
     set origins {}
     foreach inst $resized {
+        start_beside_logic $inst
         set box [$inst getBBox]
         set rows [expr {2 * ([$box yMax] - [$box yMin])}]
         lappend spaces [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] \
@@ -228,7 +286,8 @@ proc place_and_route {resized filler_prefix} {
         lassign [$inst getLocation] new_x new_y
         set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
         if {$moved > 2 * $window} {
-            error "ECO: [$inst getName] moved [format %.1f $moved] um in legalization"
+            error [format "ECO: %s moved %.1f um in legalization, to (%.1f %.1f)" [$inst getName] $moved \
+                [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}]]
         }
     }
 
