@@ -349,8 +349,15 @@ ordinary operation was found. The findings and what was done:
        is lost for each 10 fF, so a rebuild with another chain order could use
        up the margin.
      - medium
-     - Open. Sign-off's slack check on every rebuild covers it; a bound on the
-       load in the clock-tree step and a local chain segment are not done.
+     - Done. The clock-tree step puts each launch register's other loads
+       (the next scan input and the XOR ahead of the other register) behind
+       one buffer and holds the net from the register to its delay cell, so
+       the register's load no longer follows the chain order and no repair
+       adds cells on the way to the pin. Repair had put up to 0.73 ns of hold
+       cells there (0.05 ns of slow setup against 0.81 ns of hold); the
+       offsets now come from the delay cells alone, and the worst output
+       setup at the slow corner went from 0.051 to 0.116 ns (run record
+       ``ddr_output.rst``, section Held launch nets).
    * - O2
      - In the scan modes the outputs also change after the falling edge of
        ``clk_core``, at a time that depends on the corner, so a strobe between
@@ -368,7 +375,10 @@ ordinary operation was found. The findings and what was done:
      - The clock-tree step takes the driver of each falling register's clock
        pin to be its inverter without checking.
      - low
-     - Open; sign-off's slack check would show a wrong edge.
+     - Done. The step now stops (FLW-0778) unless each falling register's
+       clock pin is driven by an inverter that drives that pin alone; seen
+       to stop on a placed database with one register moved onto the net
+       above its inverter.
    * - O5 to O8
      - Wording: the falling edge's lag, the trim buffer, ``clk_vid_out`` in
        test mode, and the reference edge of pixel 0.

@@ -501,9 +501,15 @@ edge the falling register takes the fall data XOR the rising register, so
 only one XOR input moves at each edge and the pin carries no glitch. The fall
 data is held from the rising edge that starts its cycle, so Y_k is on the pin
 while the clock is high and C_k in the low phase that follows. Each falling
-register has its own clock inverter. The forwarded clock leaves the same
-clock branch through two delay cells and a trim buffer, then the XOR (other
-input low) and drive cell that every data bit uses.
+register has its own clock inverter. Each launch register drives a delay
+cell, which sets its edge's offset, and one buffer that carries its other
+loads (the XOR ahead of the other register and the next scan input); the
+clock tree step adds that buffer and holds the net from the register to its
+delay cell, so that no repair puts cells on the way to the pin and the
+register's load does not depend on the order of the scan chain. The
+forwarded clock leaves the same clock branch through two delay cells and a
+trim buffer, then the XOR (other input low) and drive cell that every data
+bit uses.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +517,9 @@ input low) and drive cell that every data bit uses.
    * - Path
      - Cells after the branch leaf
    * - Rise data
-     - launch register, ``sg13g2_dlygate4sd2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
+     - launch register, ``sg13g2_dlygate4sd3_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
    * - Fall data
-     - clock inverter, launch register, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
+     - clock inverter, launch register, ``sg13g2_dlygate4sd2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
    * - Forwarded clock
      - ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, pad
 
@@ -550,17 +556,19 @@ drive cell ahead of it the pad gives, into 10 pF and before derates:
 At the clock's rising edge a rising data bit matches the clock and a falling
 one comes early by that difference. At the falling edge a rising bit comes
 late by the same amount. The offsets therefore differ by edge: the rising
-register's clock-to-output plus its delay cell (about 0.7 ns at slow) and the
-falling register's inverter and clock-to-output (about 0.35 ns) are set
-against the forwarded clock's 0.9 ns of delay cells. The falling register
+register's clock-to-output plus its delay cell (about 1.0 ns at slow) and the
+falling register's inverter, clock-to-output and delay cell (about 0.7 ns)
+are set against the forwarded clock's delay cells, which puts each edge's
+data about the middle of its window at the slow corner. The falling register
 sees its edge about 0.7 ns after the rising one at the slow corner, because
 the input pad passes a falling edge slower. The forwarded clock's falling edge
 carries the same lag, so it cancels at the pins; it matters only for the
 spread of the vid_clk port registers, which the clock tree step keeps within
 the port-skew limit.
 
-The sign-off run of the slack, clocks and electrical checks on the stage's
-own trial layout gave these output margins (worst bit and edge); the release
+The sign-off run of the slack, clocks and electrical checks on the layout
+with these delay cells and held nets gave these output margins (worst bit and
+edge; run record ``ddr_output.rst``, section Held launch nets); the release
 figures are in the README:
 
 .. list-table::
@@ -570,14 +578,18 @@ figures are in the README:
      - Setup (ns)
      - Hold (ns)
    * - Slow
-     - 0.316
-     - 0.357
+     - 0.116
+     - 0.460
    * - Typical
-     - 0.341
-     - 0.618
+     - 0.296
+     - 0.670
    * - Fast
-     - 0.389
-     - 0.746
+     - 0.366
+     - 0.784
+
+The worst setup is that of ``vout_ctl``, whose drive cell stands about
+900 um from its pad (finding O9); the data bits have 0.26 ns or more at the
+slow corner.
 
 The timing session of the stage alone on a hand-built tree, with no wires,
 gives 0.20 to 0.95 ns by edge and corner. The layout adds the scan launch

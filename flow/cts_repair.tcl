@@ -202,12 +202,19 @@ foreach stream {prev vector next} {
 
 # Video DDR output
 # The tree step clones clock inverters under new names, so each falling-edge
-# register's inverter is found as the driver of its clock pin.
+# register's inverter is found as the driver of its clock pin, which must be
+# one inverter driving that pin alone.
 set block [ord::get_db_block]
 set ddr_launch [get_cells {u_core.u_ddr_out.g_bit*.rise_launch* u_core.u_ddr_out.g_bit*.fall_launch*}]
 set ddr_inverters {}
 foreach pin [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.fall_launch*] -filter "name == CLK"] {
-    lappend ddr_inverters [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set clock_net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+    if {[llength $driver] != 1 || ![string match sg13g2_inv_* [get_property $driver ref_name]]
+        || [llength [get_pins -of_objects $clock_net -filter "direction == input"]] != 1} {
+        utl::error FLW 778 "DDR output: [get_full_name $pin] has no clock inverter of its own."
+    }
+    lappend ddr_inverters $driver
 }
 set ddr_clocked [concat $ddr_launch $ddr_inverters [get_cells u_core.u_ddr_clock.u_delay]]
 if {[llength $ddr_clocked] != 34} {
@@ -369,6 +376,42 @@ foreach driver $old_drivers {
 estimate_parasitics -placement
 utl::info FLW 774 [format "DDR output: %d tree pins on one branch from %s; rising-edge registers at %.3f ns before, %.3f after, aim %.3f (vid_clk mean less half the %.3f ns edge gap); %d old tree cells removed." \
     [llength $ddr_sinks] [[lindex $ddr_source 0] getName] $ddr_before [mean_arrival $rise_pins] $ddr_target $edge_gap $removed]
+
+# Launch register outputs
+# Each launch register drives its delay cell, the XOR ahead of the other
+# register and, once stitched, the next scan input. The last two go behind
+# one buffer, and the net from the register to its delay cell is held, so
+# that the offsets at the pins are the delay cells' alone: no repair adds
+# cells on the way to the pin, and the register's load does not follow the
+# chain order. Hold on the buffered side is repaired as anywhere else.
+set ddr_side 0
+foreach register $ddr_launch {
+    set name [get_full_name $register]
+    if {![regexp {^(.*)\.(rise|fall)_launch} $name -> bit edge]} {
+        utl::error FLW 775 "DDR output: $name is no launch register."
+    }
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set output_net [get_nets -of_objects [get_pins $escaped/Q]]
+    set load_pins [get_pins -of_objects $output_net -filter "direction == input"]
+    set side_pins {}
+    set found 0
+    foreach pin $load_pins {
+        if {[get_full_name $pin] eq "$bit.u_${edge}_delay/A"} {
+            incr found
+        } else {
+            lappend side_pins $pin
+        }
+    }
+    if {$found != 1 || ![llength $side_pins]} {
+        utl::error FLW 776 "DDR output: $name drives $found delay cells and [llength $side_pins] other pins."
+    }
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $side_pins \
+        -buffer_name ddr_side_$ddr_side -net_name ddr_side_net_$ddr_side
+    incr ddr_side
+    set_dont_touch [get_nets -of_objects [get_pins $escaped/Q]]
+}
+estimate_parasitics -placement
+utl::info FLW 777 "DDR output: $ddr_side launch registers drive their delay cell and one side buffer, on held nets."
 
 # The stage is held from here on, as its output cells are. Each tree pin's
 # leaf and latency go to a report.

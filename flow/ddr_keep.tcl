@@ -4,11 +4,12 @@
 # set each edge's offset at the pins, so repair may neither remove nor resize
 # them. The cells on the clock net itself are held after the clock tree, in
 # the repair hook, since the tree builder must still connect them.
-set ddr_cells [get_cells {u_core.u_ddr_out.g_bit*.u_rise_delay u_core.u_ddr_out.g_bit*.u_combine
+set ddr_cells [get_cells {u_core.u_ddr_out.g_bit*.u_rise_delay u_core.u_ddr_out.g_bit*.u_fall_delay
+    u_core.u_ddr_out.g_bit*.u_combine
     u_core.u_ddr_out.g_bit*.u_drive u_core.u_ddr_clock.u_offset u_core.u_ddr_clock.u_trim u_core.u_ddr_clock.u_combine
     u_core.u_ddr_clock.u_drive}]
-if {[llength $ddr_cells] != 37} {
-    utl::error FLW 770 "DDR output: [llength $ddr_cells] of 37 delay and output cells found."
+if {[llength $ddr_cells] != 48} {
+    utl::error FLW 770 "DDR output: [llength $ddr_cells] of 48 delay and output cells found."
 }
 set_dont_touch $ddr_cells
 

@@ -7,8 +7,8 @@
 // edge that starts its cycle, which pairs Y_k with the following C_k. The
 // launch registers and the forwarded clock hang on the free clock, so that
 // they share its tree up to the leaves, and each falling register gets its
-// own clock inverter. The delay cell behind each rising register and the
-// one in the forwarded clock set the offset of each edge's window.
+// own clock inverter. The delay cell behind each launch register and the
+// ones in the forwarded clock set the offset of each edge's window.
 module ddr_out #(
     parameter WIDTH = 1
 ) (
@@ -35,6 +35,7 @@ module ddr_out #(
         for (i = 0; i < WIDTH; i = i + 1) begin : g_bit
             wire fall_clk;
             wire rise_delayed;
+            wire fall_delayed;
             wire combined;
             reg  rise_launch;
             reg  fall_launch;
@@ -61,16 +62,21 @@ module ddr_out #(
                 end
             end
 
-            // Rising-edge offset, then the output cells that the forwarded
+            // Offset of each edge, then the output cells that the forwarded
             // clock repeats
-            (* keep *) sg13g2_dlygate4sd2_1 u_rise_delay (
+            (* keep *) sg13g2_dlygate4sd3_1 u_rise_delay (
                 .A (rise_launch),
                 .X (rise_delayed)
             );
 
+            (* keep *) sg13g2_dlygate4sd2_1 u_fall_delay (
+                .A (fall_launch),
+                .X (fall_delayed)
+            );
+
             (* keep *) sg13g2_xor2_1 u_combine (
                 .A (rise_delayed),
-                .B (fall_launch),
+                .B (fall_delayed),
                 .X (combined)
             );
 

@@ -147,3 +147,102 @@ port registers, so a falling-edge capture flop of the next stream ends up
 0.63 ns over it. The clustered
 placement stays, and O9 stays open. A stage spread along its pads would need
 its own branch per group of pads, balanced again against the port-skew limit.
+
+Held launch nets
+----------------
+
+Finding O1 of the stage's review: the nets from the launch registers were
+not held. On the release 1.1 layout (commit 71f869d) repair had put hold
+cells on every one of them, ahead of the delay cell or the XOR: on bit 8,
+``sg13g2_buf_1`` and ``sg13g2_dlygate4sd2_1`` (0.44 ns at the slow corner)
+before the rising delay cell, and ``sg13g2_dlygate4sd3_1`` and
+``sg13g2_buf_2`` (0.73 ns) before the XOR on the falling path. These cells
+came from the flow's hold repairs; which repair step added each, and for
+which endpoints, was not traced. With them each edge's window sat late:
+0.051 ns of setup against 0.81 ns of hold on the falling edge of bit 8 at
+the slow corner, where sign-off's smallest output hold was 0.456 ns.
+
+The change (RTL and clock-tree step; the reason is finding O1 and the
+0.051 ns output setup of release 1.1):
+
+* ``ddr_out``: the rising delay cell is ``sg13g2_dlygate4sd3_1`` (was
+  ``sg13g2_dlygate4sd2_1``), and a ``sg13g2_dlygate4sd2_1`` now stands after
+  each falling register. The sizes come from the release 1.1 windows: less
+  the repair's cells, the rising edge would have had 0.60 ns of setup and
+  0.21 ns of hold at the slow corner and the falling edge 0.78 and 0.08 ns;
+  the two cells move each by about 0.27 and 0.33 ns towards the middle.
+* The clock-tree step puts each launch register's other loads (the XOR
+  ahead of the other register and the next scan input) behind one
+  ``sg13g2_buf_1`` and holds the net from the register to its delay cell
+  (FLW-0777), and ``ddr_keep.tcl`` holds the new delay cells with the others
+  (48 cells).
+* Finding O4: the clock-tree step stops (FLW-0778) unless each falling
+  register's clock pin is driven by an inverter that drives that pin alone.
+  A timing session on the placed database of this branch found all 11; with
+  one falling register moved onto the net above its inverter, the step's
+  code stopped with FLW-0778.
+
+The ECO stage then stopped on the first layout: repair had put a capture-mode
+hold buffer (``hold24298``) in an inner-row gap, under the partial blockage,
+where the legalizer places no cell, and legalization took it 165 um away,
+over the stage's limit of 40 um. The ECO stage now starts a new cell that
+repair put over a macro or a blockage beside the nearest logic cell on its
+nets (FLW-0791; 178 um for that buffer), and the limit counts from there.
+
+Output margins in ns by corner, from a timing session with one corner loaded
+on sign-off's database and extraction of each layout, worst of the ten data
+bits and ``vout_ctl`` apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, edge
+     - Setup before, data / ctl
+     - Hold before, data / ctl
+     - Setup after, data / ctl
+     - Hold after, data / ctl
+   * - Slow, rising
+     - 0.132 / 0.317
+     - 0.632 / 0.482
+     - 0.264 / 0.116
+     - 0.537 / 0.654
+   * - Slow, falling
+     - 0.051 / 0.348
+     - 0.695 / 0.456
+     - 0.400 / 0.248
+     - 0.460 / 0.568
+   * - Typical, rising
+     - 0.409 / 0.535
+     - 0.735 / 0.645
+     - 0.503 / 0.412
+     - 0.670 / 0.751
+   * - Typical, falling
+     - 0.162 / 0.355
+     - 1.002 / 0.855
+     - 0.389 / 0.296
+     - 0.845 / 0.918
+   * - Fast, rising
+     - 0.566 / 0.654
+     - 0.829 / 0.772
+     - 0.627 / 0.573
+     - 0.784 / 0.843
+   * - Fast, falling
+     - 0.256 / 0.401
+     - 1.155 / 1.056
+     - 0.423 / 0.366
+     - 1.044 / 1.096
+
+The worst output setup rose from 0.051 to 0.116 ns at the slow corner. It is
+now ``vout_ctl``'s rising edge: its drive cell stands about 900 um from its
+pad (finding O9), so its data reaches the pin about 0.2 ns later than the
+other bits', and before this change repair had padded that bit less. The data
+bits have 0.26 ns or more.
+
+Partial sign-off on the layout (``--only slack,clocks,electrical``) passed
+all three: slack 51 of 51, clocks 18 of 18 (``vid_clk`` port skew 0.548 ns
+at slow, 0.526 at release 1.1), electrical 28 of 28; worst setup 0.116 ns,
+worst hold 0.088 ns (capture and function modes at fast, in the output
+FIFO). A second build from the same commit gave the same DEF and the same
+figures. Sign-off's bench (17 of 17), coverage and mutant checks passed on
+the changed RTL; equivalence, the gate-level runs and the rest of sign-off
+are in the release run.
