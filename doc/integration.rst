@@ -55,6 +55,19 @@ and each input driven by a strong buffer with a sharp edge, so a board load
 above 10 pF, or a slow input edge, must be checked against the timing models.
 The side, order and coordinates of each pad are in the pin list.
 
+This project does not specify, and has not analysed, the following; the
+board design must take them from the pad library's supplier:
+
+* The order in which ``VDD`` and ``IOVDD`` may come up and go down. The
+  power-up steps below assume both supplies are stable before the clocks
+  start.
+* The input pads' switching thresholds and hysteresis. The pad library's
+  Liberty files carry timing and power only, and its own notes give
+  simulated input bandwidth and output drive, not levels.
+* ESD ratings of the pads, and latch-up.
+* The package. Each signal and supply pad carries a 70 um square bond pad
+  (``bondpad_70x70``) at the die edge, at the coordinates of the pin list.
+
 Power-up and reset
 ------------------
 
