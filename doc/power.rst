@@ -125,33 +125,34 @@ sign-off's, and changed by 3% when the scale went from 1.0 to 1.25.
      - Limit
      - Worst node
    * - ``VDD``
-     - 26.78 mW (1.25 x 21.42 mW)
-     - 2.36 mV
+     - 26.58 mW (1.25 x 21.26 mW)
+     - 2.43 mV
      - 0.20%
      - 2%
-     - (874.6, 1367.8) um, a cell rail at the west end of the spine
+     - (1430.2, 1005.0) um, a cell rail in the channel between the next
+       frame's RAM rows, below the gap of the inner row
    * - ``VSS``
-     - 26.78 mW
-     - 1.95 mV
-     - 0.16%
+     - 26.58 mW
+     - 2.08 mV
+     - 0.17%
      - 2%
-     - (1471.2, 1349.8) um, a cell rail at the south edge of the spine
+     - (1467.3, 1001.5) um, beside the ``VDD`` point
 
-Both rails meet the limit ten times over. The worst points lie in the spine,
-farthest from the five pads of each rail along the grid, just above the
-inner row of the next frame's RAMs.
+Both rails meet the limit ten times over. The worst points lie in the
+channel between the next frame's two RAM rows, where the grid reaches the
+cells only between the RAMs, far from the five pads of each rail.
 
 .. figure:: ir_map.png
    :width: 600
 
    Drop at every node, ``VDD`` on the left and ``VSS`` on the right, on one
-   scale from 0 mV (blue) to 2.36 mV (red). The white areas are the RAMs,
+   scale from 0 mV (blue) to 2.43 mV (red). The white areas are the RAMs,
    whose supply pins are the only nodes inside them. The picture is
    ``build/reports/ir/ir_map.png`` of the run below, copied.
 
-The figures come from ``make ir`` at commit f1c5878 on a rebuild of the
-release 1.1 layout (commit 71f869d); the earlier script gave the release run's
-figures exactly on that rebuild (9.611 mV on ``VDD``), so the layout is the
-same. Sign-off's own ``ir`` check, at 1.0 times the workload's power with the
-same sources, read 1.88 mV on ``VDD`` (0.157%) in the release 1.1 run, and
-every node of this run lies at 1.24 to 1.26 times sign-off's drop.
+The figures come from ``make ir`` in the release 1.2 run (commit 3d334ce,
+``runs/release_1.2.rst``). Sign-off's own ``ir`` check, at 1.0 times the
+workload's power with the same sources, read 1.944 mV (0.162%) in the same
+run, and the worst drop here is 1.25 times that. On the release 1.1 layout,
+with the same script (commit f1c5878), the drop was 2.36 mV on ``VDD`` and
+1.95 mV on ``VSS``, at the west end of the spine.

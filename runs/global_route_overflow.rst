@@ -132,3 +132,14 @@ missed, and ``signoff/pending`` keeps it with this figure.
 
 Not checked here: detailed routing and sign-off of the variants that were
 not kept.
+
+Release 1.2
+-----------
+
+The release 1.2 layout (commit 3d334ce, a new synthesis after the output
+stage's RTL change) ends 15 tracks over the adjusted capacity by the flow's
+judge, with 13 gcell edges in the congestion report, one or two tracks each:
+seven at the RAM row ends beside the strip (x 518 to 533 um), five at the west
+edge of the east region (x 2,981 um, y 1,584 to 1,649 um) and one at the west
+edge of an inner-row gap (x 1,483 um). The places are those of release 1.1;
+the figure moved by one track.
