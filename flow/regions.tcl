@@ -57,8 +57,10 @@ add_region east_output [expr {$outline::core_right - $east_width}] [expr {$outli
 
 # Inner-row gaps
 # Every word between a frame's channel and the spine passes the gaps of the
-# inner RAM row, so cells may fill at most a fifth of each gap, which leaves
-# it to those wires and their repeaters.
+# inner RAM row, so the global placer may fill at most a fifth of each gap.
+# The detailed placer takes any blockage as closed and moves those cells to
+# the gap's edges, so the gaps end free of cells and are left to the wires
+# (runs/global_route_overflow.rst, section Release 1.2).
 foreach row_y [list $outline::next_inner_y $outline::prev_inner_y] {
     foreach column {0 1} {
         set gap_left [expr {[outline::ram_column_x $column] + $outline::line_ram_width}]

@@ -143,3 +143,13 @@ seven at the RAM row ends beside the strip (x 518 to 533 um), five at the west
 edge of the east region (x 2,981 um, y 1,584 to 1,649 um) and one at the west
 edge of an inner-row gap (x 1,483 um). The places are those of release 1.1;
 the figure moved by one track.
+
+The partial blockages over the inner-row gaps bound only the global placer.
+On the release 1.2 build, global placement put 296 and 416 cells into the
+two gaps of the inner rows' first column and 1 and 5 into those of the
+second; detailed placement, which takes every blockage as closed, moved all
+of them out to the gaps' edges, and the final layout has no cell in any gap.
+A trial that removed the partial blockages before detailed placement, so
+that those cells stayed where global placement had put them, ended global
+routing 24 tracks over the adjusted capacity (against 15), and was not kept.
+Its timing and the later stages were not run.
