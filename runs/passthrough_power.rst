@@ -313,3 +313,72 @@ would bring the ratio to about 47%. The limit of 40% would need the shared
 parts to cost about a third less, which is a change of architecture (a
 narrower output FIFO in a RAM, a cheaper frame-path tree), so the target
 stays open after the three layouts above with this analysis as its cause.
+
+Trial 3: shared power of the output FIFO and the sequencer
+----------------------------------------------------------
+
+The candidates of the section above that act on the design were tried on a
+branch from commit a9aa665 (``runs/passthrough_trial3.patch``, the RTL
+change as ``git diff`` wrote it):
+
+* The output FIFO's data inputs are isolated by quarter. Words are written
+  in order, so a quarter takes eight pushes in a row; its data inputs see
+  the write data only while the write pointer is in it, and hold zero
+  otherwise (168 AND gates).
+* The sequencer's tile counters and its count of fetched lines take the
+  clock through local gates, opened by a frame start, a line start or an
+  issue, and by a line's last tile leaving C0.
+
+Sign-off's bench (17 of 17), coverage and mutant checks passed on the
+changed RTL. The layout was built with ``make gds`` at 8 threads and measured
+with ``make power``; nothing else of sign-off was run on it. Standard-cell
+power in mW, against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2
+     - Trial 3
+     - Of full load, release 1.2
+     - Of full load, trial 3
+   * - ``workload``
+     - 18.745
+     - 17.787
+     - 100%
+     - 100%
+   * - ``idle``
+     - 2.198
+     - 2.279
+     - 11.7%
+     - 12.8%
+   * - ``passthrough``
+     - 9.313
+     - 8.630
+     - 49.7%
+     - 48.5%
+   * - ``passthrough_next``
+     - 9.623
+     - 8.563
+     - 51.3%
+     - 48.1%
+
+The output FIFO fell from 0.850 to 0.485 mW in every workload but idle, and
+the sequencer from 0.568 to 0.411 mW at full load (0.560 to 0.396 mW in
+pass-through). Pass-through came 1.2 and 3.2 points nearer its limit, and
+idle crossed its own: the ratios share the full-load power, and idle
+(2.2 mW, mostly the free clock branches, the pad cells' core side and the
+decap cells) does not fall with it. With release 1.2's idle power the trial's
+full load alone would give 12.4%. Idle also rose by 0.08 mW in this layout
+(the pad cells' core side by 0.056 mW and the free video branch by
+0.054 mW, against 0.024 mW less on the free core branch), and global routing
+ended 33 tracks over the adjusted capacity. The trial was not kept.
+
+This is the third attempt at the limit, after the word and branch gates of
+the first two layouts. It bears out the analysis above: removing power that
+pass-through shares with full load moves the ratio slowly (about 1.2 points
+for 1 mW here), and at an idle share of 11.7% full load can fall by only
+about 0.43 mW (2.3%) before idle misses its limit. Meeting 40% would take power that
+pass-through alone spends to fall by about 1.8 mW, or idle power to fall
+with full load, which the units that pass-through needs do not allow; the
+target stays in ``signoff/pending``.

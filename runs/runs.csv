@@ -44,3 +44,5 @@ grt_untimed_rows_cut,global routing,n/a,n/a,n/a,34,n/a,n/a,flow global-route jud
 release_1.1,GDS with seal ring and fill,0.051,0,0.086,14,0,845706,sign-off (whole run; SIGNOFF PASS),release_1.1.rst
 held_launch_nets,GDS with seal ring and fill,0.116,0,0.088,15,0,n/a,sign-off (slack clocks electrical; all pass),ddr_output.rst
 release_1.2,GDS with seal ring and fill,0.116,0,0.088,15,0,838962,sign-off (whole run; SIGNOFF PASS),release_1.2.rst
+gap_cells_kept,global routing,n/a,n/a,n/a,24,n/a,n/a,flow global-route judge,global_route_overflow.rst
+passthrough_trial3,GDS with seal ring and fill,n/a,n/a,n/a,33,n/a,n/a,make power (idle 12.8% fails; pass-through 48.5 and 48.1%),passthrough_power.rst
