@@ -394,4 +394,7 @@ ordinary operation was found. The findings and what was done:
        bit's cells beside its pad spread the stage's clock leaves over
        870 um, and sign-off then failed output setup (-0.010 ns) and the
        vid_clk port skew (0.633 ns), so the stage stays clustered (run
-       record ``ddr_output.rst``).
+       record ``ddr_output.rst``). Since the launch nets are held (O1), the
+       800 to 900 um of that bit's pad wire sets the worst output setup:
+       0.116 ns at the slow corner at release 1.2, against 0.26 ns or more
+       for the data bits.
