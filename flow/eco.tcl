@@ -504,7 +504,7 @@ foreach corner $::corners {
         set before [dict get $slacks_before $corner $side]
         set after [dict get $slacks_after $corner $side]
         note [format "%-8s %-6s %10.4f %10.4f" $corner $check $before $after]
-        if {$after < 0 && $after < min($before, 0) - 0.010} {
+        if {$after < 0 && ($before >= 0 || $after < $before - 0.010)} {
             lappend slack_losses "$check at $corner"
         }
     }

@@ -38,7 +38,12 @@ ECO scripts. A round goes as follows:
    that keeps its net within 90% of every limit at every corner is taken.
 4. Fill and decap cells within 20 um and two rows of a resized cell are
    removed, every other cell is locked, and the detailed placer legalizes the
-   resized cells. A cell that moves further than 20 um stops the stage.
+   resized cells. A cell that moves further than 40 um (twice that reach)
+   stops the stage. A new cell that repair put over a macro or a placement
+   blockage, where the detailed placer places nothing, first starts beside
+   the nearest logic cell on its nets (FLW-0791, with the distance), and the
+   40 um count from there; the fresh extraction and the timing comparison of
+   step 6 judge the result.
 5. The wires of every net on a resized cell are removed, and incremental
    global routing, detailed routing, fill cells and the supply connections
    follow. Router violations or antenna violations stop the stage.
@@ -46,8 +51,10 @@ ECO scripts. A round goes as follows:
 
 Up to three rounds are run. The stage fails (non-zero exit, no database
 written) while a violation remains, when no size clears a failing net, or
-when the worst setup or hold slack at any corner turns negative or loses more
-than 10 ps. With no violation it reports so and passes the routed layout on
+when the worst setup or hold slack at any corner turns negative, or, where
+it was negative already in the flow's view, falls by more than 10 ps. Until
+commit 3d334ce the stage let a slack that had been positive end up to 10 ps
+below zero; it now stops on any such slack. With no violation it reports so and passes the routed layout on
 unchanged.
 
 The routed layout
