@@ -157,3 +157,9 @@ more at the slow corner. The vid_clk port skew grew by 0.022 ns with the new
 placement, and its margin is 0.052 ns. What was not run: a ``--release``
 sign-off, in which the second bench would not count and mutants would fall
 to 23 of 30.
+
+Commits after 3d334ce change documents and records, a comment in
+``flow/regions.tcl`` (no command), and the ECO stage's slack check, which
+now stops on any worst slack that turns negative (commit 66373bc). The
+release layout passes that check: its ECO stage run again at 66373bc gave
+the same slacks and the same DEF.
