@@ -356,6 +356,10 @@ FIFO, both included, less the cycles in which the tile sequencer was held by a f
 or by a source line not yet written. ``FETCH_LATENCY`` counts, for one tile whose
 requests were all served in their first cycle, the core cycles from that request
 cycle to the cycle in which its pair enters the output FIFO, both included.
+In pass-through a pair enters the FIFO three cycles earlier, in C6, because it
+skips the join, blend and median stages. Both counters still count to C9, the
+cycle in which the pair would enter in convert mode, so they read the same in
+every mode (10 for a conflict-free tile).
 
 Frame-timed settings
 --------------------

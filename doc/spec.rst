@@ -244,7 +244,20 @@ supported. Each tile passes these stages, one core cycle each:
      - median of five, output register and push into the output FIFO
 
 A conflict-free tile therefore takes 10 cycles from its request to the output
-FIFO, which is the specification's limit. Ahead of C0 the tile sequencer reads
+FIFO, which is the specification's limit.
+
+In pass-through the join, blend and median have nothing to do, and the tile
+skips them: the output writer registers the passed frame's static pair at the
+end of C5 and pushes it in C6. The output side times every pair from the
+video domain, so a pair that is in the FIFO three cycles early moves no pixel
+at the pins. The latency probe's mark still comes in C9, through a
+three-stage delay of the probe bit, so ``FETCH_LATENCY`` and ``LINE_CYCLES``
+read the same in every mode. The sequencer's credit counts the pair out of
+flight at its real push, so pairs in flight plus pairs in the FIFO stay the
+same from cycle to cycle as before. A mode only changes when a settings word
+is taken at a frame boundary, where the pipeline is empty. Should a pair still
+be in C6 to C8 when convert mode ends, it is drained and pushed ahead of the
+pass-through pairs, as before. Ahead of C0 the tile sequencer reads
 the vector RAM and computes the row addresses; that work is not counted.
 
 Both frames share the issue stage C0. A tile whose requests need more than one
@@ -349,6 +362,10 @@ median, output write); in the video domain for each stream and the output.
 Local gates under them follow valid and write enables. Every gate is
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on ``scan_en``.
 
+The core's root gates are placed and fixed beside the core clock pad before
+the tree is built, so that the ungated core branch reaches only its own
+registers and the test muxes of the video and SPI clocks.
+
 The core side of each crossing FIFO runs on the root-gated clock of the path
 that pops or pushes it, so that idle stops its pointers and synchronizers too.
 A synchronizer that restarts with a stale pointer only delays data. On the
@@ -361,11 +378,18 @@ through one gate. In each frame path a branch gate under the root, open in
 convert mode only, clocks the compensated rows' fetch fields, crossbar rows,
 cache entries, extraction and interpolation.
 
+The output FIFO's data inputs are isolated by quarter. Words are written in
+order, so a quarter takes eight pushes in a row, and its data inputs see the
+write data only while the write pointer is in it. The tile sequencer's tile
+counters and its count of fetched lines take the clock through local gates,
+opened by a frame start, a line start or an issue.
+
 Idle closes every root gate but the ungated branches, and no RAM is enabled.
-Pass-through keeps one frame path and the mix path open; the blend and median
-stages sit behind local gates that stay closed in pass-through, and so does
-the frame path's compensated branch. The power document gives the figures by
-workload.
+Pass-through keeps one frame path and the mix path open. Join and blend sit on
+a branch of the mix root, which convert mode opens and which stays open until
+their pipeline has drained, so in pass-through they take no clock at all. The
+frame path's compensated branch is closed as well. The power document gives
+the figures by workload, and the power budget the reasons for this split.
 
 Each domain's reset also opens its root gates, so that the registers behind
 them that have no reset of their own are clocked while the domain is in reset.

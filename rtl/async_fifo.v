@@ -88,6 +88,23 @@ module async_fifo #(
     // the port skew of the DDR capture rests on, stays as it is.
     generate
         if (WORD_GATES) begin : g_word_gates
+            // Words are written in order, so each quarter of the array
+            // takes eight pushes in a row. Its data inputs see the write
+            // data only while the write pointer is in it, and hold zero
+            // otherwise, so that a push moves the data inputs of one
+            // quarter and not of every word.
+            localparam BANK_BITS = 2;
+            wire [BANK_BITS-1:0] write_bank;
+            wire [WIDTH-1:0]     bank_data [0:(1 << BANK_BITS)-1];
+
+            assign write_bank = write_binary[ADDRESS_WIDTH-1:ADDRESS_WIDTH-BANK_BITS];
+
+            for (i = 0; i < (1 << BANK_BITS); i = i + 1) begin : g_bank
+                localparam [BANK_BITS-1:0] BANK = i;
+
+                assign bank_data[i] = write_data & {WIDTH{write_bank == BANK}};
+            end
+
             for (i = 0; i < DEPTH; i = i + 1) begin : g_word
                 wire word_clk;
 
@@ -99,7 +116,7 @@ module async_fifo #(
                 );
 
                 always @(posedge word_clk) begin
-                    storage[i] <= write_data;
+                    storage[i] <= bank_data[i >> (ADDRESS_WIDTH - BANK_BITS)];
                 end
             end
         end else begin : g_array_gate

@@ -181,7 +181,9 @@ module core_datapath #(
     wire [39:0]  blended;
     wire [39:0]  blend_static_first;
     wire [39:0]  blend_static_second;
-    wire         push_probe;
+    wire         mix_clk_convert;
+    wire         blend_busy;
+    wire         probe_push;
 
     // Compensated-row branches
     wire         prev_clk_compensated;
@@ -719,8 +721,17 @@ module core_datapath #(
     );
 
     // Mix path
+    // Join and blend run on a branch that convert mode opens, and that stays
+    // open until their pipeline has drained.
+    clock_gate u_mix_convert_gate (
+        .clk         (clk_mix),
+        .enable      (convert | c6_valid | blend_busy),
+        .test_enable (scan_en),
+        .gated_clk   (mix_clk_convert)
+    );
+
     frame_join u_join (
-        .clk              (clk_mix),
+        .clk              (mix_clk_convert),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .flush            (frame_start),
@@ -744,7 +755,7 @@ module core_datapath #(
     );
 
     phase_blend u_blend (
-        .clk                 (clk_mix),
+        .clk                 (mix_clk_convert),
         .rst_n               (rst_n),
         .scan_en             (scan_en),
         .flush               (frame_start),
@@ -766,7 +777,8 @@ module core_datapath #(
         .blend_next          (blend_next),
         .blended             (blended),
         .blend_static_first  (blend_static_first),
-        .blend_static_second (blend_static_second)
+        .blend_static_second (blend_static_second),
+        .busy                (blend_busy)
     );
 
     output_writer u_output (
@@ -775,6 +787,12 @@ module core_datapath #(
         .scan_en        (scan_en),
         .flush          (frame_start),
         .mode           (active_mode),
+        .c5_valid       (c5_valid),
+        .c5_line_start  (c5_line_start),
+        .c5_frame_start (c5_frame_start),
+        .c5_probe       (c5_probe),
+        .prev_static    (prev_static),
+        .next_static    (next_static),
         .c8_valid       (c8_valid),
         .c8_line_start  (c8_line_start),
         .c8_frame_start (c8_frame_start),
@@ -786,7 +804,7 @@ module core_datapath #(
         .static_second  (blend_static_second),
         .out_fifo_data  (out_fifo_data),
         .out_fifo_push  (out_fifo_push),
-        .push_probe     (push_probe)
+        .probe_push     (probe_push)
     );
 
     perf_counter u_perf (
@@ -801,8 +819,7 @@ module core_datapath #(
         .c0_line_last      (c0_line_last),
         .c0_exit           (c0_exit),
         .probe_start       (probe_start),
-        .push              (out_fifo_push),
-        .push_probe        (push_probe),
+        .probe_push        (probe_push),
         .flags_clear       (flags_clear),
         .line_cycles_max   (line_cycles_max),
         .fetch_latency_max (fetch_latency_max)

@@ -1,7 +1,7 @@
 // Frame join (C5): brings the pairs of both frames onto the mix path.
-// Both frames leave C4 in the same cycle because they share one issue point. In
-// pass-through the chosen frame's static pair takes the first static lane, which
-// is the only lane that runs there; the other registers stay stopped.
+// Both frames leave C4 in the same cycle because they share one issue point. Only
+// convert mode uses this stage: in pass-through the output writer takes the static
+// pair straight from C5, and the branch that clocks us is stopped.
 module frame_join (
     input  wire        clk,
     input  wire        rst_n,
@@ -38,7 +38,7 @@ module frame_join (
         if (!rst_n) begin
             c6_valid <= 1'b0;
         end else begin
-            c6_valid <= c5_valid & ~flush;
+            c6_valid <= c5_valid & (mode == MODE_CONVERT) & ~flush;
         end
     end
 

@@ -1,13 +1,23 @@
-// Output writer (C8 and C9): median of five per component and the output FIFO word.
+// Output writer: median of five per component and the output FIFO word.
 // In convert mode each of the four components is the median of the compensated
-// pairs, their blend and both static pairs; in pass-through it is the first static
-// lane. The word is registered in C8 and pushed from the register in C9.
+// pairs, their blend and both static pairs, registered in C8 and pushed in C9.
+// In pass-through the join and blend stages are stopped, and the passed frame's
+// static pair goes from C5 into the word register, so it is pushed in C6. The
+// latency probe's mark still comes in C9, through a three-stage delay, so that
+// the performance counters read the same in every mode.
 module output_writer (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        flush,
     input  wire [1:0]  mode,
+
+    input  wire        c5_valid,
+    input  wire        c5_line_start,
+    input  wire        c5_frame_start,
+    input  wire        c5_probe,
+    input  wire [39:0] prev_static,
+    input  wire [39:0] next_static,
 
     input  wire        c8_valid,
     input  wire        c8_line_start,
@@ -21,13 +31,18 @@ module output_writer (
 
     output reg  [41:0] out_fifo_data,
     output reg         out_fifo_push,
-    output reg         push_probe
+    output reg         probe_push
 );
 
     localparam [1:0] MODE_CONVERT = 2'd1;
+    localparam [1:0] MODE_NEXT    = 2'd3;
 
+    wire        pass;
+    wire        pass_valid;
     wire        data_clk;
     wire [39:0] medians;
+    wire [39:0] pass_pair;
+    reg  [2:0]  probe_delay;
 
     genvar k;
     generate
@@ -43,26 +58,43 @@ module output_writer (
         end
     endgenerate
 
+    // Pass-through pairs from C5
+    assign pass = mode[1];
+    assign pass_valid = c5_valid & pass;
+    assign pass_pair = (mode == MODE_NEXT) ? next_static : prev_static;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_fifo_push <= 1'b0;
+            probe_delay <= 3'd0;
+            probe_push <= 1'b0;
         end else begin
-            out_fifo_push <= c8_valid & ~flush;
+            out_fifo_push <= (c8_valid | pass_valid) & ~flush;
+            probe_delay <= {probe_delay[1:0], pass_valid & c5_probe} & ~{3{flush}};
+            probe_push <= ((c8_valid & c8_probe) | probe_delay[2]) & ~flush;
         end
     end
 
+    // Word register
+    // A pair that is still in C8 after a change out of convert mode goes
+    // first. In legal operation the pipeline is empty at a mode change.
     clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (c8_valid),
+        .enable      (c8_valid | pass_valid),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );
 
     always @(posedge data_clk) begin
-        out_fifo_data[41] <= c8_line_start;
-        out_fifo_data[40] <= c8_frame_start;
-        out_fifo_data[39:0] <= (mode == MODE_CONVERT) ? medians : static_first;
-        push_probe <= c8_probe;
+        if (c8_valid) begin
+            out_fifo_data[41] <= c8_line_start;
+            out_fifo_data[40] <= c8_frame_start;
+            out_fifo_data[39:0] <= (mode == MODE_CONVERT) ? medians : static_first;
+        end else begin
+            out_fifo_data[41] <= c5_line_start;
+            out_fifo_data[40] <= c5_frame_start;
+            out_fifo_data[39:0] <= pass_pair;
+        end
     end
 
 endmodule

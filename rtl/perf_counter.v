@@ -15,8 +15,7 @@ module perf_counter (
     input  wire        c0_line_last,
     input  wire        c0_exit,
     output wire        probe_start,
-    input  wire        push,
-    input  wire        push_probe,
+    input  wire        probe_push,
 
     input  wire        flags_clear,
     output reg  [15:0] line_cycles_max,
@@ -59,7 +58,7 @@ module perf_counter (
 
     // Latency probe
     assign probe_start = c0_new & c0_exit & ~probe_active;
-    assign latency_end = push & push_probe & probe_active;
+    assign latency_end = probe_push & probe_active;
     assign latency = probe_count + 8'd1;
     assign latency_update = latency_end & (latency > fetch_latency_max);
 

@@ -1,7 +1,7 @@
 // Phase blend (C6 and C7): B = (P*(64-f) + N*f + 32) >> 6 per component.
 // We compute it as P + (((N-P)*f + 32) >> 6), which is the same value because
 // 64*P divides exactly, with the product in C6 and the sum in C7. The candidates
-// for the median travel alongside; in pass-through only the first static lane runs.
+// for the median travel alongside.
 module phase_blend (
     input  wire        clk,
     input  wire        rst_n,
@@ -27,7 +27,8 @@ module phase_blend (
     output reg  [39:0] blend_next,
     output reg  [39:0] blended,
     output reg  [39:0] blend_static_first,
-    output reg  [39:0] blend_static_second
+    output reg  [39:0] blend_static_second,
+    output wire        busy
 );
 
     localparam [1:0] MODE_CONVERT = 2'd1;
@@ -81,6 +82,7 @@ module phase_blend (
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign convert = mode == MODE_CONVERT;
+    assign busy = c7_valid | c8_valid;
 
     genvar k;
     generate

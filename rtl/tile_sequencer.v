@@ -86,6 +86,8 @@ module tile_sequencer #(
     wire        last_tile;
     wire        vector_used;
     wire [29:0] vector_word;
+    wire        count_clk;
+    wire        lines_clk;
     reg         frame_open;
     reg         running;
     reg  [9:0]  y;
@@ -152,7 +154,16 @@ module tile_sequencer #(
     assign last_tile = x_pair == {width8 - 8'd1, 2'b11};
     assign vector_used = convert & ~row_zero;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The tile counters change only at a frame start, a line start or an
+    // issue, and take the clock only then.
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (frame_start | line_start | issue),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_open <= 1'b0;
             running <= 1'b0;
@@ -302,7 +313,14 @@ module tile_sequencer #(
     // Lines fully fetched; the last tile's reads are done once it leaves C0
     assign c0_exit = c0_valid & advance;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_lines_gate (
+        .clk         (clk),
+        .enable      (frame_start | (c0_exit & c0_line_last)),
+        .test_enable (scan_en),
+        .gated_clk   (lines_clk)
+    );
+
+    always @(posedge lines_clk or negedge rst_n) begin
         if (!rst_n) begin
             lines_fetched <= 10'd0;
         end else if (frame_start) begin

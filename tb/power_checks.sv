@@ -7,7 +7,7 @@ package power_state;
   localparam int PATH_NEXT = 1;
   localparam int PATH_VECTOR = 2;
   localparam int PATH_MIX = 3;
-  localparam int PATH_BLEND = 4;
+  localparam int PATH_BLEND = 4;  // join, blend and the compensated stages: convert mode only
   localparam logic [4:0] ALL_PATHS = 5'b11111;
 
   // Video cycles allowed for a root gate to close once its mode has taken effect
@@ -40,7 +40,7 @@ package power_state;
       PATH_NEXT: return "next-frame path";
       PATH_VECTOR: return "vector path";
       PATH_MIX: return "mix path";
-      default: return "blend stage";
+      default: return "join and blend stages";
     endcase
   endfunction
 
@@ -239,12 +239,14 @@ endmodule
 // Every clock gate: passes its clock while scan_en is high, and stays closed while its path is stopped
 module gate_watch (
     input logic clk,
+    input logic enable,
     input logic gated_clk
 );
   import power_state::*;
 
   int path = -1;
   int capture_ram = -1;
+  bit compensated = 1'b0;
   int clock_edges = 0;
   int gated_edges = 0;
   string name;
@@ -255,7 +257,9 @@ module gate_watch (
     if (has(name, "u_gate_core_next.") || has(name, "u_gate_video_next.")) path = PATH_NEXT;
     if (has(name, "u_gate_core_vector.") || has(name, "u_gate_video_vector.")) path = PATH_VECTOR;
     if (has(name, "u_gate_core_mix.") || has(name, "u_gate_video_output.")) path = PATH_MIX;
-    if (has(name, "u_blend.u_c7_convert_gate.") || has(name, "u_blend.u_c8_convert_gate.")) path = PATH_BLEND;
+    if (has(name, "u_mix_convert_gate.") || has(name, "u_join.") || has(name, "u_blend.")) path = PATH_BLEND;
+    if (has(name, "_extract.u_a_gate.") || has(name, "_extract.u_b_gate.") ||
+        has(name, "_interp.u_a_gate.") || has(name, "_interp.u_b_gate.")) compensated = 1'b1;
     if (has(name, "u_capture_gate.")) capture_ram = line_ram_of(name);
   end
 
@@ -272,6 +276,14 @@ module gate_watch (
       if (capture_ram >= 0) begin
         check_capture();
       end
+    end
+  end
+
+  // The motion-compensated stages' gates keep their enables low while only the
+  // static rows run, so that their latches do not follow the valid bits
+  always @(posedge enable) begin
+    if (compensated && !scan_window && !allowed[PATH_BLEND]) begin
+      fail($sformatf("%s is enabled while convert mode is not in force", name));
     end
   end
 
@@ -347,6 +359,7 @@ bind mci_tb power_modes u_power_modes (
 
 bind sg13g2_slgcp_1 gate_watch u_gate_watch (
   .clk(CLK),
+  .enable(GATE),
   .gated_clk(GCLK)
 );
 
