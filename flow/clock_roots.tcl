@@ -29,6 +29,8 @@ proc nearest_row_point {x y} {
         set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
+            set site [[$row getSite] getWidth]
+            set px [expr {[$box xMin] + (($px - [$box xMin]) / $site) * $site}]
             set best [list $distance $px [$box yMin]]
         }
     }
@@ -49,7 +51,11 @@ proc place_beside {pin insts} {
 
 # Core
 set pad [find_inst {(^|[./])u_pad_clk_core[./]u_cell$}]
-place_beside [$pad findITerm p2c] [find_inst {u_clock_control[./]u_gate_core_[a-z]+[./]u_cell$}]
+set core_gates [find_inst {u_clock_control[./]u_gate_core_[a-z]+[./]u_cell$}]
+place_beside [$pad findITerm p2c] $core_gates
+foreach inst $core_gates {
+    $inst setPlacementStatus FIRM
+}
 
 # Video
 set pad [find_inst {(^|[./])u_pad_clk_vid_in[./]u_cell$}]
