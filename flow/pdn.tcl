@@ -19,7 +19,13 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $outline::core_ring_width \
     -spacings $outline::core_ring_spacing -core_offsets $outline::core_ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# The TopMetal1 straps' via stacks down to Metal1 take most tracks of a gcell,
+# so none may stand in the 20 um lane between the west strip and the first
+# RAM column, which every wire into the channels and the spine crosses. The
+# strap nearest that lane goes 0.8 um inside the RAM's west edge.
+set strap_pitch 75.6
+set strap_offset [expr {fmod([outline::ram_column_x 0] + 2.8 - $outline::core_x, $strap_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
