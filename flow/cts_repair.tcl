@@ -200,6 +200,88 @@ foreach stream {prev vector next} {
         [llength $shifts] $stream [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 }
 
+# Video falling-edge capture
+# The falling-edge capture flops take the input pad's slower falling edge, and
+# each hangs on a leaf of its stream's capture branch through an inverter of
+# its own. Where one comes more than capture_reach after the mean latency of
+# all vid_clk registers, its inverter is moved up the branch, one net of the
+# same polarity at a time, until it comes within that reach.
+set capture_reach 0.42
+set half_period [expr {[get_property [get_clocks vid_clk] period] / 2}]
+
+proc video_mean_latency {half_period} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -rise_clock [get_clocks vid_clk]] -filter "name == CLK"] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    foreach pin [get_pins -of_objects [all_registers -fall_clock [get_clocks vid_clk]] -filter "name == CLK"] {
+        set total [expr {$total + [get_property $pin arrival_max_rise] - $half_period}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+set video_mean [video_mean_latency $half_period]
+set capture_moves 0
+foreach pin [get_pins -of_objects [get_cells -quiet u_core.u_ddr_*.fall_capture*] -filter "name == CLK"] {
+    set latency [expr {[get_property $pin arrival_max_rise] - $half_period}]
+    if {$latency <= $video_mean + $capture_reach} {
+        continue
+    }
+    set name [get_full_name $pin]
+    set flop [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    set clock_net [[$flop findITerm CLK] getNet]
+    set inverter ""
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inverter [$iterm getInst]
+        }
+    }
+    if {$inverter eq "" || ![inverts $inverter] || [llength [$clock_net getITerms]] != 2} {
+        utl::warn FLW 767 "$name has no clock inverter of its own."
+        continue
+    }
+    set before $latency
+    set input [$inverter findITerm A]
+    set parity 0
+    set upstream [$input getNet]
+    for {set level 0} {$level < 24 && $latency > $video_mean + $capture_reach} {incr level} {
+        set driver ""
+        foreach iterm [$upstream getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+            break
+        }
+        if {[inverts $driver]} {
+            set parity [expr {1 - $parity}]
+        }
+        set upstream [[$driver findITerm A] getNet]
+        if {$parity != 0 || [llength [$upstream getITerms]] > 8} {
+            continue
+        }
+        set old [$input getNet]
+        $input disconnect
+        $input connect $upstream
+        while {[llength [$old getITerms]] == 1} {
+            set dangling [[lindex [$old getITerms] 0] getInst]
+            set above [[$dangling findITerm A] getNet]
+            odb::dbInst_destroy $dangling
+            odb::dbNet_destroy $old
+            set old $above
+        }
+        estimate_parasitics -placement
+        set latency [expr {[get_property $pin arrival_max_rise] - $half_period}]
+    }
+    incr capture_moves
+    utl::info FLW 768 [format "%s from %.3f to %.3f ns, mean %.3f ns." $name $before $latency $video_mean]
+}
+utl::info FLW 769 "$capture_moves falling-edge capture flops moved up their branch."
+
 # Video DDR output
 # The tree step clones clock inverters under new names, so each falling-edge
 # register's inverter is found as the driver of its clock pin, which must be
