@@ -403,20 +403,22 @@ while {[llength $found] && $round < $max_rounds} {
     note_violations $found
 }
 
-# Hold in the test modes
+# Hold in every mode
 # In the test modes every domain runs on clk_core through the test muxes, so
 # the paths between domains, which the functional mode bounds without a hold
 # check, are held to scan_clk there. The tree step pads them on placement
 # estimates, which left settings paths from the SPI register file to the
-# video domain up to 0.03 ns short on the extracted layout. They are padded
-# again here under the capture and shift modes' constraints. The repair may
-# also size cells up; every added or resized cell is legalized with all
-# others locked, and its nets are routed again.
+# video domain up to 0.03 ns short on the extracted layout, and the
+# functional repair of the tree step leaves some paths under its margin once
+# routed. Every mode is padded here to hold_margin on the extraction, as
+# sign-off times it. The repair may also size cells up; every added or
+# resized cell is legalized with all others locked, and its nets are routed
+# again.
 # The tree step gave the RAMs' clock pins 0.2 ns of hold uncertainty, for
 # the estimates of placement. Here the RAM pins get the requirements' 50 ps
 # as every other end, so that hold is judged as sign-off judges it, and the
 # 0.2 ns is set again once the test modes are done.
-set hold_margin 0.02
+set hold_margin 0.1
 proc ram_clock_pins {} {
     get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"
 }
@@ -450,7 +452,7 @@ proc cell_masters {} {
 }
 
 set hold_cells 0
-foreach mode {capture shift} {
+foreach mode {func capture shift} {
     read_constraints $mode
     set worst [worst_hold]
     note [format "Hold in %s mode: worst %.4f ns on the extracted layout" $mode $worst]
@@ -475,7 +477,7 @@ foreach mode {capture shift} {
 
 # Every mode is judged again on the final extraction.
 set hold_misses {}
-foreach mode {capture shift} {
+foreach mode {func capture shift} {
     read_constraints $mode
     set worst [worst_hold]
     note [format "Hold in %s mode after the ECO: worst %.4f ns" $mode $worst]
