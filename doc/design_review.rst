@@ -388,7 +388,7 @@ ordinary operation was found. The findings and what was done:
      - The nets from the drive cells to the pads are held, so a drive cell
        placed far from its pad would fail only at sign-off.
      - low
-     - Open. The ``east_output`` region keeps the stage within 250 um of the
+     - Open until release 2.0. The ``east_output`` region keeps the stage within 250 um of the
        east edge, but not level with its pads: the ``vout_ctl`` drive cell
        stands 900 um below its pad, at the region's lower edge. Placing each
        bit's cells beside its pad spread the stage's clock leaves over
@@ -397,4 +397,124 @@ ordinary operation was found. The findings and what was done:
        record ``ddr_output.rst``). Since the launch nets are held (O1), the
        800 to 900 um of that bit's pad wire sets the worst output setup:
        0.116 ns at the slow corner at release 1.2, against 0.26 ns or more
-       for the data bits.
+       for the data bits. Done at release 2.0: after global placement the
+       ``vout_ctl`` bit's seven cells are placed at the north end of the
+       region, next to its pad, and the other bits stay clustered. Its
+       drive cell then stands about 130 um from its pad, and its output
+       setup at the slow corner is 0.179 ns (release record).
+
+Review of the pass-through change
+---------------------------------
+
+The changes of release 2.0 (pass-through around join and blend, the join and
+blend branch, the root gates beside the core clock pad, the output FIFO's
+isolated quarters and the sequencer's counter gates) were reviewed from the
+requirements and the changed sections of the specification and the power
+budget alone. The review worked mode changes, each reset, the first cycle after
+each gate opens, pass-through of each frame, scan and the budget's arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The budget projects 45% (43% with the cuts not made) against the
+       limit of 40%.
+     - high
+     - Open. The budget finds no further power that only pass-through
+       spends; the pending row and the release record give the measured
+       figure.
+     - ``make power``
+   * - P2
+     - The budget gave 1.2 points for each mW of a shared cut. The slope is
+       (W - P) / W squared, 2.7 points; 1.2 was trial 3's measured result,
+       where pass-through lost less than full load. Cut 3's figures are
+       that trial's, in which the next-frame run fell by more than full load.
+     - low
+     - Corrected in the budget, which now says where each figure comes from.
+     - the budget's arithmetic
+   * - P3
+     - The median is not behind the new branch, yet the requirements stop it
+       in pass-through.
+     - medium
+     - None needed. The median of five is combinational in the output writer,
+       and its five inputs are registers of the blend stage, which take no
+       clock in pass-through, so it does not switch. The breakdown shows
+       ``u_blend`` at 0.003 mW in both pass-through runs.
+     - ``make power`` (breakdown), power check on the join and blend gates
+   * - P4
+     - A convert tile still in C6 to C8 when a pass-through tile reaches C5
+       would be pushed after it, or lost if both push in one cycle.
+     - medium
+     - A mode changes only when a settings word is taken, at a source frame
+       start, which comes at least D + H*P after the frame before it, so the
+       last output line was fetched one line period earlier and the pipeline
+       is empty. The output writer gives a C8 pair priority. The bench's mode
+       changes pass.
+     - ``modes``, ``leading``, ``errors``
+   * - P5
+     - A frame start flush while pairs are in C6 to C8.
+     - low
+     - Works as before: the branch stays open while its valid bits are set,
+       so the flush clears them. The pass-through probe delay is cleared by
+       the flush as well.
+     - ``resets``, ``errors``
+   * - P6
+     - Idle closes the mix root with pairs frozen in the pipeline, which
+       would push stale data when it opens.
+     - low
+     - Not changed by this design: idle is taken only once no output is left
+       to send, and the valid bits have an asynchronous reset.
+     - ``stopping``, ``modes``
+   * - P7
+     - The sequencer's counter gates could miss a frame start that comes
+       before the mix root opens, and reset does not open them.
+     - low
+     - The mix root opens on the written mode, ahead of the frame start,
+       and the counters have an asynchronous reset. The gate enables are
+       timed by sign-off like any other.
+     - ``leading``, ``modes``, ``resets``, sign-off slack
+   * - P8
+     - Each reset while pairs are in C5 to C9.
+     - low
+     - The valid bits of join, blend and the probe delay are reset
+       asynchronously, so the branch closes in reset. The data registers
+       without a reset are not read while their valid bit is low.
+     - ``resets``, ``make reset-sim`` (four-state, RTL and netlist)
+   * - P9
+     - The probe delay must run on the mix root and be cleared by flush and
+       reset, and the interface must say that the counters still count to
+       C9 in pass-through.
+     - low
+     - Done as described. The interface's performance counters section
+       states it.
+     - ``workload``, ``conflicts`` (``FETCH_LATENCY`` reads)
+   * - P10
+     - Pass-through of each frame, and a quarter of the output FIFO that
+       becomes active.
+     - low
+     - Works. The isolation is decoded from the registered write pointer,
+       so the first push into a quarter sees its data.
+     - ``passthrough``, ``passthrough_next`` (power runs), ``modes``
+   * - P11
+     - With the root gates beside the pad, the gated trees carry their
+       own trunks, and the tree builder could pad the free branch.
+     - low
+     - Measured: on the release 1.2 netlist, idle fell from 2.198 to
+       1.994 mW and full load rose by 0.18 mW, with the vid_clk port skew at
+       0.537 ns.
+     - ``make power``, sign-off clocks
+   * - P12
+     - A gate that only test mode opens, on the core clock to the video and
+       SPI test muxes, adds delay in the test clocks and an untestable
+       enable.
+     - low
+     - The gate was tried and dropped: it took a further 0.2 mW off idle
+       but moved the vid_clk port skew to 0.81 ns, as the video tree is
+       built under the core clock's.
+     - sign-off clocks on that layout

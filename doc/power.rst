@@ -27,6 +27,16 @@ of local gate matter most for pass-through:
   mode only. The compensated rows' fetch registers, crossbar rows and cache
   entries, extraction and interpolation sit behind it, so a path that passes
   its frame clocks the static row alone.
+* Join and blend sit on a branch of the mix root that convert mode opens.
+  In pass-through the output writer takes the static pair straight from C5,
+  so the mix root clocks only the tile sequencer, the output writer and the
+  performance counters.
+
+The root gates are fixed beside their clock pads before the tree is built,
+so the ungated branch of each clock reaches its own registers and no further.
+The output FIFO's write data reaches only the quarter of its words that the
+write pointer is in, and the tile sequencer's counters take the clock only
+when they change.
 
 Every gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on
 ``scan_en``.
@@ -79,14 +89,15 @@ cells below them. That is the place to start when a figure moves.
 Pass-through
 ------------
 
-The ratio stands at about 50% in both modes, against the limit of 40%. The
-breakdown shows why: a pass-through keeps one frame path receiving its stream
-and fetching the static row, and keeps the output FIFO, the output timing and
-the static path through the join and blend running. These take about as
-much power as in convert mode. The passed path's clock trees alone take
-about 1.1 mW, because the core tree reaches six RAMs spread over the core.
-The ungated branches of the core and video clocks and the decaps add about
-1.9 mW in every workload, idle included.
+The ratio stands at about 45% in both modes, against the limit of 40%. The
+power budget gives the reasons row by row: a pass-through keeps one frame path
+receiving its stream and fetching the static row, and keeps the output FIFO,
+the output timing, the sequencer and the output writer running, at about the
+power of convert mode. The passed path's clock trees alone take about 1.1 mW,
+because the core tree reaches six RAMs spread over the core. The ungated
+branches of the core and video clocks, the pad cells and the decaps add about
+1.9 mW in every workload, idle included. No row is left that pass-through
+spends and does not need.
 
 Static IR drop
 --------------

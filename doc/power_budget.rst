@@ -46,9 +46,12 @@ I = 2.198 mW, full load may fall by only 0.43 mW before idle reaches 12%.
 Power that every workload spends (the idle base) lowers all three figures,
 and it is the only kind of cut that helps both limits at once.
 
-So a shared cut is worth about 1.2 points of pass-through for each mW, and
-only if idle falls with it, while a cut that only pass-through spends is
-worth 5.3 points for each mW.
+So a shared cut that takes the same power off both sides is worth
+(W - P) / W squared, about 2.7 points of pass-through for each mW, and only if
+idle falls with it, while a cut that only pass-through spends is worth 1 / W,
+5.3 points for each mW. Trial 3 got only 1.2 points for each mW in the
+previous-frame mode, because pass-through lost 0.68 mW where full load lost
+0.96 mW.
 
 Where the power goes
 --------------------
@@ -111,7 +114,7 @@ with one of three kinds:
      - 0.047
      - 0.873
      - 0.873
-     - shared
+     - shared (the median of five is part of ``u_output``)
    * - video output tree
      - 0.114
      - 0
@@ -256,7 +259,8 @@ Estimates in mW, from the rows above. A minus sign lowers the figure.
      - -0.05
      - idle base, against longer gated trunks
    * - 3. Output FIFO data isolated by quarter, sequencer counters on local
-       gates (measured as trial 3 of the pass-through record)
+       gates (as measured on the trial 3 layout of the pass-through record,
+       where the next-frame run also gained from a different tree)
      - -0.96
      - 0
      - -0.68

@@ -40,7 +40,7 @@ package power_state;
       PATH_NEXT: return "next-frame path";
       PATH_VECTOR: return "vector path";
       PATH_MIX: return "mix path";
-      default: return "join and blend stages";
+      default: return "join and blend branch";
     endcase
   endfunction
 
