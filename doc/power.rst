@@ -136,34 +136,35 @@ sign-off's, and changed by 3% when the scale went from 1.0 to 1.25.
      - Limit
      - Worst node
    * - ``VDD``
-     - 26.58 mW (1.25 x 21.26 mW)
-     - 2.43 mV
-     - 0.20%
+     - 25.85 mW (1.25 x 20.68 mW)
+     - 2.99 mV
+     - 0.25%
      - 2%
-     - (1430.2, 1005.0) um, a cell rail in the channel between the next
-       frame's RAM rows, below the gap of the inner row
+     - (1469.7, 2245.8) um, the root buffer of a clock branch at the spine's
+       north edge, below the gap of the previous frame's inner RAM row
    * - ``VSS``
-     - 26.58 mW
-     - 2.08 mV
-     - 0.17%
+     - 25.85 mW
+     - 2.34 mV
+     - 0.19%
      - 2%
-     - (1467.3, 1001.5) um, beside the ``VDD`` point
+     - (1468.3, 2249.5) um, beside the ``VDD`` point
 
-Both rails meet the limit ten times over. The worst points lie in the
-channel between the next frame's two RAM rows, where the grid reaches the
-cells only between the RAMs, far from the five pads of each rail.
+Both rails meet the limit eight times over. The worst points lie where the
+spine meets the gap of an inner RAM row, where the grid reaches the cells
+only between the RAMs, far from the five pads of each rail, and a clock
+branch's root buffer draws its current.
 
 .. figure:: ir_map.png
    :width: 600
 
    Drop at every node, ``VDD`` on the left and ``VSS`` on the right, on one
-   scale from 0 mV (blue) to 2.43 mV (red). The white areas are the RAMs,
+   scale from 0 mV (blue) to 2.99 mV (red). The white areas are the RAMs,
    whose supply pins are the only nodes inside them. The picture is
    ``build/reports/ir/ir_map.png`` of the run below, copied.
 
-The figures come from ``make ir`` in the release 1.2 run (commit 3d334ce,
-``runs/release_1.2.rst``). Sign-off's own ``ir`` check, at 1.0 times the
-workload's power with the same sources, read 1.944 mV (0.162%) in the same
-run, and the worst drop here is 1.25 times that. On the release 1.1 layout,
-with the same script (commit f1c5878), the drop was 2.36 mV on ``VDD`` and
-1.95 mV on ``VSS``, at the west end of the spine.
+The figures come from ``make ir`` in the release 2.0 run (commit 099d516,
+``runs/release_2.0.rst``). Sign-off's own ``ir`` check, at 1.0 times the
+workload's power with the same sources, read 2.39 mV (0.199%) in the same
+run, and the worst drop here is 1.25 times that. Release 1.2, with the
+TopMetal1 straps 8 um further west, gave 2.43 mV on ``VDD`` and 2.08 mV on
+``VSS`` in the channel between the next frame's RAM rows.

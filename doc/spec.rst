@@ -484,13 +484,17 @@ of the edge, is a hard blockage, because the wires from the strip to the
 channels and the spine turn around those corners. Logic that synthesis moved
 out of the strip's units (the input FIFOs' read multiplexers, for example)
 joins their region by its connections, so that it stays in the strip and off
-the channels' mouths. Routed without timing, global routing then ends 14
-tracks over the adjusted capacity on 13 gcell edges, against 736 before
-(``runs/global_route_overflow.rst``); the target of none is not yet met.
+the channels' mouths. With the power grid's straps kept out of the lane
+beside the strip (below), global routing without timing ends 11 tracks over
+the adjusted capacity at release 2.0, against 736 at release 1.0
+(``runs/global_route_overflow.rst``). The target of none is not yet met.
 
 The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
 the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins
-and tie up to TopMetal1. Signals route on Metal2 to Metal5.
+and tie up to TopMetal1. Signals route on Metal2 to Metal5. A TopMetal1 strap
+brings a via stack down to every rail, which takes most tracks of its gcell,
+so the straps start from an offset that keeps them out of the 20 um lane
+between the west strip and the first RAM column.
 
 Timing budgets
 --------------
@@ -611,9 +615,10 @@ figures are in the README:
      - 0.366
      - 0.784
 
-The worst setup is that of ``vout_ctl``, whose drive cell stands about
-900 um from its pad (finding O9); the data bits have 0.26 ns or more at the
-slow corner.
+At release 1.2 the worst setup was that of ``vout_ctl``, whose drive cell
+stood about 900 um from its pad (finding O9); the data bits had 0.26 ns or
+more at the slow corner. Since release 2.0 that bit's cells are placed next to
+its pad after global placement, and its setup at the slow corner is 0.179 ns.
 
 The timing session of the stage alone on a hand-built tree, with no wires,
 gives 0.20 to 0.95 ns by edge and corner. The layout adds the scan launch

@@ -71,3 +71,36 @@ their inputs against the pins still had 0.5 ns or more. Partial sign-off
 On the integrated layout with the floorplan steps of
 ``runs/global_route_overflow.rst`` it is 0.541 ns, with
 ``u_ddr_next.fall_capture[0]`` the latest.
+
+Falling-edge capture at release 2.0
+-----------------------------------
+
+With the core's root gates fixed beside the core clock pad, the tree changed
+around the video capture branches, and four layouts in a row failed the
+vid_clk port skew on a single falling-edge capture flop that came late:
+
+.. code-block:: text
+
+    fail port_skew/func/slow_1p08V_125C/vid_clk: 0.8666 ns (at most 0.6),
+      u_core.u_ddr_next_ctl.rise_capture$_DFF_PN0_/CLK at 3.775, mean 2.909
+    fail port_skew/func/slow_1p08V_125C/vid_clk: 0.8364 ns (at most 0.6),
+      u_core.u_ddr_next.fall_capture[8]$_DFF_NN0_/CLK at 3.922, mean 3.085
+    fail port_skew/func/slow_1p08V_125C/vid_clk: 0.6126 ns (at most 0.6),
+      u_core.u_ddr_prev_ctl.fall_capture$_DFF_NN0_/CLK at 3.611, mean 2.999
+
+Each falling-edge capture flop has a clock inverter of its own on a leaf of
+its stream's branch. The clock-tree step now measures each one against the
+mean latency of all vid_clk registers, and where one comes more than
+0.42 ns after the mean on the placement estimates, it moves the inverter's
+input up the branch, one net of the same polarity at a time, until it comes
+within that reach. The leaf cells that then drive nothing are removed. On
+the release 2.0 layout the step moved 12 flops by 0.18 to 0.74 ns, and the
+port skew came to 0.409 ns at the slow corner, with a DDR output launch
+register the extreme (``u_ddr_out.g_bit[4].rise_launch`` at 2.61 ns, mean
+3.019 ns). Setup from the pins to the capture flops still has 2.18 ns or
+more at the typical corner.
+
+The same step on a layout whose core clock reached the test muxes through a
+gate (``runs/passthrough_power.rst``) moved 27 flops and left 1.52 ns, since
+two of them had no net of the same polarity above them within the fanout
+limit; that layout was not kept.

@@ -203,3 +203,29 @@ it was stopped. With 0.02 ns and the RAM pins as sign-off judges them:
 Partial sign-off (slack, clocks, electrical) then passed, with hold at
 0.088 ns in every mode and setup unchanged (0.058 ns, the video output at the
 slow corner).
+
+Hold in every mode at release 2.0
+---------------------------------
+
+The release 2.0 layouts came out of routing with the worst hold at 0.02 to
+0.05 ns, under release 1.2's 0.088 ns: functional paths into the join stage,
+which now sits on its own branch of the mix root, and test-mode paths from
+the register file to the mode synchronizer, whose clock comes straight from
+the pad branch now. The hold repair of this stage now runs in the functional
+mode as well as in the two test modes, each with the sign-off constraints of
+its mode and a margin of 0.1 ns:
+
+.. code-block:: text
+
+    Hold in func mode: worst 0.0668 ns on the extracted layout
+    Hold in func mode: 1799 cells added or changed, 23506 filler cells removed, 3598 nets rerouted
+    Hold in capture mode: worst 0.0036 ns on the extracted layout
+    Hold in capture mode: 474 cells added or changed, 17201 filler cells removed, 948 nets rerouted
+    Hold in shift mode: worst 0.1339 ns on the extracted layout
+    Hold in func mode after the ECO: worst 0.1339 ns
+
+Sign-off then read the worst hold at 0.134 ns in every mode, and
+standard-cell power moved by less than 0.05 mW in every workload. A layout
+whose root gates of the next-frame and mix trees stood in the middle of the
+core stopped in this stage, since one hold buffer was legalized 94 um from
+where repair put it; the 40 um limit held, and that layout was not kept.

@@ -153,3 +153,26 @@ A trial that removed the partial blockages before detailed placement, so
 that those cells stayed where global placement had put them, ended global
 routing 24 tracks over the adjusted capacity (against 15), and was not kept.
 Its timing and the later stages were not run.
+
+Release 2.0
+-----------
+
+The records above placed most of the remaining overflow at the RAM row ends
+beside the west strip, under the core grid's TopMetal1 straps. One strap
+stood at x 525.2 to 529.2 um, in the 20 um lane between the strip and the
+first RAM column, and its via stacks down to every Metal1 rail took most of
+the tracks of the gcells that each wire into the channels and the spine
+crosses. The straps now start from an offset that puts the nearest one
+0.8 um inside the first RAM column's west edge (``flow/pdn.tcl``), so that
+the lane holds none; the pitch and width are those of before.
+
+On the same netlist and placement (the release 2.0 RTL with the output
+control bit at its pad), the judge's figure fell from 20 to 8 tracks. A
+trial that moved the RAM columns 0.4 um east, so that their west edge lies
+on a gcell boundary, gave 20 and was not kept.
+
+The release 2.0 layout ends 11 tracks over the adjusted capacity (15 at
+release 1.2), one track on each gcell edge, all with free tracks. They lie at
+the corners of the two channel mouths beside the strip (x 475 to 540 um) and
+on single edges along the channels' RAM rows. The target of none is still
+missed, and ``signoff/pending`` keeps it with this figure.

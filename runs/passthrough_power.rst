@@ -382,3 +382,155 @@ about 0.43 mW (2.3%) before idle misses its limit. Meeting 40% would take power 
 pass-through alone spends to fall by about 1.8 mW, or idle power to fall
 with full load, which the units that pass-through needs do not allow; the
 target stays in ``signoff/pending``.
+
+Release 2.0: the budget's cuts
+------------------------------
+
+The power budget (``doc/power_budget.rst``) was drawn up from release 1.2's
+breakdown before any change. It labelled every row of 0.1 mW or more as
+needed, not needed or shared, and chose three cuts:
+
+1. Pass-through around join and blend. The output writer takes the passed
+   frame's static pair from C5 and pushes it in C6, and join and blend sit on
+   a branch of the mix root that convert mode opens.
+2. The core's root gates fixed beside the core clock pad. The tree builder
+   had moved each one into its own tree, so the free branch crossed the core
+   to reach them.
+3. Trial 3's shared cuts (output FIFO data isolated by quarter, sequencer
+   counters on local gates), which idle can afford only with cut 2.
+
+A fourth, a gate that only test mode opens on the core clock to the test
+muxes of the other domains, took a further 0.2 mW off idle and about 0.3 mW
+off each other run on its layout, but moved the vid_clk port skew to
+0.81 ns, because the video tree is built under the core clock's. A step that
+moved the late falling-edge capture flops up their branch left that layout
+at 1.52 ns. The gate was dropped.
+
+Standard-cell power in mW from ``make power`` (release 1.2 at commit
+3d334ce; release 2.0 at commit 099d516):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2
+     - Release 2.0
+     - Of full load, 1.2
+     - Of full load, 2.0
+     - Budget's projection
+   * - ``workload``
+     - 18.745
+     - 18.161
+     - 100%
+     - 100%
+     - 17.89 mW
+   * - ``idle``
+     - 2.198
+     - 1.962
+     - 11.7%
+     - 10.8%
+     - 10.9%
+   * - ``passthrough``
+     - 9.313
+     - 7.973
+     - 49.7%
+     - 43.9%
+     - 45.5%
+   * - ``passthrough_next``
+     - 9.623
+     - 8.481
+     - 51.3%
+     - 46.7%
+     - 45.1%
+
+By unit and tree, the rows that moved by 0.05 mW or more (W full load,
+I idle, P and N the two pass-through runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or tree
+     - W, 1.2 / 2.0
+     - I, 1.2 / 2.0
+     - P, 1.2 / 2.0
+     - N, 1.2 / 2.0
+   * - ``u_blend``
+     - 0.933 / 0.932
+     - 0 / 0
+     - 0.188 / 0.002
+     - 0.187 / 0.001
+   * - ``u_join``
+     - 0.369 / 0.386
+     - 0 / 0
+     - 0.089 / 0.031
+     - 0.108 / 0.051
+   * - ``u_output``
+     - 0.386 / 0.299
+     - 0 / 0
+     - 0.314 / 0.141
+     - 0.314 / 0.141
+   * - core mix tree
+     - 0.891 / 0.913
+     - 0 / 0
+     - 0.732 / 0.642
+     - 0.732 / 0.642
+   * - ``u_fifo_out``
+     - 0.850 / 0.462
+     - 0.001 / 0.001
+     - 0.852 / 0.461
+     - 0.853 / 0.461
+   * - ``u_sequencer``
+     - 0.568 / 0.397
+     - 0 / 0
+     - 0.560 / 0.387
+     - 0.559 / 0.386
+   * - core free tree
+     - 0.532 / 0.363
+     - 0.532 / 0.363
+     - 0.532 / 0.363
+     - 0.532 / 0.363
+   * - pad cells' core side
+     - 0.271 / 0.239
+     - 0.271 / 0.239
+     - 0.271 / 0.239
+     - 0.271 / 0.239
+   * - core next-frame tree
+     - 1.261 / 1.426
+     - 0 / 0
+     - 0 / 0
+     - 0.967 / 1.144
+   * - core previous-frame tree
+     - 0.976 / 1.016
+     - 0 / 0
+     - 0.689 / 0.735
+     - 0 / 0
+   * - ``u_prev_crossbar``
+     - 0.731 / 0.834
+     - 0 / 0
+     - 0.208 / 0.267
+     - 0 / 0
+   * - ``u_prev_extract``
+     - 0.641 / 0.564
+     - 0 / 0
+     - 0.239 / 0.172
+     - 0.003 / 0.001
+
+The units came to 12.397 mW at full load (13.064 before) and the trees to
+5.764 mW (5.682), in idle 1.102 and 0.861 mW (1.145 and 1.053).
+
+Cut 1 took about 0.5 mW off each pass-through run (blend 0.19 mW, output
+writer and median 0.17, mix tree 0.09, join 0.06), against 0.45 mW
+estimated. Cuts 2 and 3
+met their estimates in idle and at full load. The next-frame run fell less
+than the budget assumed: with the root gates at the north pad, the
+next-frame tree runs from the pad to the south bank, and it grew by 0.18 mW
+in that run, where the previous-frame bank sits beside the pad. Pass-through
+of the next frame therefore stays 2.8 points above that of the previous
+frame.
+
+Both pass-through ratios still miss 40%, by 3.9 and 6.7 points, with idle at
+10.8% (1.2 points of margin). The budget found no further power that
+pass-through spends and does not need. What remains is the passed stream's
+receiver, FIFO, writer and capture, its static fetch and trees, and the
+output side, all at the rate of convert mode, so the row in
+``signoff/pending`` stays with these figures.

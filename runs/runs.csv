@@ -46,3 +46,14 @@ held_launch_nets,GDS with seal ring and fill,0.116,0,0.088,15,0,n/a,sign-off (sl
 release_1.2,GDS with seal ring and fill,0.116,0,0.088,15,0,838962,sign-off (whole run; SIGNOFF PASS),release_1.2.rst
 gap_cells_kept,global routing,n/a,n/a,n/a,24,n/a,n/a,flow global-route judge,global_route_overflow.rst
 passthrough_trial3,GDS with seal ring and fill,n/a,n/a,n/a,33,n/a,n/a,make power (idle 12.8% fails; pass-through 48.5 and 48.1%),passthrough_power.rst
+root_gates_at_pad,GDS with seal ring and fill,n/a,n/a,n/a,30,n/a,n/a,sign-off (clocks; vid_clk port skew 0.537) and make power (idle 10.5%; pass-through 48.7 and 51.0%) on the release 1.2 netlist,passthrough_power.rst
+test_mode_gate,GDS with seal ring and fill,0.123,0,0.086,33,n/a,n/a,sign-off (slack clocks electrical; vid_clk port skew 0.81 fails) and make power (idle 10.1%; pass-through 44.0 and 45.9%),passthrough_power.rst
+test_mode_gate_capture_moves,GDS with seal ring and fill,0.123,0,0.026,28,n/a,n/a,sign-off (slack clocks electrical; vid_clk port skew 1.52 fails),passthrough_power.rst
+release_2.0_rtl_first_layout,GDS with seal ring and fill,0.202,0,0.092,15,n/a,n/a,sign-off (slack clocks electrical; all pass; port skew 0.582) and make power (idle 11.0%; pass-through 44.6 and 46.4%),release_2.0.rst
+control_bit_at_data_6,GDS with seal ring and fill,0.120,0,0.022,21,n/a,n/a,sign-off (slack clocks electrical; vid_clk port skew 0.867 fails),release_2.0.rst
+control_bit_at_its_pad,GDS with seal ring and fill,0.175,0,0.050,20,n/a,n/a,sign-off (slack clocks electrical; vid_clk port skew 0.836 fails),release_2.0.rst
+ram_columns_on_gcells,global route,n/a,n/a,n/a,20,n/a,n/a,flow global-route judge,global_route_overflow.rst
+straps_out_of_lane,global route,n/a,n/a,n/a,8,n/a,n/a,flow global-route judge,global_route_overflow.rst
+straps_and_control_bit,GDS with seal ring and fill,0.186,0,0.022,9,n/a,n/a,sign-off (slack clocks electrical; vid_clk port skew 0.613 fails) and make power (idle 10.9%; pass-through 44.0 and 46.9%),release_2.0.rst
+gates_at_free_centre,ECO (stopped: a hold buffer legalized 94 um away),n/a,n/a,n/a,18,n/a,n/a,flow global-route judge; 4 threads,release_2.0.rst
+release_2.0,GDS with seal ring and fill,0.179,0,0.134,11,0,848214,sign-off (whole run; SIGNOFF PASS),release_2.0.rst

@@ -9,17 +9,17 @@ mci_chip,bench_stopping_end_ns,439712
 mci_chip,bench_stopping_start_ns,239712
 mci_chip,bench_workload_end_ns,385892
 mci_chip,bench_workload_start_ns,173672
-mci_chip,cell_area_um2,838962
+mci_chip,cell_area_um2,848214
 mci_chip,core_area_um2,7.76123e+06
 mci_chip,die_area_um2,1.296e+07
 mci_chip,excepted_endpoints,1110
 mci_chip,exceptions,23
-mci_chip,hold_slack_ns,0.087579
+mci_chip,hold_slack_ns,0.133969
 mci_chip,max_delays_ns,9.615
 mci_chip,multicycles,-1
 mci_chip,period_ns,9.615
-mci_chip,power_mw,75.2123
-mci_chip,setup_slack_ns,0.115625
-mci_chip,synth_cells,31255
-mci_chip,timed_endpoints,52054
-mci_chip,wire_length_um,4.51857e+06
+mci_chip,power_mw,74.6141
+mci_chip,setup_slack_ns,0.179481
+mci_chip,synth_cells,31423
+mci_chip,timed_endpoints,52085
+mci_chip,wire_length_um,4.41727e+06
