@@ -358,7 +358,6 @@ proc new_clock_cell {master name input x y} {
 
 set rise_pins [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.rise_launch*] -filter "name == CLK"]
 set fall_pins [get_pins -of_objects [get_cells u_core.u_ddr_out.g_bit*.fall_launch*] -filter "name == CLK"]
-set half_period [expr {[get_property [get_clocks vid_clk] period] / 2}]
 set edge_gap [expr {[mean_arrival $fall_pins] - $half_period - [mean_arrival $rise_pins]}]
 set ddr_before [mean_arrival $rise_pins]
 

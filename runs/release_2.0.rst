@@ -191,3 +191,9 @@ What is left
   gates now clock only in a cycle in which one of the other arms is taken.
 * Not run: a ``--release`` sign-off, in which the second bench would not
   count (at release 1.2 mutants fell to 23 of 30 there).
+
+Commits after 099d516 change documents and records, and two flow scripts:
+the global-route judge takes hold at 0 ns again (release 2.0 had loosened it
+to -0.02 ns; its layout reads 0.044 ns there), and the clock-tree step sets
+the half period of vid_clk once. ``make gds`` at that commit gave the same
+final DEF as the release run.

@@ -2,10 +2,9 @@
 
 # Detailed routing starts only from a global route that fits the real
 # tracks and has timing nearly met. A miss past the limits below stops make here, so
-# that the cause is mended before the long step. A hold miss of a few ps is
-# left to the ECO stage, which repairs hold on the routed database.
+# that the cause is mended before the long step.
 set setup_limit -0.1
-set hold_limit -0.02
+set hold_limit 0.0
 
 # The forwarded video clock is judged apart. Its generated clock takes a
 # latency through the output mux's select that mixes edges, so its slacks
