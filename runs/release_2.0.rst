@@ -174,6 +174,61 @@ Every README margin is wider than at release 1.2 but that of the IR drop,
 which remains eight times inside its limit. The cell area grew by the 2,273
 hold cells of the ECO stage, less what the RTL change took out.
 
+Layouts before the release
+--------------------------
+
+Each layout below was built with ``make gds`` at 8 threads from the RTL of
+commit 4ee5396 and judged by a partial sign-off (slack, clocks, electrical)
+and, where named, ``make power``. Rows of ``runs/runs.csv`` give them by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Output setup, slow (ns)
+     - Worst hold (ns)
+     - vid_clk port skew (ns)
+     - Overflow (tracks)
+     - Kept
+   * - Root gates at the pad, control bit left to the placer
+     - 0.202
+     - 0.092
+     - 0.582
+     - 15
+     - no (control bit 130 um from its pad only by chance)
+   * - Control bit placed level with ``vout_data_6``
+     - 0.120
+     - 0.022
+     - 0.867 (fails)
+     - 21
+     - no
+   * - Control bit placed next to its pad
+     - 0.175
+     - 0.050
+     - 0.836 (fails)
+     - 20
+     - step kept
+   * - With the straps out of the lane
+     - 0.186
+     - 0.022
+     - 0.613 (fails)
+     - 9
+     - straps kept
+   * - With the capture step and hold padded in every mode (release)
+     - 0.179
+     - 0.134
+     - 0.409
+     - 11
+     - yes
+
+The first layout met every check, but its margins (port skew 0.018 ns, hold
+0.092 ns) rested on where the placer happened to put the control bit and the
+capture flops' leaves. The three that failed the port skew each had one or
+four late falling-edge capture flops, which the clock-tree step now moves up
+their branch (``runs/capture_clocks.rst``), and their worst hold came from
+the functional and test modes at the fast corner, which the ECO stage now
+pads to 0.1 ns (``runs/eco.rst``).
+
 What is left
 ------------
 
