@@ -7,3 +7,6 @@ SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 
 PNR_EXE ?= $(shell command -v laypnr)
 export OPENROAD_EXE := $(PNR_EXE)
+
+# A small block alone, such as an ECO's logic: TOP RTL_FILE NETLIST
+BLOCK_SYNTH_CMD = $(SYNTH_EXE) tools/synth_block.tcl
