@@ -10,6 +10,14 @@ FLOW_WORK := $(abspath $(BUILD)/flow)
 RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 KEYS := $(BUILD)/keys
+
+# Layout and sources that the own checks read: the frozen chip's unless an
+# ECO release names its own
+CHECK_LAYOUT ?= $(BUILD)/mci_chip
+CHECK_OUT ?= $(BUILD)
+CHECK_DESIGN ?= design.json
+CHECK_BENCH ?= tb/mci_tb.sv
+PIN_LIST_FILE ?= doc/pins.rst
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -151,33 +159,51 @@ SIGNOFF = signoff run signoff/mci_chip.toml
 CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early
-ci: ci-function place equiv ci-early
+ci: ci-function eco1-compare-cases eco1-compare-cases-bad place equiv ci-early
 
-ci-function:
+ci-function: eco1-copy
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
 
-# Whole sign-off of the GDS with its figures recorded, then the project's own
-# checks and reports on the final netlist and layout, which run even when
-# sign-off fails. Runs outside CI.
-.PHONY: signoff
-signoff: gds
-	status=0; $(SIGNOFF) --record --out $(CI_OUT)/full || status=$$?; \
-	$(MAKE) -k scan-sim reset-sim check-signal-layers power clocks pins handoff ir || status=1; \
+# Whole sign-off of both releases with their figures recorded, then the
+# project's own checks and reports on both final layouts, which run even when
+# sign-off fails. The frozen chip and the ECO are signed off side by side,
+# since the decks take most of each run. Runs outside CI.
+.PHONY: signoff own-checks
+ECO1_SIGNOFF = signoff run signoff/mci_chip_eco1.toml
+OWN_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir
+
+signoff: gds eco1-gds eco1-synth eco1-copy
+	mkdir -p $(CI_OUT)
+	status=0; \
+	$(SIGNOFF) --record --out $(CI_OUT)/full > $(CI_OUT)/full.log 2>&1 & frozen=$$!; \
+	sleep 120; \
+	$(ECO1_SIGNOFF) --record --out $(CI_OUT)/eco1_full > $(CI_OUT)/eco1_full.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=$$?; wait $$eco || status=$$?; \
+	cat $(CI_OUT)/full.log $(CI_OUT)/eco1_full.log; \
+	$(MAKE) --no-print-directory own-checks > $(CI_OUT)/own_checks.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory eco1-checks > $(CI_OUT)/eco1_own_checks.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; wait $$eco || status=1; \
+	cat $(CI_OUT)/own_checks.log $(CI_OUT)/eco1_own_checks.log; \
 	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 include scripts/checks.mk
 
 # Signal wires on Metal2 to Metal5 only, on the final DEF
 # Sign-off sets no top-layer limit, since its item counts the ports' pins,
 # which the pad cells draw on TopMetal2; this check holds the signal wires.
 .PHONY: check-signal-layers check-signal-layers-bad
-check-signal-layers: $(FINAL)/mci_chip.def
-	python3 scripts/check_signal_layers.py $(FINAL)/mci_chip.def Metal5
+check-signal-layers: $(CHECK_LAYOUT)/final/mci_chip.def
+	python3 scripts/check_signal_layers.py $(CHECK_LAYOUT)/final/mci_chip.def Metal5
 
 check-signal-layers-bad:
 	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_bad/wire_on_topmetal.def Metal5
 include scripts/reports.mk
 include scripts/handoff.mk
 include scripts/ir.mk
+include scripts/eco1.mk

@@ -105,6 +105,28 @@ N, B, the previous frame's static pixel and the next frame's static pixel. Y and
 C are taken separately. In pass-through the output is the chosen frame's static
 pixel.
 
+Output limit
+~~~~~~~~~~~~
+
+Every Y and C sample that the chip sends with valid high lies in 4 to 1019.
+Each of the four samples of an output pair (Y0, Cb, Y1, Cr) is limited as
+
+    out = clamp(v, 4, 1019)
+
+in convert mode and in both pass-through modes, whatever the sample's origin:
+a median, a static pixel, or a line that the window never received. The
+serial interfaces that the output feeds (SMPTE ST 296 over ST 292) reserve
+codes 0 to 3 and 1020 to 1023 for timing references. Blanking (valid low and
+data low) and black pairs (Y = 64, C = 512) are not changed, and neither are
+valid, frame start, line timing, latency or the registers.
+
+The limit came with release 2.1. Up to release 2.0 the chip sent the median
+or the static pixel unchanged. In convert mode a median of five is reserved
+only when three of its candidates are, so a reserved code reaches the median
+mainly in flat areas, such as a field of code 0 from a source that does not
+keep to the range, while in pass-through every reserved source sample would
+reach the pins.
+
 Line window and memories
 ------------------------
 
@@ -241,7 +263,7 @@ supported. Each tile passes these stages, one core cycle each:
    * - C6, C7
      - phase blend
    * - C8, C9
-     - median of five, output register and push into the output FIFO
+     - median of five, output limit, output register and push into the output FIFO
 
 A conflict-free tile therefore takes 10 cycles from its request to the output
 FIFO, which is the specification's limit.

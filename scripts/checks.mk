@@ -2,13 +2,14 @@
 
 include tools/simulator.mk
 
-SIM_NETLIST ?= $(BUILD)/mci_chip/final/mci_chip.v
+SIM_NETLIST ?= $(CHECK_LAYOUT)/final/mci_chip.v
 SCAN_CHAINS ?= $(BUILD)/mci_chip/scan_chains.tsv
-SCAN_SIM_DIR = $(BUILD)/scan_sim
-RESET_SIM_DIR = $(BUILD)/reset_sim
+SCAN_SIM_DIR = $(CHECK_OUT)/scan_sim
+RESET_SIM_DIR = $(CHECK_OUT)/reset_sim
 
 # The layout netlist and the chain file come with the GDS
-$(BUILD)/mci_chip/final/mci_chip.v $(BUILD)/mci_chip/scan_chains.tsv: $(BUILD)/mci_chip/final/mci_chip.gds
+$(CHECK_LAYOUT)/final/mci_chip.v: $(CHECK_LAYOUT)/final/mci_chip.gds
+$(BUILD)/mci_chip/scan_chains.tsv: $(BUILD)/mci_chip/final/mci_chip.gds
 .PHONY: scan-sim scan-sim-cut reset-sim reset-sim-rtl reset-sim-netlist
 
 # Scan shift on the layout netlist, and the same with one chain link cut,
@@ -25,11 +26,11 @@ scan-sim-cut: $(SIM_NETLIST) $(SCAN_CHAINS)
 reset-sim: reset-sim-rtl reset-sim-netlist
 
 reset-sim-rtl:
-	python3 scripts/reset_x.py prepare --design design.json --out $(RESET_SIM_DIR)/rtl $(if $(RESET_PATCH),--patch $(RESET_PATCH))
+	python3 scripts/reset_x.py prepare --design $(CHECK_DESIGN) --out $(RESET_SIM_DIR)/rtl $(if $(RESET_PATCH),--patch $(RESET_PATCH))
 	cd $(RESET_SIM_DIR)/rtl && $(FOUR_STATE_SIM) > sim.log 2>&1; \
 	    python3 $(CURDIR)/scripts/reset_x.py judge sim.log --status $$?
 
 reset-sim-netlist: $(SIM_NETLIST)
-	python3 scripts/reset_x.py prepare --design design.json --out $(RESET_SIM_DIR)/netlist --netlist $(SIM_NETLIST)
+	python3 scripts/reset_x.py prepare --design $(CHECK_DESIGN) --out $(RESET_SIM_DIR)/netlist --netlist $(SIM_NETLIST)
 	cd $(RESET_SIM_DIR)/netlist && $(FOUR_STATE_SIM) > sim.log 2>&1; \
 	    python3 $(CURDIR)/scripts/reset_x.py judge sim.log --status $$?

@@ -1,13 +1,13 @@
 # Hand-off views of mci_chip for chip integration and the board
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(CHECK_OUT)/handoff
 HANDOFF_CHECKS = $(HANDOFF_DIR)/check
 HANDOFF_THREADS ?= 2
-HANDOFF_DEF = $(BUILD)/mci_chip/final/mci_chip.def
+HANDOFF_DEF = $(CHECK_LAYOUT)/final/mci_chip.def
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift capture
 HANDOFF_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-SIGNOFF_FULL = $(BUILD)/signoff/full
+SIGNOFF_FULL ?= $(BUILD)/signoff/full
 OPENROAD_HANDOFF = openroad -no_init -no_splash -exit
 STA_HANDOFF = sta -no_init -no_splash -exit
 
@@ -38,10 +38,10 @@ HANDOFF_READBACK = $(HANDOFF_CHECKS)/gds.rpt $(HANDOFF_CHECKS)/supplies.rpt \
 handoff: $(HANDOFF_DIR)/manifest.tsv
 	cat $(HANDOFF_CHECKS)/timing.rpt
 
-$(HANDOFF_DEF): $(BUILD)/mci_chip/final/mci_chip.gds
+$(HANDOFF_DEF): $(CHECK_LAYOUT)/final/mci_chip.gds
 
 # GDS with seal ring and fill
-$(HANDOFF_DIR)/mci_chip.gds: $(BUILD)/mci_chip/final/mci_chip.gds
+$(HANDOFF_DIR)/mci_chip.gds: $(CHECK_LAYOUT)/final/mci_chip.gds
 	mkdir -p $(@D)
 	cp $< $@
 

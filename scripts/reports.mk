@@ -1,8 +1,8 @@
 # Reports on the final layout: power by workload, clock tree and pin list
 
 BUILD ?= build
-REPORT_DIR = $(BUILD)/reports
-FINAL_VIEWS = $(BUILD)/mci_chip/final
+REPORT_DIR = $(CHECK_OUT)/reports
+FINAL_VIEWS = $(CHECK_LAYOUT)/final
 REPORT_THREADS ?= 4
 OPENROAD_REPORT = openroad -no_init -no_splash -exit
 
@@ -56,11 +56,11 @@ $(POWER_DIR)/cells.v:
 	yosys -q -l $(POWER_DIR)/cells.log -p "read_liberty -ignore_miss_func $(word 1,$(TYPICAL_LIBS)); \
 	    read_liberty -ignore_miss_func $(word 2,$(TYPICAL_LIBS)); write_verilog -noattr $@"
 
-$(POWER_SIM): $(POWER_NETLIST) $(POWER_DIR)/cells.v scripts/power_by_workload.sv scripts/power_by_workload.cpp tb/mci_tb.sv
+$(POWER_SIM): $(POWER_NETLIST) $(POWER_DIR)/cells.v scripts/power_by_workload.sv scripts/power_by_workload.cpp $(CHECK_BENCH)
 	verilator --cc --exe --build -j $(REPORT_THREADS) --timing --trace-saif --trace-underscore \
 	    -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
 	    --top-module mci_tb -Mdir $(POWER_DIR)/sim -o Vmci_tb \
-	    $(POWER_DIR)/cells.v scripts/power_by_workload.sv $(SRAM_MODELS) $(POWER_NETLIST) tb/mci_tb.sv \
+	    $(POWER_DIR)/cells.v scripts/power_by_workload.sv $(SRAM_MODELS) $(POWER_NETLIST) $(CHECK_BENCH) \
 	    $(CURDIR)/scripts/power_by_workload.cpp > $(POWER_DIR)/sim.log 2>&1 || { grep -m 20 Error $(POWER_DIR)/sim.log; exit 1; }
 
 $(POWER_DIR)/%.to_start.saif: $(POWER_SIM)
@@ -126,6 +126,6 @@ clocks: $(REPORT_SPEF) scripts/clock_report.tcl
 # Pin list from the final DEF
 pins: $(REPORT_VIEWS)/mci_chip.def scripts/pin_list.tcl
 	mkdir -p $(REPORT_DIR)
-	REPORT_LEFS="$(REPORT_LEFS)" REPORT_DEF=$< PIN_LIST=doc/pins.rst \
+	REPORT_LEFS="$(REPORT_LEFS)" REPORT_DEF=$< PIN_LIST=$(PIN_LIST_FILE) \
 	    $(OPENROAD_REPORT) scripts/pin_list.tcl > $(REPORT_DIR)/pins.log 2>&1 || { tail -20 $(REPORT_DIR)/pins.log; exit 1; }
 	tail -4 $(REPORT_DIR)/pins.log
