@@ -518,3 +518,144 @@ each gate opens, pass-through of each frame, scan and the budget's arithmetic.
        but moved the vid_clk port skew to 0.81 ns, as the video tree is
        built under the core clock's.
      - sign-off clocks on that layout
+
+Review of the output limit
+--------------------------
+
+The output limit of release 2.1 was reviewed from the requirements, the
+changed sections of the specification and the interface document, the ECO's
+patches, the limit block and the layout stage that inserts it, and the layout
+that this stage produced. The review worked each mode with reserved samples, a
+mode change with a convert pair still in C8, blanking, black pairs, stale lines
+and reset, scan shift and capture, the DDR output window, and the limit block
+against clamp(v, 4, 1019) for every input value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The limit block drives only bits 2 to 0 of each lane. A sample of 0
+       to 3 has bits 9 to 2 all zero and must become 4 (low bits 100). One
+       of 1020 to 1023 has them all one and must become 1019 (low bits 011,
+       bits 9 to 3 still all one).
+     - none
+     - Holds. The ten cells of each lane in the routed netlist, fed from the
+       frozen D nets, give clamp(v, 4, 1019) for all 1024 values in all four
+       lanes. The final netlist is proved equal to the patched RTL, and no
+       register was added.
+     - ``equiv``, ``rtl``
+   * - E2
+     - Each mode with reserved samples. A flat convert field of Y = 1 in
+       both frames has a median of 1, which must go out as 4. Pass-through
+       of the previous frame must send a Cb of 0 as 4, and of the next frame
+       a Cr of 1023 as 1019. Samples of 4 and 1019 must pass unchanged.
+     - none
+     - Holds. The limit follows the select of median, static pair and
+       pass-through pair, so every branch is limited. Idle pushes no pair.
+     - ``modes`` with ``reserved``, ``passthrough``, ``idle``
+   * - E3
+     - The new case must put every reserved code into every lane (Y0, Cb,
+       Y1, Cr) in every mode.
+     - none
+     - It does. Without the limit the model puts all eight codes, 4 and
+       1019 into each lane in each of the case's four frames, on lines that
+       are checked exactly. The case fails on the release 2.0 RTL (3,012
+       cycles), with the limit left out of any one lane (about 1,230), and
+       with the limit in convert mode only or in pass-through only (1,506).
+     - ``modes`` with ``reserved``, the two planted faults of the ECO
+   * - E4
+     - A convert pair still in C8 when pass-through starts is sent from the
+       first static pair, as in release 2.0, and can carry a reserved code.
+     - none
+     - Holds, because the limit follows that select as well. The case does
+       not arise in legal operation (P4). No bench run reaches it: a monitor
+       counted no cycle with a C8 pair outside convert mode in ``modes``,
+       ``reserved``, ``stopping``, ``resets``, ``leading`` and ``errors``.
+     - ``equiv`` and ``rtl`` only, no bench run
+   * - E5
+     - Blanking, black pairs (underflow, core soft reset) and reset must not
+       change.
+     - none
+     - Unchanged. Black pairs (64, 512) and the low pins of blanking and
+       reset come from the output timing in the video domain, after the
+       FIFO. Against the locked cases only limited samples differ, and the
+       commands, register reads, segments and frame starts are the same.
+     - ``idle``, ``errors``, ``resets``, ``make eco1-compare-cases``
+   * - E6
+     - A line that the window never received is limited, but the testbench
+       checks no sample of a stale line. ``overrun`` has 49,920 pixels that
+       the model leaves unchecked, and none of them holds a reserved code.
+     - low
+     - Done. The ECO's testbench checks that every sample sent with valid
+       high lies in 4 to 1019, whatever the segment's kind. A line that never
+       arrives is not fetched and goes out black, so the specification now
+       speaks of stale data in the window.
+     - every run of the ECO's bench; ``equiv`` proves the logic
+   * - E7
+     - The twelve changed registers are scan flops. Their chain order or
+       scan mux could be disturbed, and capture could lose hold.
+     - none
+     - Holds. Only their D pins moved. SCD, SCE, clock and reset of all 40
+       word flops are as in release 2.0, and the scan mux is inside
+       ``sg13g2_sdfrbpq``. The limit paths hold 0.316 ns at the fast corner
+       in shift and capture, and the worst hold stays 0.134 ns.
+     - ``make eco1-scan-sim``, sign-off slack in shift and capture
+   * - E8
+     - Capture now takes the limited word, so scan patterns made from the
+       release 2.0 netlist expect other values in these flops.
+     - low
+     - Done. The integration notes (Test mode) say that capture patterns
+       for release 2.1 are made from its own netlist.
+     - documentation
+   * - E9
+     - The DDR output window and the video domain's launch must not change.
+     - none
+     - Unchanged. No start cell moved, and no cell or net of the video
+       domain changed. The 43 nets whose wires differ from release 2.0 are
+       the word register's D nets and three neighbours beside the word
+       register (E11). The worst setup at the slow corner is 0.179 ns before
+       and after.
+     - ``frozen``, sign-off slack and clocks
+   * - E10
+     - Latency and the word register's timing.
+     - none
+     - Unchanged latency, since the limit is combinational ahead of the same
+       register, in C8 or in C5 for pass-through. The changed bits' setup at
+       the slow corner fell from 4.66 to 3.53 ns. ``FETCH_LATENCY`` reads
+       10.
+     - ``workload``, sign-off slack
+   * - E11
+     - The layout stage reports 80 nets routed again, but the router also
+       rerouted a scan link into bit 0, a scan enable branch and the word
+       flops' tie-high, 83 in all. It also replaced 22 decap cells with
+       plain fill.
+     - low
+     - The stage now reports the 80 nets whose wires it removed and says that
+       the router may move neighbours as well. The sign-off figure
+       ``nets_rerouted``, taken against the start database, is the one
+       recorded, and the run record lists the decaps removed.
+     - sign-off ``goals`` (``nets_rerouted``), slack and ``ir``
+   * - E12
+     - The layout stage's comment gives the word's lanes as Y0, Cb, Y1 and
+       Cr from bit 0. The word holds Cb in bits 9 to 0, Y0 in 19 to 10, Cr in
+       29 to 20 and Y1 in 39 to 30, so ``eco1_limit0`` is the Cb lane.
+     - low
+     - Done. No function changes, since every lane has the same limit.
+     - nothing needed
+   * - E13
+     - The pipeline table puts the limit in C8 and C9, but in pass-through it
+       acts on the static pair in C5, which the pass-through paragraph does
+       not say. The rule of 4 to 1019 is stated in both the interface
+       document (Output stream) and the specification (Output limit).
+     - low
+     - C5 is now named in the pass-through paragraph. Both documents keep
+       the rule, since each must describe the chip as released at 2.1: the
+       interface document as the range at the pins, the specification as
+       the formula of the computation.
+     - documentation

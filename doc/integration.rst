@@ -349,12 +349,20 @@ edge. An input that changes earlier than 5 ns after the edge can be taken by
 the first flop of a chain on that same edge, because the clock tree reaches it
 about 3.5 ns late at the slow corner.
 
+Release 2.1 keeps the chains, their order and their lengths, but twelve flops
+of the output writer's word register now capture the limited sample (the low
+three bits of each sample). Capture patterns must therefore be generated from
+release 2.1's own netlist. Patterns made from release 2.0's netlist expect the
+unlimited word in those flops.
+
 Hand-off views
 --------------
 
-``make handoff`` builds these views from the final layout into
-``build/handoff``, with a manifest naming each file, its checksum, the command
-that made it and the commit.
+The views of the chip as released at 2.1 come from the ECO layout:
+``make eco1-handoff`` builds them into ``build/eco1/checks/handoff``. ``make
+handoff`` builds the same views of release 2.0's layout into
+``build/handoff``. Each set has a manifest naming each file, its checksum, the
+command that made it and the commit.
 
 .. list-table::
    :header-rows: 1

@@ -114,7 +114,8 @@ Each of the four samples of an output pair (Y0, Cb, Y1, Cr) is limited as
     out = clamp(v, 4, 1019)
 
 in convert mode and in both pass-through modes, whatever the sample's origin:
-a median, a static pixel, or a line that the window never received. The
+a median, a static pixel, or stale data in the window where a source line was
+dropped. The
 serial interfaces that the output feeds (SMPTE ST 296 over ST 292) reserve
 codes 0 to 3 and 1020 to 1023 for timing references. Blanking (valid low and
 data low) and black pairs (Y = 64, C = 512) are not changed, and neither are
@@ -270,7 +271,9 @@ FIFO, which is the specification's limit.
 
 In pass-through the join, blend and median have nothing to do, and the tile
 skips them: the output writer registers the passed frame's static pair at the
-end of C5 and pushes it in C6. The output side times every pair from the
+end of C5 and pushes it in C6. The output limit acts on the word that the
+output writer registers, so in pass-through it acts on the static pair at the
+end of C5, and in convert mode on the median at the end of C8. The output side times every pair from the
 video domain, so a pair that is in the FIFO three cycles early moves no pixel
 at the pins. The latency probe's mark still comes in C9, through a
 three-stage delay of the probe bit, so ``FETCH_LATENCY`` and ``LINE_CYCLES``

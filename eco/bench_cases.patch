@@ -1,17 +1,15 @@
---- a/design.json
-+++ b/design.json
-@@ -82,7 +82,7 @@
-       "+test=idle",
-       "+test=passthrough",
-       "+test=conflicts",
--      "+test=modes",
-+      "+test=modes +then=reserved",
-       "+test=overrun",
-       "+test=resets",
-       "+test=spi",
 --- a/tb/mci_tb.sv
 +++ b/tb/mci_tb.sv
-@@ -84,9 +84,14 @@ module mci_tb;
+@@ -26,6 +26,8 @@
+ 
+   localparam logic [9:0] BLACK_Y = 10'd64;
+   localparam logic [9:0] BLACK_C = 10'd512;
++  localparam logic [9:0] SAMPLE_MIN = 10'd4;
++  localparam logic [9:0] SAMPLE_MAX = 10'd1019;
+ 
+   localparam real VIDEO_PERIOD = 20.0;
+   localparam real SPI_HALF = 40.0;
+@@ -84,9 +86,14 @@
    logic [95:0] segments [0:SEGMENT_DEPTH-1];
    logic [19:0] pixels [0:PIXEL_DEPTH-1];
  
@@ -26,7 +24,7 @@
    int reported = 0;
    int report_limit = 16;
    bit show_reads = 1'b0;
-@@ -97,6 +102,7 @@ module mci_tb;
+@@ -97,6 +104,7 @@
  
    task automatic fail(input string message);
      errors++;
@@ -34,7 +32,7 @@
      last_error_cycle = vcycle;
      if (reported < report_limit) begin
        reported++;
-@@ -309,18 +315,13 @@ module mci_tb;
+@@ -309,18 +317,13 @@
      endcase
    endtask
  
@@ -57,7 +55,7 @@
      $readmemh({folder, "commands.hex"}, commands);
      $readmemh({folder, "bursts.hex"}, bursts);
      $readmemh({folder, "samples.hex"}, samples);
-@@ -345,7 +346,21 @@ module mci_tb;
+@@ -345,7 +348,21 @@
        end
      end
      end_cycle = int'(commands[index][159:128]);
@@ -79,7 +77,7 @@
  
      // Power-on reset at the minimum length, released between edges
      @(tick);
-@@ -367,19 +382,59 @@ module mci_tb;
+@@ -367,19 +384,59 @@
        run_command(command);
        index++;
      end
@@ -148,7 +146,7 @@
    // Output checker
    int segment_at = 0;
    int checked = 0;
-@@ -389,6 +444,12 @@ module mci_tb;
+@@ -389,6 +446,12 @@
    logic [19:0] even_got = '0;
    logic [19:0] even_expected = '0;
  
@@ -161,7 +159,20 @@
    always @(posedge clk_vid_out) begin
      #5.0;
      y_sample = vout_data;
-@@ -492,7 +553,7 @@ module mci_tb;
+@@ -429,6 +492,12 @@
+       fail($sformatf("cycle %0d: unknown output %s", cycle, show(valid, y, c, fs)));
+     end
+ 
++    // Codes 0 to 3 and 1020 to 1023 are never sent with valid high, whatever
++    // the segment, so samples that the model leaves unchecked are held too.
++    if (valid === 1'b1 && (y < SAMPLE_MIN || y > SAMPLE_MAX || c < SAMPLE_MIN || c > SAMPLE_MAX)) begin
++      fail($sformatf("cycle %0d: reserved code sent, %s", cycle, show(valid, y, c, fs)));
++    end
++
+     while (1) begin
+       segment = segments[segment_at];
+       if (cycle < int'(segment[95:64]) + int'(segment[63:48]) || segment[95:64] == 32'hFFFFFFFF) begin
+@@ -492,7 +561,7 @@
    endtask
  
    // Verdict
@@ -170,7 +181,7 @@
      int expected_checks;
      finished = 1'b1;
      expected_checks = end_cycle - CHECK_FROM;
-@@ -500,14 +561,22 @@ module mci_tb;
+@@ -500,14 +569,22 @@
        fail($sformatf("only %0d output cycles were checked out of %0d; clk_vid_out does not run",
                       checked, expected_checks));
      end
@@ -197,9 +208,20 @@
        $error("%0d errors", errors);
      end
      $finish;
+--- a/design.json
++++ b/design.json
+@@ -82,7 +82,7 @@
+       "+test=idle",
+       "+test=passthrough",
+       "+test=conflicts",
+-      "+test=modes",
++      "+test=modes +then=reserved",
+       "+test=overrun",
+       "+test=resets",
+       "+test=spi",
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -8,14 +8,24 @@ project root::
+@@ -8,14 +8,24 @@
  
      python3 model/make_cases.py
  

@@ -78,7 +78,8 @@ proc worst_slack {side corner {pins {}}} {
 }
 
 # Word register
-# Registers out_fifo_data[0] to [39] hold Y0, Cb, Y1 and Cr, ten bits each.
+# Registers out_fifo_data[0] to [39] hold Cb, Y0, Cr and Y1 from bit 0, ten
+# bits each.
 proc word_register {bit} {
     set inst [$::block findInst "u_core.u_datapath.u_output.out_fifo_data\[$bit\]\$_DFF_P_"]
     if {$inst eq "NULL"} {
@@ -470,7 +471,7 @@ foreach corner $::corners {
         }
     }
 }
-note "Nets routed again: [dict size $touched_nets]"
+note "Nets whose wires were removed and routed again: [dict size $touched_nets]; the router may move neighbouring wires as well"
 close $report
 if {[llength $slack_losses]} {
     error "ECO: negative slack on [join $slack_losses {, }]"
