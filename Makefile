@@ -159,7 +159,7 @@ SIGNOFF = signoff run signoff/mci_chip.toml
 CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early
-ci: ci-function eco1-compare-cases eco1-compare-cases-bad place equiv ci-early
+ci: ci-function eco1-compare-cases eco1-compare-cases-bad eco1-case-frozen place equiv ci-early
 
 ci-function: eco1-copy
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function

@@ -92,3 +92,24 @@ eco1-compare-cases: $(ECO1_SRC)/design.json
 
 eco1-compare-cases-bad: $(ECO1_SRC)/design.json
 	python3 scripts/compare_cases.py --copy $(ECO1_SRC)/tests/cases --plant; test $$? -eq 1
+
+# The new case on the frozen RTL
+# The copy's bench runs the case "reserved" on release 2.0's RTL, which must
+# fail in every frame of the case. Errors are counted by frame, with the mode
+# that the case sets in each.
+ECO1_CASE_DIR = $(ECO1)/case_frozen
+ECO1_CASE_MODES = convert pass-through-previous pass-through-next convert
+
+.PHONY: eco1-case-frozen
+eco1-case-frozen: $(ECO1_SRC)/design.json $(POWER_DIR)/cells.v scripts/kit_models.sv
+	mkdir -p $(ECO1_CASE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(REPORT_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --top-module mci_tb -Mdir $(ECO1_CASE_DIR)/obj -o bench \
+	    $(POWER_DIR)/cells.v scripts/kit_models.sv $(SRAM_MODELS) $(VERILOG_FILES) $(ECO1_SRC)/tb/mci_tb.sv \
+	    > $(ECO1_CASE_DIR)/build.log 2>&1 || { grep -m 20 Error $(ECO1_CASE_DIR)/build.log; exit 1; }
+	$(ECO1_CASE_DIR)/obj/bench +test=reserved +period_ns=9.615 +report_limit=100000 +verilator+rand+reset+2 \
+	    > $(ECO1_CASE_DIR)/reserved.log 2>&1; test $$? -le 1
+	python3 scripts/case_errors.py $(ECO1_CASE_DIR)/reserved.log --case $(ECO1_SRC)/tests/cases/reserved \
+	    --modes $(ECO1_CASE_MODES) | tee $(ECO1_CASE_DIR)/reserved.rpt
+	python3 scripts/case_errors.py $(ECO1_CASE_DIR)/reserved.log --case $(ECO1_SRC)/tests/cases/reserved \
+	    --modes $(ECO1_CASE_MODES) --each-frame-fails > /dev/null

@@ -1,24 +1,5 @@
 // Simulation models for the power runs on the final netlist
 
-// The kit's integrated clock gate. Its Liberty has no function that cell
-// models can be built from, so the latch and AND are written out here.
-module sg13g2_slgcp_1 (
-    input  logic CLK,
-    input  logic GATE,
-    input  logic SCE,
-    output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) enable = GATE | SCE;
-  end
-
-  assign GCLK = CLK & enable;
-
-endmodule
-
 // RAM enable counter
 // Each RAM reports a rising A_CLK edge with A_MEN high to the simulator's
 // main, which counts only inside the run's window.

@@ -56,11 +56,12 @@ $(POWER_DIR)/cells.v:
 	yosys -q -l $(POWER_DIR)/cells.log -p "read_liberty -ignore_miss_func $(word 1,$(TYPICAL_LIBS)); \
 	    read_liberty -ignore_miss_func $(word 2,$(TYPICAL_LIBS)); write_verilog -noattr $@"
 
-$(POWER_SIM): $(POWER_NETLIST) $(POWER_DIR)/cells.v scripts/power_by_workload.sv scripts/power_by_workload.cpp $(CHECK_BENCH)
+$(POWER_SIM): $(POWER_NETLIST) $(POWER_DIR)/cells.v scripts/kit_models.sv scripts/power_by_workload.sv scripts/power_by_workload.cpp \
+        $(CHECK_BENCH)
 	verilator --cc --exe --build -j $(REPORT_THREADS) --timing --trace-saif --trace-underscore \
 	    -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
 	    --top-module mci_tb -Mdir $(POWER_DIR)/sim -o Vmci_tb \
-	    $(POWER_DIR)/cells.v scripts/power_by_workload.sv $(SRAM_MODELS) $(POWER_NETLIST) $(CHECK_BENCH) \
+	    $(POWER_DIR)/cells.v scripts/kit_models.sv scripts/power_by_workload.sv $(SRAM_MODELS) $(POWER_NETLIST) $(CHECK_BENCH) \
 	    $(CURDIR)/scripts/power_by_workload.cpp > $(POWER_DIR)/sim.log 2>&1 || { grep -m 20 Error $(POWER_DIR)/sim.log; exit 1; }
 
 $(POWER_DIR)/%.to_start.saif: $(POWER_SIM)
