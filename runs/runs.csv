@@ -57,3 +57,4 @@ straps_out_of_lane,global route,n/a,n/a,n/a,8,n/a,n/a,flow global-route judge,gl
 straps_and_control_bit,GDS with seal ring and fill,0.186,0,0.022,9,n/a,n/a,sign-off (slack clocks electrical; vid_clk port skew 0.613 fails) and make power (idle 10.9%; pass-through 44.0 and 46.9%),release_2.0.rst
 gates_at_free_centre,ECO (stopped: a hold buffer legalized 94 um away),n/a,n/a,n/a,18,n/a,n/a,flow global-route judge; 4 threads,release_2.0.rst
 release_2.0,GDS with seal ring and fill,0.179,0,0.134,11,0,848214,sign-off (whole run; SIGNOFF PASS),release_2.0.rst
+eco1_limit,functional ECO on release 2.0's final database (GDS with seal ring and fill),0.179,0,0.134,11 (none added),0,848610,sign-off of mci_chip_eco1 on the ECO layout (all but the function checks and the decks; goals partial) at 1dbaf9a,eco1.rst
