@@ -170,8 +170,10 @@ ci-early: place
 
 # Whole sign-off of both releases with their figures recorded, then the
 # project's own checks and reports on both final layouts, which run even when
-# sign-off fails. The frozen chip and the ECO are signed off side by side,
-# since the decks take most of each run. Runs outside CI.
+# sign-off fails. The two sign-offs run one after the other: side by side
+# they needed more than the machine's 47 GB, and the kernel stopped one of
+# them. The frozen chip's own checks run beside the ECO's sign-off. Runs
+# outside CI.
 .PHONY: signoff own-checks
 ECO1_SIGNOFF = signoff run signoff/mci_chip_eco1.toml
 OWN_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir
@@ -179,15 +181,14 @@ OWN_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir
 signoff: gds eco1-gds eco1-synth eco1-copy
 	mkdir -p $(CI_OUT)
 	status=0; \
-	$(SIGNOFF) --record --out $(CI_OUT)/full > $(CI_OUT)/full.log 2>&1 & frozen=$$!; \
-	sleep 120; \
-	$(ECO1_SIGNOFF) --record --out $(CI_OUT)/eco1_full > $(CI_OUT)/eco1_full.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=$$?; wait $$eco || status=$$?; \
-	cat $(CI_OUT)/full.log $(CI_OUT)/eco1_full.log; \
+	$(SIGNOFF) --record --out $(CI_OUT)/full > $(CI_OUT)/full.log 2>&1 || status=$$?; \
+	cat $(CI_OUT)/full.log; \
 	$(MAKE) --no-print-directory own-checks > $(CI_OUT)/own_checks.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory eco1-checks > $(CI_OUT)/eco1_own_checks.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=1; wait $$eco || status=1; \
-	cat $(CI_OUT)/own_checks.log $(CI_OUT)/eco1_own_checks.log; \
+	$(ECO1_SIGNOFF) --record --out $(CI_OUT)/eco1_full > $(CI_OUT)/eco1_full.log 2>&1 || status=$$?; \
+	cat $(CI_OUT)/eco1_full.log; \
+	wait $$frozen || status=1; \
+	cat $(CI_OUT)/own_checks.log; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 own-checks:

@@ -670,3 +670,15 @@ FIFOs onto their paths' root-gated clocks. From then on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test, and the
 die and core outline above stay fixed. Coverage is part of the continuous
 integration run from the freeze on.
+
+Release 2.0 is the frozen chip. A later functional change goes in as an ECO on
+its routed database, with no new synthesis, floorplan, placement or clock
+tree, and the frozen sources and base stages stay as they are so that release
+2.0 can still be built. The change is a patch set that is applied to a copy of
+the sources, and sign-off runs that copy in full under its own configuration.
+Release 2.1 is the first such ECO. It adds the output limit: 40 cells, ten for
+each sample, between the frozen D nets of the word register's twelve low bits
+and their D pins, placed in the sites of displaced filler and decap cells
+beside the register. No start cell moves, and ports, pins, outline, placement
+and clock tree are held unchanged by sign-off. Its hand-off views come from
+the ECO layout.

@@ -143,6 +143,18 @@ enabled, pass-through 43.9% and 46.7% as before, and 96.7% of the flops gated
 (7,636 of 7,898). The limit's cells switch only with the word register's D
 nets, so they add about 0.01 mW at full load.
 
+The configuration runs the copy
+-------------------------------
+
+``signoff/mci_chip_eco1.toml`` reads ``build/eco1/src/design.json``, whose
+RTL, bench, cases, model and specification all lie in the copy. Its bench
+run ``test=modes,then=reserved`` plays the locked ``modes`` case and then the
+new case ``reserved`` in one run, so that the bench keeps twelve runs. That
+run passes in the ECO's sign-off, and the same bench on release 2.0's RTL
+fails in every frame of the new case (below). Each of the two planted faults,
+which drop one bound of the limit from the copy's RTL, fails the ECO's bench
+(sign-off ``faults``, 2 of 2).
+
 What failed on the way
 ----------------------
 
