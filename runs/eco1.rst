@@ -120,7 +120,7 @@ hold at the fast corner, in every mode. Sign-off of the ECO layout:
      - 0.40905 ns
    * - Placed cells, cell area
      - 46,153, 848,214 um2
-     - 46,193, 848,610 um2
+     - 46,193, 848,606 um2
    * - Utilization
      - 53.01%
      - 53.02%

@@ -1,0 +1,115 @@
+Release 2.1
+===========
+
+Release 2.1 is the chip as handed off: release 2.0's routed layout with the
+output limit inserted as a functional ECO (``eco1.rst``). ``make signoff``
+builds release 2.0 to GDS from the frozen sources, applies the ECO, and signs
+off both ``mci_chip`` (release 2.0) and ``mci_chip_eco1`` (release 2.1), then
+runs the project's own checks, reports and hand-off views on both layouts.
+Each release run below was made from a clean clone with ``build/`` an empty
+folder, at the default 8 threads.
+
+Release run at 8b2ab01
+----------------------
+
+The first release run started the two sign-offs side by side. It built
+release 2.0's final DEF byte for byte as the release made it (checksum
+``d099ed50``), applied the ECO (final DEF ``bbf72e10``, the same as that of
+the partial sign-offs made before), and resynthesized the patched copy.
+
+The whole sign-off of ``mci_chip_eco1`` ended **SIGNOFF PASS** in 105 min:
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  bench        17 of 17 items passed, 89 s
+    PASS  placement    3 of 3 items passed, 110 s
+    PASS  antenna      1 of 1 items passed, 135 s
+    PASS  crossings    10 of 10 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 263 s
+    PASS  parasitics   3 of 3 items passed, 282 s
+    PASS  electrical   28 of 28 items passed, 288 s
+    PASS  slack        51 of 51 items passed, 292 s
+    PASS  corners      15 of 15 items passed, 303 s
+    PASS  coverage     3 of 3 items passed, 326 s
+    PASS  grid         11 of 11 items passed, 371 s
+    PASS  constrained  26 of 26 items passed, 386 s
+    PASS  clocks       18 of 18 items passed, 386 s
+    PASS  exceptions   3 of 3 items passed, 387 s
+    PASS  sdc          34 of 34 items passed, 390 s
+    PASS  gatesim      24 of 24 items passed, 416 s
+    PASS  frozen       6 of 6 items passed, 421 s
+    PASS  macros       11 of 11 items passed, 421 s
+    PASS  power        5 of 5 items passed, 497 s
+    PASS  mutants      2 of 2 items passed, 501 s
+    PASS  rtl          7 of 7 items passed, 1210 s
+    PASS  ir           2 of 2 items passed, 1298 s
+    PASS  routing      4 of 4 items passed, 1778 s
+    PASS  lvs          25 of 25 items passed, 2207 s
+    PASS  drc          3 of 3 items passed, 6284 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 20 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mci_chip_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+The goals give ``cells_moved`` 0 (at most 0), ``cells_added`` 40,
+``cells_removed`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 83. The
+``frozen`` items find no change of ports, pins, pin order, outline, placement
+or clock tree.
+
+The sign-off of ``mci_chip`` had passed 24 checks, the function checks among
+them, when the kernel stopped it 17 minutes in for want of memory. Its
+process held 18.5 GB and the ECO's sign-off 16.8 GB, beside the release run's
+timing sessions (6.6 GB) and the DRC of a partial sign-off of the ECO that we
+had started earlier and stopped just before (7 GB, still exiting). Each
+sign-off process stays near 17 to 18 GB through its decks, which add 7 GB
+or more of their own, so two side by side do not fit in the machine's
+47 GB. ``make signoff`` now runs them one after the other, with the frozen
+chip's own checks beside the ECO's sign-off (commit a360577). The frozen
+chip's sign-off result of this run is therefore the one of release 2.0
+(``release_2.0.rst``), on the same DEF.
+
+Own checks of that run
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the ECO layout (``make eco1-checks``, into ``build/eco1/checks``):
+
+.. code-block:: text
+
+    chain 0: length 1954, 4035 bits compared, pass
+    chain 1: length 1975, 4014 bits compared, pass
+    chain 2: length 1974, 4015 bits compared, pass
+    chain 3: length 1975, 4014 bits compared, pass
+    SCAN-SHIFT PASS
+    750 samples of 63 signals, 0 unknown
+    RESET-X PASS
+    750 samples of 143 signals, 0 unknown
+    RESET-X PASS
+    check_signal_layers: PASS
+    Gated flops: 7636 of 7898 (96.7%, limit 90%)
+    MISS passthrough: standard cells at 43.9% of full load, limit 40%
+    MISS passthrough_next: standard cells at 46.7% of full load, limit 40%
+    POWER FAIL
+    rail	nodes	worst_mv	worst_pct	x_um	y_um	verdict
+    VDD	346464	2.991	0.2492	1469.7	2245.8	met
+    VSS	346450	2.340	0.1950	1468.3	2249.5	met
+
+Standard-cell power came to 18.174 mW at full load, 1.962 mW in idle (10.8%,
+no RAM enabled), 1.958 mW while stopping (10.8%), 7.979 mW in pass-through of
+the previous frame (43.9%) and 8.487 mW in pass-through of the next (46.7%),
+with no RAM of the other frame enabled. The pin list equals the frozen chip's
+(``doc/pins.rst``). Clock insertion at the slow corner is 2.89 to 4.35 ns on
+core_clk, 2.39 to 3.51 ns on vid_clk and 1.69 to 2.60 ns on spi_clk, as at
+release 2.0. The hand-off views were built from the ECO layout and read back,
+and all 18 mode and corner slacks of the read-back agree with sign-off's
+(worst hold 0.1340 ns, func setup 0.1795 ns at the slow corner).
+
+On the frozen layout the same checks gave the same results as at release 2.0
+(scan shift, both four-state runs, signal layers, power with the same two
+misses, IR 2.990 and 2.339 mV), but the hand-off read-back stopped, since it
+compares with the report of the sign-off that the kernel had stopped.
