@@ -80,6 +80,12 @@ figures that include it are estimates.
 
 .. include:: power_figures.rst
 
+These are release 2.0's figures. On release 2.1's ECO layout (``make
+eco1-power``) standard-cell power is 18.174 mW at full load, 1.962 mW in idle
+(10.8%), and 43.9% and 46.7% of full load in the two pass-through modes, with
+the same gated-flop share and RAM enables. The output limit's 40 cells add
+about 0.01 mW (``runs/release_2.1.rst``).
+
 The tables above are written by ``make power-doc`` from the report of the
 last ``make power`` run (``build/reports/power/power.rpt``). ``make power``
 also writes ``breakdown.rpt`` beside it, with the standard-cell power of
