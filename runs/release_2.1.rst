@@ -113,3 +113,67 @@ On the frozen layout the same checks gave the same results as at release 2.0
 (scan shift, both four-state runs, signal layers, power with the same two
 misses, IR 2.990 and 2.339 mV), but the hand-off read-back stopped, since it
 compares with the report of the sign-off that the kernel had stopped.
+
+Release run at a360577
+----------------------
+
+The second release run, from a clean clone at a360577, signs the two off one
+after the other. It built both layouts again with the same checksums
+(release 2.0 ``d099ed50``, ECO ``bbf72e10``). The whole sign-off of
+``mci_chip`` ended **SIGNOFF PASS** in 97 min, with the figures of release
+2.0 (worst setup 0.179 ns, worst hold 0.134 ns, vid_clk port skew 0.409 ns):
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  bench        17 of 17 items passed, 43 s
+    PASS  placement    3 of 3 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  antenna      1 of 1 items passed, 145 s
+    PASS  parasitics   3 of 3 items passed, 184 s
+    PASS  electrical   28 of 28 items passed, 192 s
+    PASS  crossings    10 of 10 items passed, 195 s
+    PASS  slack        51 of 51 items passed, 197 s
+    PASS  corners      15 of 15 items passed, 206 s
+    PASS  coverage     3 of 3 items passed, 207 s
+    PASS  constrained  26 of 26 items passed, 246 s
+    PASS  clocks       18 of 18 items passed, 248 s
+    PASS  exceptions   3 of 3 items passed, 249 s
+    PASS  sdc          34 of 34 items passed, 251 s
+    PASS  gatesim      24 of 24 items passed, 253 s
+    PASS  grid         11 of 11 items passed, 260 s
+    PASS  macros       11 of 11 items passed, 274 s
+    PASS  power        5 of 5 items passed, 324 s
+    PASS  mutants      2 of 2 items passed, 393 s
+    PASS  ir           2 of 2 items passed, 970 s
+    PASS  rtl          7 of 7 items passed, 1110 s
+    PASS  routing      4 of 4 items passed, 1771 s
+    PASS  lvs          25 of 25 items passed, 2251 s
+    PASS  drc          3 of 3 items passed, 5801 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mci_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO's sign-off of this run started next, beside the frozen chip's own
+checks, and had not ended when this record was written. A whole ``make
+signoff`` of the two takes about 3.5 hours, so one run that gives both
+verdicts and both sets of own checks is still to be made. Until then each
+release has a whole sign-off from a clean checkout on the same layouts: release
+2.1 at 8b2ab01 and release 2.0 at a360577, and the tag ``v2.1`` is not set.
+
+What is left
+------------
+
+- One ``make signoff`` that ends with both verdicts and both sets of own
+  checks, then the tag ``v2.1``.
+- Pass-through power (43.9% and 46.7% against 40%) and the global-route
+  overflow of release 2.0 (11 tracks) stand in ``signoff/pending``.
+- No ``--release`` sign-off was run. A convert pair still in C8 when
+  pass-through starts is covered by the equivalence proofs alone (finding E4).
