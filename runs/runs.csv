@@ -58,3 +58,5 @@ straps_and_control_bit,GDS with seal ring and fill,0.186,0,0.022,9,n/a,n/a,sign-
 gates_at_free_centre,ECO (stopped: a hold buffer legalized 94 um away),n/a,n/a,n/a,18,n/a,n/a,flow global-route judge; 4 threads,release_2.0.rst
 release_2.0,GDS with seal ring and fill,0.179,0,0.134,11,0,848214,sign-off (whole run; SIGNOFF PASS),release_2.0.rst
 eco1_limit,functional ECO on release 2.0's final database (GDS with seal ring and fill),0.179,0,0.134,11 (none added),0,848610,sign-off of mci_chip_eco1 on the ECO layout (all but the function checks and the decks; goals partial) at 1dbaf9a,eco1.rst
+release_2.1_side_by_side,make signoff from a clean clone at 8b2ab01,0.179,0,0.134,11,0,848606,sign-off of mci_chip_eco1 (whole run; SIGNOFF PASS 31); mci_chip's sign-off stopped by the kernel for want of memory,release_2.1.rst
+release_2.1_sequential,make signoff from a clean clone at a360577 (ECO sign-off still running at landing),0.179,0,0.134,11,0,848214,sign-off of mci_chip (whole run; SIGNOFF PASS 29),release_2.1.rst
