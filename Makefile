@@ -171,9 +171,10 @@ ci-early: place
 # Whole sign-off of both releases with their figures recorded, then the
 # project's own checks and reports on both final layouts, which run even when
 # sign-off fails. The two sign-offs run one after the other: side by side
-# they needed more than the machine's 47 GB, and the kernel stopped one of
-# them. The frozen chip's own checks run beside the ECO's sign-off. Runs
-# outside CI.
+# their processes held 35 GB ahead of the decks, which add 7 GB or more each,
+# and the kernel stopped one of them on the machine's 47 GB. The frozen chip's
+# own checks run beside the ECO's sign-off. The recipe calls make, so make -n
+# runs it too. Runs outside CI.
 .PHONY: signoff own-checks
 ECO1_SIGNOFF = signoff run signoff/mci_chip_eco1.toml
 OWN_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir
