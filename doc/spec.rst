@@ -469,7 +469,7 @@ and its 20 um halo lie under a hard placement blockage, and no row reaches into
 it.
 
 Every word between a frame's channel and the spine passes the gaps between its
-inner RAMs. We counted the nets that would cross the inner row on the
+inner RAMs. The nets that would cross the inner row were counted on the
 synthesized netlist for each split of a frame's units between channel and
 spine:
 
@@ -492,7 +492,7 @@ spine:
 The best split holds the crossbar, extractors and interpolators in the channel.
 Held there by placement regions, however, those units were packed into the west
 half of each channel, and global routing failed with more than 60,000 tracks of
-overflow in every variant we tried (channels of 220 and 340 um, with and without
+overflow in every variant tried (channels of 220 and 340 um, with and without
 the RAM rows and their gaps as keep-outs). The global placer reserves a region's
 area for its members, so the channel logic could not spread beside the RAMs it
 reads. Left free on the turned core, the placer keeps each frame's read

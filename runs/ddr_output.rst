@@ -9,8 +9,8 @@ leaf. The timer gives no common-path credit where the clock is the data, and
 the 5% derates acted on the whole tree. The pad also rose 4.48 ns and fell
 3.97 ns into 10 pF behind the mux's slow edge.
 
-We now launch each bit from a rising-edge and a falling-edge register on the
-free video clock, combined by an XOR, and forward the clock through the same
+Each bit is now launched from a rising-edge and a falling-edge register on the
+free video clock, combined by an XOR, and the clock is forwarded through the same
 XOR and drive cells (specification, Video output window). A delay cell after
 each rising register and two in the forwarded clock set the offsets. After
 the clock tree, the repair hook moves the 23 clock pins of the stage onto one

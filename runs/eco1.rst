@@ -3,7 +3,7 @@ ECO 1: output sample limit on release 2.0's layout
 
 Release 2.1 limits every Y and C sample sent with valid high to 4..1019, in
 every mode, because the serial interfaces that the output feeds reserve codes
-0 to 3 and 1020 to 1023 (specification, Output limit). We made the change as
+0 to 3 and 1020 to 1023 (specification, Output limit). The change is made as
 a functional ECO on release 2.0's routed database, with no new synthesis,
 floorplan, placement or clock tree. The frozen sources and every base stage
 stay as they were, and ``make gds`` still builds release 2.0's final DEF
@@ -27,8 +27,8 @@ bit 0, ten bits each. A sample of 0 to 3 has bits 9 to 2 all zero and becomes
 twelve registers get a new next state, while blanking, black pairs and the
 east output region with its launch nets stay as they were.
 
-We read the paths into the word register on release 2.0's extracted layout
-before moving anything. The limit adds three gate levels to paths with more
+The paths into the word register were read on release 2.0's extracted
+layout before anything moved. The limit adds three gate levels to paths with more
 than 4.5 ns to spare:
 
 .. list-table::
@@ -53,7 +53,7 @@ than 4.5 ns to spare:
 Inserted logic
 --------------
 
-We estimated about 8 cells a lane before the run (two 4-input gates each for
+The estimate before the run was about 8 cells a lane (two 4-input gates each for
 the all-zero and all-one tests, their joins, and one gate for each low bit).
 The limit alone (``eco/output_limit.v``), synthesized with the chip's library
 and cell choices, maps to 10 cells a lane and 98.0 um2: two ``nand4_1``, two
@@ -133,8 +133,8 @@ hold at the fast corner, in every mode. Sign-off of the ECO layout:
 
 The slow corner's worst functional hold moved by 2 ps and the vid_clk port
 skew by 0.06 ps. Neither path goes through the new cells, and no clock net
-was rerouted, so we take both to come from the extracted coupling of the new
-and rerouted wires to the wires beside them. We did not trace them further.
+was rerouted, so both are taken to come from the extracted coupling of the new
+and rerouted wires to the wires beside them. They were not traced further.
 The thin margins of the README are held.
 
 Power by workload (``make eco1-power``) on the ECO layout: full-load standard

@@ -7,7 +7,7 @@ row through two 88 um gaps. Global routing ended 2,271 tracks over the adjusted
 capacity (0 gcell edges short of real tracks), and the detours fed the
 capacitance misses.
 
-We counted the nets that would cross the inner row for each split of a frame's
+The nets that would cross the inner row were counted for each split of a frame's
 units between channel and spine, on the synthesized netlist (nets of clocks and
 resets left out):
 
@@ -69,7 +69,7 @@ logic was left with nowhere but the gaps and the outer rows.
 
 Turning the core alone doubles the gaps to 175.68 um, and the placer then
 keeps each frame's read registers and about half its crossbar in the channel.
-We kept that floorplan without channel regions. On the integrated netlist
+That floorplan was kept without channel regions. On the integrated netlist
 (output stage, FIFO word gates, gate-enable synchronizers) of release 1.0, global routing ends
 736 tracks over the adjusted capacity on 623 gcell edges, all with free tracks,
 so the judge lets detailed routing start; the design's target of no overflow at

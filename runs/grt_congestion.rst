@@ -56,8 +56,8 @@ A region adjustment cuts capacity on top of the layer's own, so it made
 the gaps worse. The blockages freed the gaps of cells but did not lower the
 through traffic. The channel regions put the units where the plan has
 them, but the spine logic they talk to then pulled wires across the RAM
-rows everywhere, and routing failed (17% of the die over capacity). We did
-not pursue the right split of the units between channel and spine further.
+rows everywhere, and routing failed (17% of the die over capacity). The right split
+was not pursued of the units between channel and spine further.
 
 All three were taken back. The judge now stops detailed routing on gcell
 edges that are short of real tracks, and reports the overflow against the

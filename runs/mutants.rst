@@ -71,8 +71,8 @@ them in operation:
 Power-mode checks
 -----------------
 
-Three of these survivors only change which clocks run, so we check the power
-modes directly. The design's own bench may not reach inside the design, so the
+Three of these survivors only change which clocks run, so the power
+modes are checked directly. The design's own bench may not reach inside the design, so the
 checks sit in a second bench of the same top (``[[extra_bench]]`` in the
 sign-off configuration). It is ``tb/mci_tb.sv`` again with
 ``tb/power_checks.sv``, which binds a watcher to every ``sg13g2_slgcp_1`` and

@@ -304,7 +304,7 @@ convert mode take, in mW:
 
 These come to 5.37 mW, more than half of pass-through. Most of their flops
 already sit behind local gates or change on every cycle (the output timing's
-counters, the receiver's lanes, the DDR capture). The candidates we found are
+counters, the receiver's lanes, the DDR capture). The candidates found are
 small: local gates for the sequencer's enabled registers (about 90 flops on
 the mix root, clocked at 104 MHz, about 0.3 mW), isolating the output FIFO's
 write data from the words that are not written (part of the 0.67 mW of its

@@ -14,7 +14,7 @@ first stage of a synchronizer:
 Cause
 -----
 
-We traced the final netlist from ``rst_n`` through its combinational cells,
+The final netlist was traced from ``rst_n`` through its combinational cells,
 with ``test_mode`` and ``scan_en`` held at 0 as in the functional mode's case
 analysis. The trace gives exactly the 1,326 registers that the check listed,
 and every one is reached at its reset pin, not through a clock-gate enable.

@@ -90,7 +90,7 @@ Fill and density
 
 Decap cells fill the free row space ahead of detailed routing (238,773
 decap and fill cells), and routing stayed clean with them. The seal ring
-is the kit's PCell over the whole die. Fill is our own, on a die-wide grid
+is the kit's PCell over the whole die. Fill is the project's own, on a die-wide grid
 in 400 um tiles: Activ and GatPoly outside every cell, Metal1 outside every
 cell, Metal2 to Metal5 0.5 to 1 um from drawn shapes, TopMetal1 and
 TopMetal2 3 um from the grid, nothing over pads, and only Metal5 and the

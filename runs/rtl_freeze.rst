@@ -5,8 +5,8 @@ Idle power
 ----------
 
 On the last layout before the freeze, ``make power`` gave 2.63 mW of
-standard-cell power in idle, 13.7% of full load. We dumped the power of every
-instance from the same views: 0.75 mW went into the free core clock tree
+standard-cell power in idle, 13.7% of full load. The power of every
+instance, dumped from the same views, showed that 0.75 mW went into the free core clock tree
 (95 buffers), 0.48 mW into the free video tree and 0.89 mW into flip-flops,
 nearly all of it in the ungated ones. Of the 104 ungated core flip-flops, 80
 were the read pointers and write-pointer synchronizers of the three input

@@ -59,4 +59,5 @@ gates_at_free_centre,ECO (stopped: a hold buffer legalized 94 um away),n/a,n/a,n
 release_2.0,GDS with seal ring and fill,0.179,0,0.134,11,0,848214,sign-off (whole run; SIGNOFF PASS),release_2.0.rst
 eco1_limit,functional ECO on release 2.0's final database (GDS with seal ring and fill),0.179,0,0.134,11 (none added),0,848610,sign-off of mci_chip_eco1 on the ECO layout (all but the function checks and the decks; goals partial) at 1dbaf9a,eco1.rst
 release_2.1_side_by_side,make signoff from a clean clone at 8b2ab01,0.179,0,0.134,11,0,848606,sign-off of mci_chip_eco1 (whole run; SIGNOFF PASS 31); mci_chip's sign-off stopped by the kernel for want of memory,release_2.1.rst
-release_2.1_sequential,make signoff from a clean clone at a360577 (ECO sign-off still running at landing),0.179,0,0.134,11,0,848214,sign-off of mci_chip (whole run; SIGNOFF PASS 29),release_2.1.rst
+release_2.1_sequential,make signoff from a clean clone at a360577 (ECO sign-off stopped unfinished),0.179,0,0.134,11,0,848214,sign-off of mci_chip (whole run; SIGNOFF PASS 29),release_2.1.rst
+release_2.1,make signoff from a clean clone at 7f7d65b (tag v2.1),0.179,0,0.134,11,0,848606,sign-off of mci_chip (whole run; SIGNOFF PASS 29) then of mci_chip_eco1 (whole run; SIGNOFF PASS 31); figures of mci_chip_eco1,release_2.1.rst
