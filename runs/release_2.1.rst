@@ -325,4 +325,10 @@ What is left
 - Pass-through power (43.9% and 46.7% against 40%) and the global-route
   overflow of release 2.0 (11 tracks) stand in ``signoff/pending``.
 - No ``--release`` sign-off was run. A convert pair still in C8 when
-  pass-through starts is covered by the equivalence proofs alone (finding E4).
+  pass-through starts is covered by the equivalence proofs alone (finding E4,
+  ``tb/pending``). The power-mode bench has no check of its own for the
+  limit; it runs the patched bench's range check on every valid sample.
+- ``flow/eco_limit.tcl`` repeats the extraction, mode-constraint and report
+  procedures of ``flow/eco.tcl``, which stays as release 2.0 froze it.
+- ``make signoff`` runs the two sign-offs one after the other: side by side
+  they do not fit in the machine's 47 GB (run at 8b2ab01).
