@@ -179,7 +179,7 @@ Not checked
 
 No ``--release`` sign-off was run. A convert pair still in C8 when
 pass-through starts is limited too, but no bench run reaches that case; only
-the equivalence proofs cover it (review finding E4, ``tb/pending``). The
+the equivalence proofs cover it (review finding E4, ``signoff/pending``). The
 power-mode bench gained no checks of its own for the ECO: its power checks are
 release 2.0's, but it runs the patched bench, so the range check on every
 valid sample runs in its seven runs as well.

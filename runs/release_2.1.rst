@@ -326,7 +326,7 @@ What is left
   overflow of release 2.0 (11 tracks) stand in ``signoff/pending``.
 - No ``--release`` sign-off was run. A convert pair still in C8 when
   pass-through starts is covered by the equivalence proofs alone (finding E4,
-  ``tb/pending``). The power-mode bench has no check of its own for the
+  ``signoff/pending``). The power-mode bench has no check of its own for the
   limit; it runs the patched bench's range check on every valid sample.
 - ``flow/eco_limit.tcl`` repeats the extraction, mode-constraint and report
   procedures of ``flow/eco.tcl``, which stays as release 2.0 froze it.
