@@ -209,3 +209,4 @@ include scripts/reports.mk
 include scripts/handoff.mk
 include scripts/ir.mk
 include scripts/eco1.mk
+include scripts/eco2.mk
