@@ -164,31 +164,46 @@ ci: ci-function eco1-compare-cases eco1-compare-cases-bad eco1-case-frozen place
 ci-function: eco1-copy
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function
+	$(ECO2_SIGNOFF) --only lock,design --out $(CI_OUT)/eco2_function
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
 
-# Whole sign-off of both releases with their figures recorded, then the
-# project's own checks and reports on both final layouts, which run even when
-# sign-off fails. The two sign-offs run one after the other: side by side
-# their processes held 35 GB ahead of the decks, which add 7 GB or more each,
-# and the kernel stopped one of them on the machine's 47 GB. The frozen chip's
-# own checks run beside the ECO's sign-off. The recipe calls make, so make -n
-# runs it too. Runs outside CI.
-.PHONY: signoff own-checks
+# Sign-off of the hand-off release
+# make signoff builds releases 2.0, 2.1 and 2.2 to GDS and runs the whole
+# sign-off of release 2.2 with its figures recorded, then every own check on
+# its layout, which runs even when sign-off fails. Each earlier release keeps
+# a target of its own. Two sign-offs side by side held 35 GB ahead of the
+# decks, which add 7 GB or more each, and the kernel stopped one of them on
+# the machine's 47 GB, so they are never run together. The recipes call make,
+# so make -n runs them too. Runs outside CI.
+.PHONY: signoff signoff-2.0 signoff-2.1 own-checks
 ECO1_SIGNOFF = signoff run signoff/mci_chip_eco1.toml
+ECO2_SIGNOFF = signoff run signoff/mci_chip_eco2.toml
 OWN_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir
 
-signoff: gds eco1-gds eco1-synth eco1-copy
+signoff: gds eco1-gds eco2-gds eco1-synth eco1-copy
+	mkdir -p $(CI_OUT)
+	md5sum $(FINAL)/mci_chip.def $(ECO1_FINAL)/mci_chip.def $(ECO2_FINAL)/mci_chip.def | tee $(CI_OUT)/final_defs.md5
+	status=0; \
+	$(ECO2_SIGNOFF) --record --out $(CI_OUT)/eco2_full > $(CI_OUT)/eco2_full.log 2>&1 || status=$$?; \
+	cat $(CI_OUT)/eco2_full.log; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	exit $$status
+
+signoff-2.0: gds
 	mkdir -p $(CI_OUT)
 	status=0; \
 	$(SIGNOFF) --record --out $(CI_OUT)/full > $(CI_OUT)/full.log 2>&1 || status=$$?; \
 	cat $(CI_OUT)/full.log; \
-	$(MAKE) --no-print-directory own-checks > $(CI_OUT)/own_checks.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-2.1: eco1-gds eco1-synth eco1-copy
+	mkdir -p $(CI_OUT)
+	status=0; \
 	$(ECO1_SIGNOFF) --record --out $(CI_OUT)/eco1_full > $(CI_OUT)/eco1_full.log 2>&1 || status=$$?; \
 	cat $(CI_OUT)/eco1_full.log; \
-	wait $$frozen || status=1; \
-	cat $(CI_OUT)/own_checks.log; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
@@ -210,3 +225,4 @@ include scripts/handoff.mk
 include scripts/ir.mk
 include scripts/eco1.mk
 include scripts/eco2.mk
+include scripts/spares.mk

@@ -204,3 +204,25 @@ proc net_shapes {net} {
     return $shapes
 }
 
+
+# Port registers' guarded pins
+# The clock, data and output pins of the DDR capture and launch registers,
+# and every pin of their pad-side buffers, on routed nets of 16 pins or fewer.
+proc guarded_pins {inst} {
+    set pins {}
+    set buffer [string match ddr_side_* [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {!$buffer && [[$iterm getMTerm] getName] ni {CLK D Q Q_N}} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] > 16} {
+            continue
+        }
+        lappend pins $iterm
+    }
+    return $pins
+}

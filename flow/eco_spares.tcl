@@ -63,6 +63,34 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# Guarded port registers
+# The DDR capture and launch registers, their pad-side buffers, clock leaves
+# and launch nets hold the chip's thinnest margins. Groups keep clear of the
+# cells and of the wires of their clock, data and launch nets. Reset, scan
+# enable and other wide nets reach these registers too but are left out,
+# since they span the chip.
+set guarded_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_core.u_ddr_* [$inst getName]] && ![string match ddr_side_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    puts $dump "guardcell\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+    foreach iterm [guarded_pins $inst] {
+        dict set guarded_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+}
+dict for {name net} $guarded_nets {
+    foreach shape [net_shapes $net] {
+        if {[lindex $shape 0] eq "wire"} {
+            puts $dump "guardwire\t[join [lrange $shape 2 5] \t]"
+        } else {
+            lassign $shape kind via x y
+            puts $dump "guardwire\t[expr {$x - 200}]\t[expr {$y - 200}]\t[expr {$x + 200}]\t[expr {$y + 200}]"
+        }
+    }
+}
 close $dump
 
 # Plan

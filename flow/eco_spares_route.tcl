@@ -37,8 +37,8 @@ proc hold_net {net shapes} {
 # Held wires on Metal1 and Metal2 over a spare pin would leave the router no
 # access to it. The nets with such wires near a spare pin are released to
 # the router and are spliced back with the tie nets. The router rips up only
-# those of them that conflict with a new wire. Clock nets stay held, since
-# the plan keeps spare cells off their wires on Metal1 and Metal2.
+# those of them that conflict with a new wire. Clock nets and the port
+# registers' nets stay held, since the plan keeps spare cells off them.
 set bin 2000
 set margin 300
 set pin_bins [dict create]
@@ -96,6 +96,16 @@ proc blocks_spare_pin {shapes} {
     return 0
 }
 
+# Nets of the port registers are never released, like the clock nets.
+set guarded [dict create]
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_ddr_* [$inst getName]] || [string match ddr_side_* [$inst getName]]} {
+        foreach iterm [guarded_pins $inst] {
+            dict set guarded [[$iterm getNet] getName] 1
+        }
+    }
+}
+
 set held 0
 set ties {}
 set released {}
@@ -113,7 +123,7 @@ foreach net [$block getNets] {
     }
     set shapes [net_shapes $net]
     if {[blocks_spare_pin $shapes]} {
-        if {[$net getSigType] eq "CLOCK"} {
+        if {[$net getSigType] eq "CLOCK" || [dict exists $guarded [$net getName]]} {
             lappend blocked_clocks [$net getName]
         } else {
             lappend released [$net getName]
@@ -124,7 +134,7 @@ foreach net [$block getNets] {
     incr held
 }
 puts "Held $held nets as special wires, released [llength $released] nets beside spare pins, routing [llength $ties] tie nets"
-puts "Clock nets beside spare pins, held: [llength $blocked_clocks] [join $blocked_clocks { }]"
+puts "Clock and port-register nets beside spare pins, held: [llength $blocked_clocks] [join $blocked_clocks { }]"
 set channel [open $::env(ROUTE_RELEASED) w]
 puts $channel [join $released "\n"]
 close $channel

@@ -10,6 +10,8 @@ LIMIT_UM = 300.0
 BOX_UM = 30.0
 BUDGET_SHARE = 0.03
 GRID_UM = 10.0
+GUARD_CELL_UM = 10.0
+GUARD_WIRE_UM = 5.0
 
 GROUP = [
     ("flop0", "sg13g2_sdfrbpq_1"), ("flop1", "sg13g2_sdfrbpq_1"),
@@ -35,7 +37,8 @@ def fail(message):
 
 
 def read_layout(path):
-    layout = {"rows": [], "blockages": [], "macros": [], "cells": [], "clock_wires": []}
+    layout = {"rows": [], "blockages": [], "macros": [], "cells": [], "clock_wires": [],
+              "guard_cells": [], "guard_wires": []}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -49,6 +52,10 @@ def read_layout(path):
                 layout["blockages"].append((*map(int, fields[1:5]), float(fields[5])))
             elif kind == "macro":
                 layout["macros"].append(tuple(map(int, fields[1:5])))
+            elif kind == "guardcell":
+                layout["guard_cells"].append(tuple(map(int, fields[1:5])))
+            elif kind == "guardwire":
+                layout["guard_wires"].append(tuple(map(int, fields[1:5])))
             elif kind == "clockwire":
                 layout["clock_wires"].append(tuple(map(int, fields[1:5])))
             elif kind == "cell":
@@ -125,6 +132,25 @@ class Rows:
 
 def inside(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+class Boxes:
+    """Rectangles binned for overlap queries."""
+
+    size = 20000
+
+    def __init__(self, boxes):
+        self.bins = {}
+        for box in boxes:
+            for key in self.keys(box):
+                self.bins.setdefault(key, []).append(box)
+
+    def keys(self, box):
+        return [(bx, by) for bx in range(int(box[0] // self.size), int(box[2] // self.size) + 1)
+                for by in range(int(box[1] // self.size), int(box[3] // self.size) + 1)]
+
+    def hit(self, box):
+        return any(inside(box, other) for key in self.keys(box) for other in self.bins.get(key, ()))
 
 
 def place_group(rows, center, half, dbu):
@@ -221,6 +247,11 @@ def main():
     # included, and of the macros.
     half = BOX_UM / 2 * dbu
     keepouts = [box[:4] for box in layout["blockages"]] + layout["macros"]
+    guards = Boxes([(x0 - GUARD_CELL_UM * dbu, y0 - GUARD_CELL_UM * dbu, x1 + GUARD_CELL_UM * dbu, y1 + GUARD_CELL_UM * dbu)
+                    for x0, y0, x1, y1 in layout["guard_cells"]] +
+                   [(x0 - GUARD_WIRE_UM * dbu, y0 - GUARD_WIRE_UM * dbu, x1 + GUARD_WIRE_UM * dbu, y1 + GUARD_WIRE_UM * dbu)
+                    for x0, y0, x1, y1 in layout["guard_wires"]])
+    guarded = 0
     xs = [row["x0"] for row in layout["rows"]] + [row["x1"] for row in layout["rows"]]
     ys = [row["y"] for row in layout["rows"]]
     candidates = []
@@ -229,6 +260,9 @@ def main():
         for cy in range(min(ys) + int(half), max(ys) + rows.height - int(half) + 1, step):
             box = (cx - half, cy - half, cx + half, cy + half)
             if any(inside(box, keepout) for keepout in keepouts):
+                continue
+            if guards.hit(box):
+                guarded += 1
                 continue
             candidates.append((cx, cy))
 
@@ -331,6 +365,7 @@ def main():
         f"Standard-cell area {logic_area:.0f} um2, spare budget {100 * BUDGET_SHARE:.0f}% = {budget:.0f} um2, "
         f"{group_area:.1f} um2 a group, at most {max_groups} groups",
         f"Candidate centres: {len(candidates)} on a {GRID_UM:.0f} um grid clear of blockages and macros, "
+        f"{guarded} more left out within {GUARD_CELL_UM:.0f} um of a port register or {GUARD_WIRE_UM:.0f} um of its nets' wires, "
         f"{rejected} rejected for want of free sites",
         f"Groups: {len(groups)}, {len(groups) * len(GROUP)} cells, {len(groups) * group_area:.0f} um2 "
         f"({100 * len(groups) * group_area / logic_area:.2f}% of the standard-cell area)",

@@ -10,7 +10,7 @@ ECO2_FINAL := $(BUILD)/mci_chip_eco2/final
 KEY_eco2_place := $(call key,$(KEY_eco1_gds),flow/eco_common.tcl flow/eco_spares.tcl flow/spare_plan.py)
 KEY_eco2_route := $(call key,$(KEY_eco2_place),flow/eco_spares_route.tcl flow/routing_layers.tcl flow/def_splice.py)
 KEY_eco2_layout := $(call key,$(KEY_eco2_route),flow/eco_spares_finish.tcl flow/eco_extract.tcl $(NOISE_FILES))
-KEY_eco2_gds := $(call key,$(KEY_eco2_layout),scripts/seal_and_fill.py scripts/layout_image.tcl)
+KEY_eco2_gds := $(call key,$(KEY_eco2_layout),scripts/seal_and_fill.py scripts/layout_image.tcl scripts/spare_image.tcl scripts/spare_picture.py)
 
 .PHONY: eco2-place eco2-route eco2-layout eco2-gds
 
@@ -66,4 +66,30 @@ $(ECO2_FINAL)/mci_chip.gds: $(KEYS)/eco2_gds.key $(ECO2_RESULTS)/6_1_fill.odb
 	    > $(ECO2_FINAL)/seal_and_fill.log 2>&1 || { tail -20 $(ECO2_FINAL)/seal_and_fill.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO2_FINAL)/mci_chip.def IMAGE_FILE=$(ECO2_FINAL)/mci_chip.png \
 	    openroad -no_splash -exit scripts/layout_image.tcl > $(ECO2_FINAL)/layout_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO2_FINAL)/mci_chip.def IMAGE_FILE=$(ECO2_FINAL)/die.png IMAGE_WIDTH=1000 \
+	    openroad -no_splash -exit scripts/spare_image.tcl > $(ECO2_FINAL)/spare_image.log 2>&1
+	klayout -zz -r scripts/spare_picture.py -rd image=$(ECO2_FINAL)/die.png -rd layout=$(ECO2_FINAL)/mci_chip.def \
+	    -rd die_um=$(word 3,$(DIE_AREA)) -rd out=$(ECO2_FINAL)/spare_groups.png -rd plain=$(ECO2_FINAL)/layout_small.png \
+	    > $(ECO2_FINAL)/spare_picture.log 2>&1 || { tail -5 $(ECO2_FINAL)/spare_picture.log; exit 1; }
+	rm -f $(ECO2_FINAL)/die.png $(ECO2_FINAL)/spare_groups.png.rgb
 	mv $@.partial $@
+
+# Own checks on the release 2.2 layout
+# The same checks as on release 2.1, on the layout with spares, with the
+# first ECO's copy of the design and bench, into build/eco2/checks. The
+# hand-off views take the spare list too. The pin list must come out as the
+# frozen chip's.
+ECO2_CHECK_VARS = CHECK_LAYOUT=$(BUILD)/mci_chip_eco2 CHECK_OUT=$(ECO2)/checks CHECK_DESIGN=$(ECO1_SRC)/design.json \
+    CHECK_BENCH=$(ECO1_SRC)/tb/mci_tb.sv SIGNOFF_FULL=$(CI_OUT)/eco2_full PIN_LIST_FILE=$(ECO2)/checks/reports/pins.rst \
+    HANDOFF_SPARES=1 SPARE_START_DEF=$(ECO1_FINAL)/mci_chip.def
+ECO2_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir check-spares check-spares-bad spare-list-bad noise
+
+.PHONY: eco2-checks eco2-%
+eco2-checks: $(ECO2_FINAL)/mci_chip.gds $(ECO1_SRC)/design.json
+	status=0; $(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) $(ECO2_CHECKS) || status=1; \
+	cmp doc/pins.rst $(ECO2)/checks/reports/pins.rst || { echo "the release 2.2 pin list differs from the frozen chip's"; status=1; }; \
+	exit $$status
+
+# One own check on the release 2.2 layout, as make eco2-power
+eco2-%: $(ECO2_FINAL)/mci_chip.gds $(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) $*

@@ -30,6 +30,10 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/mci_chip.gds $(HANDOFF_DIR)/mci_chip.lef \
     $(HANDOFF_DIR)/mci_chip.v $(HANDOFF_DIR)/mci_chip.pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mci_chip_$(corner).lib $(HANDOFF_DIR)/mci_chip_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mci_chip_$(mode).sdc)
+# Release 2.2 and later carry the spare list too
+ifneq ($(HANDOFF_SPARES),)
+HANDOFF_VIEWS += $(HANDOFF_DIR)/mci_chip_spares.tsv
+endif
 HANDOFF_READBACK = $(HANDOFF_CHECKS)/gds.rpt $(HANDOFF_CHECKS)/supplies.rpt \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/model_$(corner).rpt) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_$(mode)_$(corner).rpt))

@@ -19,10 +19,14 @@ plusargs = ["+test=idle", "+test=passthrough", "+test=modes", "+test=leading",
 
 # The groups start from release 2.1's final database. Every start cell keeps
 # its place and its connections; the spare cells take sites where filler and
-# decap cells stood, and the gaps are filled again.
+# decap cells stood, and the gaps are filled again. The logic and clock-tree
+# items count each spare flop as an added register and clock sink, and fail
+# on nothing else.
 [frozen]
 start = "build/mci_chip_eco1/final/mci_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_g*_flop*"]
+reason = "spare flops, held in reset with clock, data and scan inputs tied low by their group's own tie cells and outputs open, so they join no clock tree and no logic"
 
 [[goal]]
 figure = "cells_moved"
