@@ -10,16 +10,20 @@ RESET_SIM_DIR = $(CHECK_OUT)/reset_sim
 # The layout netlist and the chain file come with the GDS
 $(CHECK_LAYOUT)/final/mci_chip.v: $(CHECK_LAYOUT)/final/mci_chip.gds
 $(BUILD)/mci_chip/scan_chains.tsv: $(BUILD)/mci_chip/final/mci_chip.gds
-.PHONY: scan-sim scan-sim-cut reset-sim reset-sim-rtl reset-sim-netlist
+.PHONY: scan-sim scan-sim-cut scan-sim-spare reset-sim reset-sim-rtl reset-sim-netlist
 
-# Scan shift on the layout netlist, and the same with one chain link cut,
-# which must fail
+# Scan shift on the layout netlist, and the same with one chain link cut or
+# with a spare flop put into a link, both of which must fail
 scan-sim: $(SIM_NETLIST) $(SCAN_CHAINS)
 	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_SIM_DIR)/final
 
 scan-sim-cut: $(SIM_NETLIST) $(SCAN_CHAINS)
 	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_SIM_DIR)/cut \
 	    --cut tests/cases/scan_bad/cut_link.txt
+
+scan-sim-spare: $(SIM_NETLIST) $(SCAN_CHAINS)
+	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_SIM_DIR)/spare \
+	    --spare-on-chain tests/cases/scan_spare_bad/spare_on_chain.txt
 
 # Reset from an unknown start, on the RTL and on the layout netlist.
 # RESET_PATCH applies a patch to copies of the RTL (tests/cases/reset_x_bad).

@@ -87,9 +87,19 @@ ECO2_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff i
 .PHONY: eco2-checks eco2-%
 eco2-checks: $(ECO2_FINAL)/mci_chip.gds $(ECO1_SRC)/design.json
 	status=0; $(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) $(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco2-bad-inputs || status=1; \
 	cmp doc/pins.rst $(ECO2)/checks/reports/pins.rst || { echo "the release 2.2 pin list differs from the frozen chip's"; status=1; }; \
 	exit $$status
 
 # One own check on the release 2.2 layout, as make eco2-power
 eco2-%: $(ECO2_FINAL)/mci_chip.gds $(ECO1_SRC)/design.json
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) $*
+
+# Bad inputs of the own checks that learn about spares, each of which must
+# fail: a spare flop put into a chain link, a non-spare flop with a tied
+# clock, and a chain link cut as before
+.PHONY: eco2-bad-inputs
+eco2-bad-inputs: $(ECO2_FINAL)/mci_chip.gds
+	! $(MAKE) --no-print-directory $(ECO2_CHECK_VARS) scan-sim-spare
+	! $(MAKE) --no-print-directory $(ECO2_CHECK_VARS) scan-sim-cut
+	! $(MAKE) --no-print-directory $(ECO2_CHECK_VARS) power-gating POWER_TIE=tests/cases/gating_bad/tied_clock.txt

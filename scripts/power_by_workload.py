@@ -12,6 +12,7 @@ GATED_LIMIT = 0.90
 ANNOTATED_MIN = 0.95
 RAM_COUNT = 14
 CLOCK_GATE = "sg13g2_slgcp_1"
+SPARE_PREFIX = "spare_"
 
 # Limits on standard-cell power by run, as a share of the workload's
 LIMITS = {"idle": IDLE_LIMIT, "stopping": IDLE_LIMIT,
@@ -121,6 +122,23 @@ def bypass_gates(netlist, gates, out):
     print(f"{len(gates)} clock gates bypassed in {out}")
 
 
+def tie_clocks(netlist, flops, out):
+    text = Path(netlist).read_text()
+    for index, flop in enumerate(flops):
+        if flop.startswith(SPARE_PREFIX):
+            fail(f"{flop} is a spare flop, whose clock is tied by design")
+        pattern = re.compile(r"^\s*\w+\s+\\?" + re.escape(flop) + r"\s+\((.*?)\);", re.S | re.M)
+        found = pattern.search(text)
+        if found is None or ".CLK(" not in found.group(1):
+            fail(f"no flop {flop} with a CLK pin in {netlist}")
+        net = f"tied_clock_{index}"
+        statement = re.sub(r"\.CLK\s*\(\s*(\\\S+ |[^()]*?)\s*\)", f".CLK({net})", found.group(0), count=1)
+        tie = f"\n sg13g2_tielo tied_clock_tie_{index} (.L_LO({net}));"
+        text = text[:found.start()] + f" wire {net};\n" + statement + tie + text[found.end():]
+    Path(out).write_text(text)
+    print(f"the clocks of {len(flops)} flops tied low in {out}")
+
+
 def gating(netlist, liberty):
     cells = read_liberty(liberty)
     instances, ports = read_netlist(netlist)
@@ -132,11 +150,12 @@ def gating(netlist, liberty):
             if cells[cell]["pins"].get(pin) == "output" and net:
                 drivers[net] = (label, pin)
 
-    flops = gated = 0
+    flops = gated = spares = 0
     roots = {}
     for label, (cell, pins) in sorted(instances.items()):
         if not cells[cell]["flop"]:
             continue
+        spare = label.startswith(SPARE_PREFIX)
         clock_pins = sorted(cells[cell]["clocks"])
         if len(clock_pins) != 1:
             fail(f"flop {label} ({cell}) has clock pins {clock_pins}")
@@ -159,6 +178,13 @@ def gating(netlist, liberty):
                 behind_gate = True
                 root = source
                 break
+            # Spare flops wait with the clock tied low. Any other flop on a
+            # tie cell is a fault.
+            if source_cell.startswith("sg13g2_tie"):
+                if not spare:
+                    fail(f"the clock of {label} is tied at {source} ({source_cell}), and only spare flops may have a tied clock")
+                root = source
+                break
             if cells[source_cell]["flop"] or source_cell.startswith("sg13g2_IOPad"):
                 root = source
                 break
@@ -171,11 +197,19 @@ def gating(netlist, liberty):
                 fail(f"the clock of {label} passes {source} ({source_cell}), which the trace does not know")
             net = source_pins[inputs[0]]
         flops += 1
+        if spare:
+            spares += 1
+            continue
         gated += behind_gate
         roots[(root, behind_gate)] = roots.get((root, behind_gate), 0) + 1
-    if flops == 0:
-        fail(f"{netlist}: no flip-flops")
-    return flops, gated, roots
+    if flops == spares:
+        fail(f"{netlist}: no flip-flops apart from spares")
+    return flops, gated, spares, roots
+
+
+def gated_shares(flops, gated, spares):
+    # Spare flops counted as ungated, and left out
+    return gated / flops, gated / (flops - spares)
 
 
 def command_gating(arguments):
@@ -186,16 +220,32 @@ def command_gating(arguments):
             fail(f"{arguments.bypass} names no clock gate")
         netlist = Path(arguments.out).with_name("mci_chip_bypass.v")
         bypass_gates(arguments.netlist, gates, netlist)
-    flops, gated, roots = gating(netlist, arguments.liberty)
-    lines = [f"flops\t{flops}", f"gated\t{gated}"]
+    if arguments.tie_clock:
+        tied = Path(arguments.tie_clock).read_text().split()
+        if not tied:
+            fail(f"{arguments.tie_clock} names no flop")
+        netlist = Path(arguments.out).with_name("mci_chip_tied.v")
+        tie_clocks(arguments.netlist, tied, netlist)
+    flops, gated, spares, roots = gating(netlist, arguments.liberty)
+    share, share_without_spares = gated_shares(flops, gated, spares)
+
+    # Table for the report
+    lines = [f"flops\t{flops}", f"gated\t{gated}", f"spare\t{spares}",
+             f"share\tspares ungated\t{100 * share:.1f}",
+             f"share\twithout spares\t{100 * share_without_spares:.1f}"]
     for (root, behind_gate), count in sorted(roots.items(), key=lambda item: (-item[1], item[0])):
         lines.append(f"{'gate' if behind_gate else 'ungated'}\t{root}\t{count}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
-    print(f"Gated flops: {gated} of {flops} ({100.0 * gated / flops:.1f}%), limit {100 * GATED_LIMIT:.0f}%")
+
+    print(f"Gated flops: {gated} of {flops} ({100 * share:.1f}%), limit {100 * GATED_LIMIT:.0f}%")
+    print(f"Gated flops without spares: {gated} of {flops - spares} ({100 * share_without_spares:.1f}%), "
+          f"limit {100 * GATED_LIMIT:.0f}%")
+    if spares:
+        print(f"  {spares} spare flops, counted as ungated in the first share")
     for (root, behind_gate), count in sorted(roots.items()):
         if not behind_gate:
             print(f"  {count} flops clocked from {root} without a gate")
-    if arguments.check and gated < GATED_LIMIT * flops:
+    if arguments.check and (share < GATED_LIMIT or share_without_spares < GATED_LIMIT):
         print("POWER FAIL gated-flop share below the limit")
         return 1
     return 0
@@ -330,11 +380,20 @@ def command_report(arguments):
     misses = []
 
     gating_rows = read_table(folder / "gating.tsv")
+    for key in ("flops", "gated", "spare"):
+        if key not in gating_rows:
+            fail(f"gating.tsv has no {key}")
     flops = int(gating_rows["flops"][0][0])
     gated = int(gating_rows["gated"][0][0])
-    share = gated / flops
+    spares = int(gating_rows["spare"][0][0])
+    if spares < 0 or gated > flops - spares or flops - spares <= 0:
+        fail(f"gating.tsv: {gated} gated and {spares} spare flops of {flops}")
+    share, share_without_spares = gated_shares(flops, gated, spares)
     if share < GATED_LIMIT:
         misses.append(f"gated-flop share {100 * share:.1f}% is below {100 * GATED_LIMIT:.0f}%")
+    if share_without_spares < GATED_LIMIT:
+        misses.append(f"gated-flop share without spares {100 * share_without_spares:.1f}% "
+                      f"is below {100 * GATED_LIMIT:.0f}%")
 
     figures_by_run = {}
     for run in runs:
@@ -389,6 +448,10 @@ def command_report(arguments):
     output.append(f"Power by workload on the final netlist, corner {full['corner']}, "
                   f"parasitics {full['parasitics']}")
     output.append(f"Gated flops: {gated} of {flops} ({100 * share:.1f}%, limit {100 * GATED_LIMIT:.0f}%)")
+    output.append(f"Gated flops without spares: {gated} of {flops - spares} "
+                  f"({100 * share_without_spares:.1f}%, limit {100 * GATED_LIMIT:.0f}%)")
+    if spares:
+        output.append(f"  {spares:5d} spare flops, counted as ungated in the first share")
     for root, count in gating_rows.get("ungated", []):
         output.append(f"  {int(count):5d} flops clocked from {root} without a gate")
     output.append("")
@@ -672,7 +735,9 @@ def main():
     parser_gating.add_argument("--liberty", nargs="+", required=True)
     parser_gating.add_argument("--out", required=True)
     parser_gating.add_argument("--check", action="store_true", help="exit 1 below the limit")
-    parser_gating.add_argument("--bypass", help="file that names the clock gates to bypass in a copy of the netlist")
+    parser_cases = parser_gating.add_mutually_exclusive_group()
+    parser_cases.add_argument("--bypass", help="file that names the clock gates to bypass in a copy of the netlist")
+    parser_cases.add_argument("--tie-clock", help="file that names the flops whose clocks are tied low in a copy")
 
     parser_window = commands.add_parser("window", help="activity of one run's window")
     parser_window.add_argument("--run", required=True)

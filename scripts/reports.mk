@@ -109,11 +109,13 @@ power-doc: $(POWER_DIR)/power.rpt $(POWER_DIR)/source.txt scripts/power_doc.py
 .PRECIOUS: $(POWER_DIR)/%.window.saif
 
 # The gated-flop share alone, with the clock gate that POWER_BYPASS names
-# replaced by a buffer (tests/cases/power_gate_bypass)
+# replaced by a buffer (tests/cases/power_gate_bypass), or with the clock of
+# the flop that POWER_TIE names tied low (tests/cases/gating_bad)
 power-gating: $(POWER_NETLIST)
 	mkdir -p $(POWER_DIR)
 	python3 scripts/power_by_workload.py gating --check --netlist $(POWER_NETLIST) --liberty $(TYPICAL_LIBS) \
-	    $(if $(POWER_BYPASS),--bypass $(POWER_BYPASS)) --out $(POWER_DIR)/gating_check.tsv
+	    $(if $(POWER_BYPASS),--bypass $(POWER_BYPASS)) $(if $(POWER_TIE),--tie-clock $(POWER_TIE)) \
+	    --out $(POWER_DIR)/gating_check.tsv
 
 # Clock tree at the slow and fast corners
 clocks: $(REPORT_SPEF) scripts/clock_report.tcl

@@ -12,6 +12,7 @@ import time
 from pathlib import Path
 
 CHAINS = 4
+SPARE_PREFIX = "spare_"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = [
     KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
@@ -54,9 +55,7 @@ def chain_lengths(rows):
     return lengths
 
 
-def netlist_chains(netlist_text):
-    # Follow each scan_out gate back to its scan_in pad, through the buffers
-    # and inverter pairs that repair put into the chain
+def read_cells(netlist_text):
     cells = {}
     drivers = {}
     for match in re.finditer(r"^\s*(\w+)\s+\\?(\S+)\s+\((.*?)\);", netlist_text, re.MULTILINE | re.DOTALL):
@@ -64,39 +63,90 @@ def netlist_chains(netlist_text):
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", body, re.DOTALL)}
         cells[name] = (master, pins)
         for pin in ("Q", "X", "Y", "p2c"):
-            if pin in pins:
+            if pins.get(pin):
                 drivers[pins[pin]] = name
+    return cells, drivers
 
-    def source(net):
-        inverted = False
-        while net in drivers:
-            master, pins = cells[drivers[net]]
-            if not master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
-                return drivers[net], inverted
-            inverted ^= master.startswith("sg13g2_inv")
-            net = pins["A"]
-        return None, inverted
 
+def source(cells, drivers, net):
+    # Through the buffers and inverter pairs that repair put into the chain
+    inverted = False
+    while net in drivers:
+        master, pins = cells[drivers[net]]
+        if not master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
+            return drivers[net], inverted
+        inverted ^= master.startswith("sg13g2_inv")
+        net = pins["A"]
+    return None, inverted
+
+
+def scan_input(cells, element):
+    master, pins = cells[element]
+    return pins.get("SCD" if master.startswith("sg13g2_sdf") else "D", "")
+
+
+def netlist_chains(cells, drivers):
+    # Follow each scan_out gate back to its scan_in pad
     chains = []
     for chain in range(CHAINS):
         gate = cells.get(f"u_scan_out_gate_{chain}")
         if gate is None:
             fail(f"the netlist has no u_scan_out_gate_{chain}")
         elements = []
-        element, inverted = source(gate[1]["A"])
+        element, inverted = source(cells, drivers, gate[1]["A"])
         while element is not None and not cells[element][0].startswith("sg13g2_IOPad"):
             if inverted or element in elements:
                 fail(f"chain {chain} is inverted or loops at {element}")
             elements.append(element)
-            master, pins = cells[element]
-            element, inverted = source(pins.get("SCD" if master.startswith("sg13g2_sdf") else "D", ""))
+            element, inverted = source(cells, drivers, scan_input(cells, element))
         head = element if element is not None else "a constant or undriven net"
         chains.append((elements[::-1], head))
-    return chains, sum(1 for master, _ in cells.values() if master.startswith("sg13g2_sdf"))
+    return chains
+
+
+def spare_links(cells, drivers, chains, rows, spares):
+    links = []
+    on_chain = {element: chain for chain, (elements, _) in enumerate(chains) for element in elements}
+    scan_flops = {name for name, (master, _) in cells.items()
+                  if master.startswith("sg13g2_sdf") and name not in spares}
+    heads = {f"u_pad_scan_in_{chain}.u_cell" for chain in range(CHAINS)}
+    chain_side = set(on_chain) | scan_flops | heads
+    listed = {row["instance"] for row in rows}
+
+    for spare in sorted(spares):
+        if spare in listed:
+            links.append((spare, f"spare flop {spare} is in the chain file"))
+        if spare in on_chain:
+            links.append((spare, f"spare flop {spare} is on chain {on_chain[spare]}"))
+        for pin in ("SCD", "D"):
+            driver, _ = source(cells, drivers, cells[spare][1].get(pin, ""))
+            if driver in chain_side:
+                links.append((spare, f"spare flop {spare} takes {pin} from {driver} of the scan chains"))
+
+    sinks = {name: scan_input(cells, name) for name in sorted(scan_flops | set(on_chain))}
+    sinks.update({f"u_scan_out_gate_{chain}": cells[f"u_scan_out_gate_{chain}"][1]["A"] for chain in range(CHAINS)})
+    for sink, net in sinks.items():
+        driver, _ = source(cells, drivers, net)
+        if driver in spares:
+            links.append((driver, f"spare flop {driver} drives the scan input of {sink}"))
+    return links
 
 
 def check_chain_file(rows, netlist_text):
-    chains, flops = netlist_chains(netlist_text)
+    cells, drivers = read_cells(netlist_text)
+    chains = netlist_chains(cells, drivers)
+    spares = {name for name, (master, _) in cells.items()
+              if name.startswith(SPARE_PREFIX) and master.startswith("sg13g2_sdf")}
+    flops = sum(1 for master, _ in cells.values() if master.startswith("sg13g2_sdf")) - len(spares)
+
+    # Spare flops
+    links = spare_links(cells, drivers, chains, rows, spares)
+    for _, link in links:
+        print(link)
+    linked = len({spare for spare, _ in links})
+    print(f"spare flops: {len(spares)} in the netlist, {linked} linked to the scan chains")
+
+    # Chain flops
     listed = sum(1 for row in rows if row["kind"] == "flop")
     if flops != listed:
         print(f"the netlist has {flops} scan flops and the chain file lists {listed}")
@@ -111,7 +161,7 @@ def check_chain_file(rows, netlist_text):
             print(f"chain {chain}: the chain file differs from the netlist at position {position}")
             return False
     print(f"the chain file lists the netlist's chains, {flops} scan flops")
-    return True
+    return not links
 
 
 def cut_link(netlist_text, instance):
@@ -121,6 +171,28 @@ def cut_link(netlist_text, instance):
     if count != 1:
         fail(f"no scan input of {instance} to cut")
     return cut
+
+
+def spare_on_chain(netlist_text, instance, spare):
+    # Put a new spare flop into the chain link ahead of one element. It takes
+    # the element's clock, reset and scan enable, so that it really shifts.
+    if re.search(r"^\s*\w+\s+\\?" + re.escape(spare) + r"\s", netlist_text, re.MULTILINE):
+        fail(f"{spare} is in the netlist already")
+    pattern = re.compile(r"^\s*\w+\s+\\?" + re.escape(instance) + r"\s+\((.*?)\);", re.MULTILINE | re.DOTALL)
+    found = pattern.search(netlist_text)
+    if found is None:
+        fail(f"no element {instance} to put a spare flop ahead of")
+    # The nets are copied as written, since an escaped name ends on its space
+    pins = dict(re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", found.group(1), re.DOTALL))
+    if not all(pins.get(pin, "").strip() for pin in ("CLK", "RESET_B", "SCD", "SCE")):
+        fail(f"{instance} is not a scan flop with a reset")
+
+    link = f"{spare}_q"
+    element = re.sub(r"\.SCD\((.*?)\)", f".SCD({link})", found.group(0), count=1)
+    flop = (f" sg13g2_sdfrbpq_1 {spare} (.Q({link}),\n    .CLK({pins['CLK']}),\n    .D(1'b0),\n"
+            f"    .RESET_B({pins['RESET_B']}),\n    .SCD({pins['SCD']}),\n    .SCE({pins['SCE']}));")
+    # The wire is declared ahead of the element, which uses it first
+    return netlist_text[:found.start()] + f" wire {link};\n" + element + "\n" + flop + netlist_text[found.end():]
 
 
 def run(command, log, quiet=False):
@@ -136,7 +208,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain order with each element's clock edge")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--cut", help="file that names one element whose chain link is cut")
+    cases = parser.add_mutually_exclusive_group()
+    cases.add_argument("--cut", help="file that names one element whose chain link is cut")
+    cases.add_argument("--spare-on-chain", help="file that names one element and a spare flop to put ahead of it")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
@@ -156,7 +230,7 @@ def main():
     lengths = chain_lengths(rows)
     netlist_text = Path(args.netlist).read_text()
 
-    # Netlist, with one link cut for the fault case
+    # Netlist, edited for the fault cases
     netlist = Path(args.netlist).resolve()
     if args.cut:
         instance = Path(args.cut).read_text().split()[0]
@@ -164,6 +238,12 @@ def main():
         netlist = out / "mci_chip_cut.v"
         netlist.write_text(netlist_text)
         print(f"scan input of {instance} cut in {netlist}")
+    if args.spare_on_chain:
+        instance, spare = Path(args.spare_on_chain).read_text().split()[:2]
+        netlist_text = spare_on_chain(netlist_text, instance, spare)
+        netlist = out / "mci_chip_spare.v"
+        netlist.write_text(netlist_text)
+        print(f"spare flop {spare} put ahead of {instance} in {netlist}")
 
     # The simulation runs even where the chain file and the netlist disagree,
     # so that both verdicts are seen.

@@ -54,8 +54,8 @@ def main():
     table = [line.split("\t") for line in lines if not line.startswith("#")]
     expected = ["group", "x_um", "y_um", "cells"]
     for clock in clocks:
-        expected += [f"{clock}_clock_net", f"{clock}_clock_loads", f"{clock}_clock_um",
-                     f"{clock}_reset_net", f"{clock}_reset_um"]
+        expected += [f"{clock}_registers", f"{clock}_clock_net", f"{clock}_clock_loads", f"{clock}_clock_um",
+                     f"{clock}_reset_net", f"{clock}_reset_um", f"{clock}_new_flop"]
     if not table or table[0] != expected:
         faults.append(f"the header is not: {' '.join(expected)}")
         table = [expected]
@@ -79,7 +79,13 @@ def main():
         if number(row[1]) is None or number(row[2]) is None:
             faults.append(f"{group}: no centre")
         for index, clock in enumerate(clocks):
-            net, loads, clock_um, reset, reset_um = row[4 + 5 * index:9 + 5 * index]
+            served, net, loads, clock_um, reset, reset_um, new_flop = row[4 + 7 * index:11 + 7 * index]
+            if not served.isdigit():
+                faults.append(f"{group} {clock}: register count '{served}'")
+                continue
+            usable = net != NONE and reset != NONE
+            if new_flop != ("-" if served == "0" else "yes" if usable else "no"):
+                faults.append(f"{group} {clock}: new_flop '{new_flop}' with {served} registers near")
             if net == NONE:
                 if (loads, clock_um) != ("-", "-"):
                     faults.append(f"{group} {clock}: no clock net, yet loads and distance are given")

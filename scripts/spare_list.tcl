@@ -28,6 +28,7 @@ read_sdc $sdc_copy
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach_um 300.0
+set serve_um 200.0
 set fanout_limit 8
 
 proc centre {inst} {
@@ -64,6 +65,7 @@ foreach clock [all_clocks] {
 }
 set domains [lsort $domains]
 set clock_nets [dict create]
+set registers [dict create]
 set excluded [dict create]
 set reset_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -81,6 +83,9 @@ foreach pin [all_registers -clock_pins] {
   foreach clock $clocks {
     set domain [get_name $clock]
     dict set clock_nets $domain [$net getName] $net
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend registers $domain [centre $inst]
+    }
     if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
       dict lappend reset_sinks [list $domain [[$reset getNet] getName]] [centre $inst]
     }
@@ -123,11 +128,12 @@ proc nearest {x y sinks} {
 # List
 set header {group x_um y_um cells}
 foreach domain $domains {
-  lappend header ${domain}_clock_net ${domain}_clock_loads ${domain}_clock_um ${domain}_reset_net ${domain}_reset_um
+  lappend header ${domain}_registers ${domain}_clock_net ${domain}_clock_loads ${domain}_clock_um \
+    ${domain}_reset_net ${domain}_reset_um ${domain}_new_flop
 }
 set lines [list \
   "# mci_chip spare groups, written by scripts/spare_list.tcl from [file tail $::env(SPARE_DEF)] and [file tail $::env(SPARE_SDC)]" \
-  "# Distances are Manhattan in um, from the group centre to the centre of the net's nearest sink cell (RESET_B sinks for reset nets). A clock net is listed only with fewer than $fanout_limit loads and with rising-edge flops alone, and every net only within [format %.0f $reach_um] um." \
+  "# Distances are Manhattan in um, from the group centre to the centre of the net's nearest sink cell (RESET_B sinks for reset nets). A clock net is listed only with fewer than $fanout_limit loads and with rising-edge flops alone, and every net only within [format %.0f $reach_um] um. A group serves a domain that has registers within [format %.0f $serve_um] um of its centre, and can take a new flop of it (new_flop yes) where both nets are listed." \
   [join $header \t]]
 set none "none within [format %.0f $reach_um] um"
 foreach group [lsort -dictionary [dict keys $groups]] {
@@ -149,6 +155,17 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   set row [list $group [format %.2f $x] [format %.2f $y] [join $cells ,]]
 
   foreach domain $domains {
+    set served 0
+    if {[dict exists $registers $domain]} {
+      foreach register [dict get $registers $domain] {
+        lassign $register register_x register_y
+        if {abs($register_x - $x) + abs($register_y - $y) <= $serve_um} {
+          incr served
+        }
+      }
+    }
+    lappend row $served
+    set usable 1
     set best_net ""
     set best Inf
     set best_loads ""
@@ -167,6 +184,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
       lappend row $best_net $best_loads [format %.1f $best]
     } else {
       lappend row $none - -
+      set usable 0
     }
 
     set best_net ""
@@ -186,7 +204,9 @@ foreach group [lsort -dictionary [dict keys $groups]] {
       lappend row $best_net [format %.1f $best]
     } else {
       lappend row $none -
+      set usable 0
     }
+    lappend row [expr {$served == 0 ? "-" : $usable ? "yes" : "no"}]
   }
   lappend lines [join $row \t]
 }
