@@ -10,3 +10,5 @@ export OPENROAD_EXE := $(PNR_EXE)
 
 # A small block alone, such as an ECO's logic: TOP RTL_FILE NETLIST
 BLOCK_SYNTH_CMD = $(SYNTH_EXE) tools/synth_block.tcl
+
+include tools/noise.mk
