@@ -33,6 +33,13 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "BLOCK"} {
         set box [$inst getBBox]
         puts $dump "macro\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]\t[$inst getName]"
+        foreach pin {A_MEN A_REN A_WEN} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                set box [$iterm getBBox]
+                puts $dump "rampin\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]\t[$inst getName]/$pin"
+            }
+        }
         continue
     }
     if {![string match CORE* [$master getType]]} {

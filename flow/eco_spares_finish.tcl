@@ -47,6 +47,14 @@ exec env ECO_SUMMARY_DEF=$::env(ECO_START_DEF) ECO_SUMMARY_FILE=$before_file \
     $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] \
     >& $::env(LOG_DIR)/6_4_spares_before.log
 
+# Noise into asynchronous pins
+# Nets at risk are mended here, ahead of the antenna and timing checks
+# below, so that those checks judge the mended layout.
+if {$::env(NOISE_TCL) ne ""} {
+    source $::env(NOISE_TCL)
+    mend_noise
+}
+
 # Antennas
 # The tie nets are short and start at a tie cell's diffusion, so none is
 # expected to break the rule. Any that does stops the stage.
@@ -109,11 +117,6 @@ foreach row [expr {[dict exists $after electrical] ? [dict get $after electrical
     }
 }
 note "Electrical: [llength $old_rows] slew, capacitance or fanout violations before, [llength $new_rows] new"
-
-# Noise into asynchronous pins
-if {$::env(NOISE_TCL) ne ""} {
-    source $::env(NOISE_TCL)
-}
 
 close $::report
 if {[llength $new_rows]} {

@@ -38,7 +38,7 @@ def fail(message):
 
 def read_layout(path):
     layout = {"rows": [], "blockages": [], "macros": [], "cells": [], "clock_wires": [],
-              "guard_cells": [], "guard_wires": []}
+              "guard_cells": [], "guard_wires": [], "ram_pins": []}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -52,6 +52,8 @@ def read_layout(path):
                 layout["blockages"].append((*map(int, fields[1:5]), float(fields[5])))
             elif kind == "macro":
                 layout["macros"].append(tuple(map(int, fields[1:5])))
+            elif kind == "rampin":
+                layout["ram_pins"].append((*map(int, fields[1:5]), fields[5]))
             elif kind == "guardcell":
                 layout["guard_cells"].append(tuple(map(int, fields[1:5])))
             elif kind == "guardwire":
@@ -241,6 +243,12 @@ def main():
     if not registers:
         fail("no registers in the layout")
 
+    # RAM enables
+    # A new term in a RAM's enable takes a spare gate and the group's delay
+    # cell near that RAM, so the enable pins are covered like registers.
+    ram_pins = [(name, (x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1, name in layout["ram_pins"]]
+    targets = registers + ram_pins
+
     # Candidate centres
     # A group's box keeps clear of every placement blockage, the partial ones
     # of the inner column gaps and the hard keep-outs at the channel mouths
@@ -271,10 +279,10 @@ def main():
     # placed, and the registers it covers are judged from its placed flops.
     reach = REACH_UM * dbu
     estimate = (REACH_UM - BOX_UM / 2) * dbu
-    uncovered = set(range(len(registers)))
+    uncovered = set(range(len(targets)))
     bins = {}
     cell = int(estimate)
-    for index, (name, x, y) in enumerate(registers):
+    for index, (name, x, y) in enumerate(targets):
         bins.setdefault((int(x // cell), int(y // cell)), []).append(index)
 
     def near(x, y, distance):
@@ -282,7 +290,7 @@ def main():
         for bx in range(int((x - distance) // cell), int((x + distance) // cell) + 1):
             for by in range(int((y - distance) // cell), int((y + distance) // cell) + 1):
                 for index in bins.get((bx, by), []):
-                    if abs(registers[index][1] - x) + abs(registers[index][2] - y) <= distance:
+                    if abs(targets[index][1] - x) + abs(targets[index][2] - y) <= distance:
                         found.append(index)
         return found
 
@@ -338,6 +346,8 @@ def main():
     for name, x, y in registers:
         distances.append(min(abs(fx - x) + abs(fy - y) for fx, fy in flops) / um)
     far = [(distance, registers[index][0]) for index, distance in enumerate(distances) if distance > REACH_UM]
+    ram_distances = [min(abs(fx - x) + abs(fy - y) for fx, fy in flops) / um for name, x, y in ram_pins]
+    ram_far = [(distance, ram_pins[index][0]) for index, distance in enumerate(ram_distances) if distance > REACH_UM]
 
     # Plan file
     with open(arguments.plan, "w") as plan:
@@ -375,6 +385,10 @@ def main():
     ]
     for distance, name in sorted(far, reverse=True):
         lines.append(f"  beyond reach: {name} {distance:.1f} um")
+    lines.append(f"RAM enable pins: {len(ram_pins)}, worst distance to a spare flop "
+                 f"{max(ram_distances, default=0.0):.1f} um, {len(ram_far)} beyond {REACH_UM:.0f} um")
+    for distance, name in sorted(ram_far, reverse=True):
+        lines.append(f"  RAM pin beyond reach: {name} {distance:.1f} um")
     lines.append("Region                 groups  registers")
     for key in sorted(by_region):
         lines.append(f"{key:22s} {by_region[key][0]:6d} {by_region[key][1]:10d}")
@@ -383,7 +397,7 @@ def main():
     print("\n".join(lines))
 
     if uncovered and len(groups) >= max_groups:
-        fail(f"the budget of {max_groups} groups leaves {len(uncovered)} registers uncovered")
+        fail(f"the budget of {max_groups} groups leaves {len(uncovered)} registers and RAM pins uncovered")
     if far and max(distance for distance, name in far) > LIMIT_UM:
         fail(f"a register lies {max(distance for distance, name in far):.1f} um from the nearest spare flop")
 

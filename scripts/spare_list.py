@@ -10,6 +10,8 @@ from check_spares import SPARE_NAME, Unreadable, read_def
 NONE = "none within 300 um"
 FANOUT_LIMIT = 8
 REACH_UM = 300.0
+FIELDS = ["registers", "clock_net", "clock_loads", "clock_um", "clock_gates", "root_net", "root_um",
+          "reset_net", "reset_root", "reset_um", "new_flop"]
 
 
 def number(text):
@@ -27,9 +29,9 @@ def main():
     args = parser.parse_args()
     faults = []
 
-    # Groups and clocks
+    # Groups, tie nets and clocks
     try:
-        layout = read_def(args.def_file, sections=("COMPONENTS",))
+        layout = read_def(args.def_file)
         with open(args.sdc) as handle:
             constraints = handle.read()
         with open(args.list) as handle:
@@ -42,6 +44,8 @@ def main():
         match = SPARE_NAME.match(name)
         if match:
             groups[f"spare_g{match.group(1)}"][match.group(2)] = master
+    tied = {name for name, (pins, _) in layout["nets"].items()
+            if any(layout["components"].get(component, ("",))[0].startswith("sg13g2_tie") for component, _ in pins)}
     clocks = sorted(set(re.findall(r"create_(?:generated_)?clock\s.*?-name\s+(\S+)", constraints)))
     if not groups:
         faults.append(f"no spare group in {args.def_file}")
@@ -51,11 +55,17 @@ def main():
     # Header
     if not lines or not lines[0].startswith("#") or "spare_list.tcl" not in lines[0]:
         faults.append("the first line does not name the generator")
+    idle = []
+    for line in lines:
+        if line.startswith("# Clocks without registers"):
+            idle = line.split(":", 1)[1].split()
     table = [line.split("\t") for line in lines if not line.startswith("#")]
+    domains = [clock for clock in clocks if clock not in idle]
+    if sorted(set(idle) - set(clocks)):
+        faults.append(f"clocks without registers that the SDC does not have: {' '.join(idle)}")
     expected = ["group", "x_um", "y_um", "cells"]
-    for clock in clocks:
-        expected += [f"{clock}_registers", f"{clock}_clock_net", f"{clock}_clock_loads", f"{clock}_clock_um",
-                     f"{clock}_reset_net", f"{clock}_reset_um", f"{clock}_new_flop"]
+    for clock in domains:
+        expected += [f"{clock}_{field}" for field in FIELDS]
     if not table or table[0] != expected:
         faults.append(f"the header is not: {' '.join(expected)}")
         table = [expected]
@@ -78,25 +88,35 @@ def main():
             faults.append(f"{group}: the cells differ from the DEF")
         if number(row[1]) is None or number(row[2]) is None:
             faults.append(f"{group}: no centre")
-        for index, clock in enumerate(clocks):
-            served, net, loads, clock_um, reset, reset_um, new_flop = row[4 + 7 * index:11 + 7 * index]
-            if not served.isdigit():
-                faults.append(f"{group} {clock}: register count '{served}'")
+        for index, clock in enumerate(domains):
+            fields = dict(zip(FIELDS, row[4 + len(FIELDS) * index:4 + len(FIELDS) * (index + 1)]))
+            if not fields["registers"].isdigit():
+                faults.append(f"{group} {clock}: register count '{fields['registers']}'")
                 continue
-            usable = net != NONE and reset != NONE
-            if new_flop != ("-" if served == "0" else "yes" if usable else "no"):
-                faults.append(f"{group} {clock}: new_flop '{new_flop}' with {served} registers near")
+            net, loads, clock_um = fields["clock_net"], fields["clock_loads"], fields["clock_um"]
             if net == NONE:
-                if (loads, clock_um) != ("-", "-"):
-                    faults.append(f"{group} {clock}: no clock net, yet loads and distance are given")
+                if (loads, clock_um, fields["clock_gates"]) != ("-", "-", "-"):
+                    faults.append(f"{group} {clock}: no clock net, yet loads, distance or gates are given")
             elif not net or not loads.isdigit() or int(loads) >= FANOUT_LIMIT or \
-                    number(clock_um) is None or number(clock_um) > REACH_UM:
+                    number(clock_um) is None or number(clock_um) > REACH_UM or not fields["clock_gates"]:
                 faults.append(f"{group} {clock}: clock net '{net}', {loads or 'no'} loads, {clock_um or 'no'} um")
+            if fields["root_net"] == NONE:
+                if fields["root_um"] != "-":
+                    faults.append(f"{group} {clock}: no root leaf, yet a distance is given")
+            elif number(fields["root_um"]) is None or number(fields["root_um"]) > REACH_UM:
+                faults.append(f"{group} {clock}: root leaf '{fields['root_net']}', {fields['root_um']} um")
+            reset, reset_um = fields["reset_net"], fields["reset_um"]
             if reset == NONE:
-                if reset_um != "-":
-                    faults.append(f"{group} {clock}: no reset net, yet a distance is given")
-            elif not reset or number(reset_um) is None or number(reset_um) > REACH_UM:
+                if (fields["reset_root"], reset_um) != ("-", "-"):
+                    faults.append(f"{group} {clock}: no reset net, yet a root or distance is given")
+            elif not reset or number(reset_um) is None or number(reset_um) > REACH_UM or not fields["reset_root"]:
                 faults.append(f"{group} {clock}: reset net '{reset}', {reset_um or 'no'} um")
+            elif reset in tied:
+                faults.append(f"{group} {clock}: reset net '{reset}' is driven by a tie cell")
+            expected_flop = "-" if fields["registers"] == "0" else \
+                "yes" if net != NONE and reset != NONE else "no reset" if net != NONE else "no"
+            if fields["new_flop"] != expected_flop:
+                faults.append(f"{group} {clock}: new_flop '{fields['new_flop']}', not '{expected_flop}'")
     for group in sorted(set(groups) - listed):
         faults.append(f"{group} has no row")
 
@@ -105,7 +125,7 @@ def main():
     if faults:
         print(f"spare_list: FAIL, {len(faults)} faults in {args.list}")
         sys.exit(1)
-    print(f"spare_list: PASS, {len(listed)} groups and {len(clocks)} domains ({', '.join(clocks)}) in {args.list}")
+    print(f"spare_list: PASS, {len(listed)} groups and {len(domains)} domains ({', '.join(domains)}) in {args.list}")
 
 
 if __name__ == "__main__":

@@ -49,6 +49,70 @@ if {[dict size $groups] == 0} {
   error "no spare group in $::env(SPARE_DEF)"
 }
 
+# Drivers up a tree
+# A clock leaf is traced up through buffers and inverters to the clock gates
+# above it, and a reset net to the register or port that drives its tree. A
+# net driven by a tie cell is a constant, not a reset.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc passes {inst} {
+  return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc gates_above {net} {
+  set gates {}
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+      lappend gates [regsub {\.u_cell$} [$inst getName] {}]
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[passes $inst]} {
+      set net [input_net $inst]
+    } else {
+      break
+    }
+  }
+  return $gates
+}
+proc reset_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] ? "port [[lindex [$net getBTerms] 0] getName]" : ""}]
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    if {![passes $inst]} {
+      return [$inst getName]
+    }
+    set net [input_net $inst]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Clock and reset sinks by domain
 # all_registers -clock core_clk (and -rise_clock core_clk) returned the
 # registers of every clock in this OpenROAD, so the domain of a register is
@@ -63,11 +127,11 @@ foreach clock [all_clocks] {
     dict set rising [get_full_name $pin] 1
   }
 }
-set domains [lsort $domains]
 set clock_nets [dict create]
 set registers [dict create]
 set excluded [dict create]
 set reset_sinks [dict create]
+set reset_roots [dict create]
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
   if {$clocks eq ""} {
@@ -87,10 +151,20 @@ foreach pin [all_registers -clock_pins] {
       dict lappend registers $domain [centre $inst]
     }
     if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
-      dict lappend reset_sinks [list $domain [[$reset getNet] getName]] [centre $inst]
+      set reset_net [$reset getNet]
+      if {![dict exists $reset_roots [$reset_net getName]]} {
+        dict set reset_roots [$reset_net getName] [reset_root $reset_net]
+      }
+      if {[dict get $reset_roots [$reset_net getName]] ne ""} {
+        dict lappend reset_sinks [list $domain [$reset_net getName]] [centre $inst]
+      }
     }
   }
 }
+
+# A clock with no register of its own (the forwarded output clock) takes no
+# spare flop, so it gets no columns.
+set domains [lsort [dict keys $registers]]
 
 # Loads and sink centres of every clock net with room
 set clock_sinks [dict create]
@@ -108,7 +182,7 @@ dict for {domain nets} $clock_nets {
       }
     }
     if {$loads < $fanout_limit} {
-      dict set clock_sinks $domain $name [list $loads $sinks]
+      dict set clock_sinks $domain $name [list $loads $sinks [gates_above $net]]
     }
   }
 }
@@ -126,14 +200,22 @@ proc nearest {x y sinks} {
 }
 
 # List
+set idle_clocks {}
+foreach clock [all_clocks] {
+  if {![dict exists $registers [get_name $clock]]} {
+    lappend idle_clocks [get_name $clock]
+  }
+}
+set idle_clocks [lsort $idle_clocks]
 set header {group x_um y_um cells}
 foreach domain $domains {
-  lappend header ${domain}_registers ${domain}_clock_net ${domain}_clock_loads ${domain}_clock_um \
-    ${domain}_reset_net ${domain}_reset_um ${domain}_new_flop
+  lappend header ${domain}_registers ${domain}_clock_net ${domain}_clock_loads ${domain}_clock_um ${domain}_clock_gates \
+    ${domain}_root_net ${domain}_root_um ${domain}_reset_net ${domain}_reset_root ${domain}_reset_um ${domain}_new_flop
 }
 set lines [list \
   "# mci_chip spare groups, written by scripts/spare_list.tcl from [file tail $::env(SPARE_DEF)] and [file tail $::env(SPARE_SDC)]" \
-  "# Distances are Manhattan in um, from the group centre to the centre of the net's nearest sink cell (RESET_B sinks for reset nets). A clock net is listed only with fewer than $fanout_limit loads and with rising-edge flops alone, and every net only within [format %.0f $reach_um] um. A group serves a domain that has registers within [format %.0f $serve_um] um of its centre, and can take a new flop of it (new_flop yes) where both nets are listed." \
+  "# Clocks without registers, which get no columns: [join $idle_clocks { }]" \
+  "# Distances are Manhattan in um, from the group centre to the centre of the net's nearest sink cell (RESET_B sinks for reset nets). A clock net is listed only with fewer than $fanout_limit loads and with rising-edge flops alone, and every net only within [format %.0f $reach_um] um. clock_gates lists the clock gates above the nearest such leaf, nearest first. root_net is the nearest such leaf with no gate above it but at most one (the domain's root gate). A reset net is one whose tree starts at a register or a port (reset_root); nets tied by a tie cell are left out. A group serves a domain that has registers within [format %.0f $serve_um] um of its centre, and can take a new flop of it (new_flop yes) where a clock leaf and a reset net are listed, or a flop without reset (new_flop no reset) where only a leaf is." \
   [join $header \t]]
 set none "none within [format %.0f $reach_um] um"
 foreach group [lsort -dictionary [dict keys $groups]] {
@@ -156,57 +238,63 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 
   foreach domain $domains {
     set served 0
-    if {[dict exists $registers $domain]} {
-      foreach register [dict get $registers $domain] {
-        lassign $register register_x register_y
-        if {abs($register_x - $x) + abs($register_y - $y) <= $serve_um} {
-          incr served
-        }
+    foreach register [dict get $registers $domain] {
+      lassign $register register_x register_y
+      if {abs($register_x - $x) + abs($register_y - $y) <= $serve_um} {
+        incr served
       }
     }
     lappend row $served
-    set usable 1
-    set best_net ""
-    set best Inf
-    set best_loads ""
+
+    # Nearest leaf with room, and nearest one under the root gate alone
+    set best [list Inf "" "" ""]
+    set root [list Inf ""]
     if {[dict exists $clock_sinks $domain]} {
       dict for {name entry} [dict get $clock_sinks $domain] {
-        lassign $entry loads sinks
+        lassign $entry loads sinks gates
         set distance [nearest $x $y $sinks]
-        if {$distance < $best} {
-          set best $distance
-          set best_net $name
-          set best_loads $loads
+        if {$distance < [lindex $best 0]} {
+          set best [list $distance $name $loads $gates]
+        }
+        if {[llength $gates] <= 1 && $distance < [lindex $root 0]} {
+          set root [list $distance $name]
         }
       }
     }
-    if {$best <= $reach_um} {
-      lappend row $best_net $best_loads [format %.1f $best]
+    lassign $best distance name loads gates
+    set has_clock [expr {$distance <= $reach_um}]
+    if {$has_clock} {
+      lappend row $name $loads [format %.1f $distance] [expr {[llength $gates] ? [join $gates <] : "none"}]
     } else {
-      lappend row $none - -
-      set usable 0
+      lappend row $none - - -
+    }
+    lassign $root distance name
+    if {$distance <= $reach_um} {
+      lappend row $name [format %.1f $distance]
+    } else {
+      lappend row $none -
     }
 
-    set best_net ""
-    set best Inf
+    # Nearest reset net of the domain
+    set best [list Inf ""]
     dict for {key sinks} $reset_sinks {
       lassign $key reset_domain name
       if {$reset_domain ne $domain} {
         continue
       }
       set distance [nearest $x $y $sinks]
-      if {$distance < $best} {
-        set best $distance
-        set best_net $name
+      if {$distance < [lindex $best 0]} {
+        set best [list $distance $name]
       }
     }
-    if {$best <= $reach_um} {
-      lappend row $best_net [format %.1f $best]
+    lassign $best distance name
+    set has_reset [expr {$distance <= $reach_um}]
+    if {$has_reset} {
+      lappend row $name [dict get $reset_roots $name] [format %.1f $distance]
     } else {
-      lappend row $none -
-      set usable 0
+      lappend row $none - -
     }
-    lappend row [expr {$served == 0 ? "-" : $usable ? "yes" : "no"}]
+    lappend row [expr {$served == 0 ? "-" : $has_clock && $has_reset ? "yes" : $has_clock ? "no reset" : "no"}]
   }
   lappend lines [join $row \t]
 }

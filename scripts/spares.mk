@@ -48,8 +48,8 @@ $(SPARE_LIST): $(HANDOFF_DEF) $(SPARE_SDC) scripts/spare_list.tcl scripts/spare_
 	python3 scripts/spare_list.py --list $@.partial --def $(HANDOFF_DEF) --sdc $(SPARE_SDC)
 	mv $@.partial $@
 
-# Copies of the list without its last group and with one empty field, which
-# the read-back must reject
+# Copies of the list without its last group, with one empty field and with a
+# tie net given as a reset net, which the read-back must reject
 spare-list-bad: $(SPARE_LIST)
 	mkdir -p $(SPARE_DIR)/list_bad
 	sed '$$d' $< > $(SPARE_DIR)/list_bad/missing_row.tsv
@@ -58,3 +58,8 @@ spare-list-bad: $(SPARE_LIST)
 	awk -F'\t' -v OFS='\t' '!/^#/ && ++rows == 2 { $$5 = "" } { print }' $< > $(SPARE_DIR)/list_bad/empty_field.tsv
 	python3 scripts/spare_list.py --list $(SPARE_DIR)/list_bad/empty_field.tsv --def $(HANDOFF_DEF) \
 	    --sdc $(SPARE_SDC); test $$? -eq 1
+	awk -F'\t' -v OFS='\t' '!/^#/ && ++rows == 2 { $$12 = "spare_g00_lo0"; $$13 = "spare_g00_tielo0"; $$14 = "1.0" } { print }' \
+	    $< > $(SPARE_DIR)/list_bad/tied_reset.tsv
+	python3 scripts/spare_list.py --list $(SPARE_DIR)/list_bad/tied_reset.tsv --def $(HANDOFF_DEF) \
+	    --sdc $(SPARE_SDC) > $(SPARE_DIR)/list_bad/tied_reset.log; test $$? -eq 1
+	grep 'driven by a tie cell' $(SPARE_DIR)/list_bad/tied_reset.log
