@@ -322,8 +322,8 @@ timing. The next frame start realigns both streams.
 Test mode
 ---------
 
-In test mode every register is clocked from ``clk_core`` and forms part of
-four scan chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``, with every clock
+In test mode every register of the design is clocked from ``clk_core`` and
+forms part of four scan chains, from ``scan_in[3:0]`` to ``scan_out[3:0]``, with every clock
 gate open while ``scan_en`` is high. In operation ``test_mode`` and
 ``scan_en`` must be held low, ``scan_in[3:0]`` are not read, and
 ``scan_out[3:0]`` are low.
@@ -355,14 +355,25 @@ three bits of each sample). Capture patterns must therefore be generated from
 release 2.1's own netlist. Patterns made from release 2.0's netlist expect the
 unlimited word in those flops.
 
+Release 2.2 adds 170 spare flops and 1,615 other spare cells (specification,
+Floorplan, on spare cells). They lie outside the scan chains, which keep
+release 2.1's order and lengths, so release 2.1's patterns apply unchanged.
+Every spare input is tied and every spare output is open, so the spares' pins
+cannot be tested. Their faults are outside the fault list, and a pattern
+generator must be told that the ``spare_*`` cells are not observable. A fix
+that uses a spare flop stitches it into a chain, and the patterns are then
+generated again from that release's netlist.
+
 Hand-off views
 --------------
 
-The views of the chip as released at 2.1 come from the ECO layout:
-``make eco1-handoff`` builds them into ``build/eco1/checks/handoff``. ``make
-handoff`` builds the same views of release 2.0's layout into
-``build/handoff``. Each set has a manifest naming each file, its checksum, the
-command that made it and the commit.
+The views of the chip as released at 2.2 come from the layout with spare
+cells: ``make eco2-handoff`` builds them into ``build/eco2/checks/handoff``
+after the sign-off run of release 2.2, and the spare list is among them.
+``make eco1-handoff`` and ``make handoff`` build the same views of releases
+2.1 and 2.0 into ``build/eco1/checks/handoff`` and ``build/handoff``. Each set
+has a manifest naming each file, its checksum, the command that made it and
+the commit.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +398,10 @@ command that made it and the commit.
    * - ``mci_chip_MODE.sdc``
      - constraints of the modes ``func``, ``shift`` and ``capture`` as sign-off
        read them, with capacitance in fF
+   * - ``mci_chip_spares.tsv``
+     - release 2.2 only: each spare group with its place and cells, and for
+       each clock domain the nearest clock net that can take one more load
+       and the nearest reset net, with their distances
    * - ``manifest.tsv``
      - file list, checksums, commands and commit
 

@@ -521,6 +521,145 @@ brings a via stack down to every rail, which takes most tracks of its gcell,
 so the straps start from an offset that keeps them out of the 20 um lane
 between the west strip and the first RAM column.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.2 the layout carries groups of spare cells, so that a late fix
+can be made by rewiring them in metal alone. Each group holds one fixed set,
+chosen for the small changes that such a fix usually needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Typical use
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted control bit, or a changed reset value (one inverter on D
+       and one on Q)
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - one more term in an enable or a decode
+   * - ``sg13g2_nand3_1``
+     - 1
+     - a three-term condition
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an and-or or or-and term in one gate
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select or a bypass
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a changed comparison or polarity
+   * - ``sg13g2_buf_2``
+     - 1
+     - a longer wire or a larger load
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a new path, since RAM inputs need up to about 1 ns at slow
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new state bit in any clock domain, of the kind that the chains use
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - the group's own ties
+
+A group takes 295.7 um2. Every register of the chip, in every clock domain,
+must lie within 200 um (Manhattan, from the register's centre to the centre
+of the nearest spare flop) of a group, and a group's cells lie within a box of
+30 um. A register that the rules below leave out of reach is listed with its
+distance, and none may be more than 300 um away. The enable pins of every RAM
+(``A_MEN``, ``A_REN``, ``A_WEN``) are reached in the same way, so that a new
+enable term finds a spare gate and a delay cell near its RAM. The spares are
+budgeted by area: at most 3% of the standard-cell area, which is 848,606 um2
+on release 2.1's layout, so 25,458 um2 or 86 groups.
+
+Every input of a spare is tied to one of the group's tie cells, and every
+output is left open. The flops are held in reset, with clock, data, scan data
+and scan enable low, so their outputs are defined from power-up and they draw
+no clock power. Each tie net has at most eight loads, the library's fanout
+limit. The NAND gates' seven inputs go to the tie-high net, which can take
+one more load, and all other inputs to five tie-low nets (each flop has one
+of its own, and the other gates share three). No spare is on a scan chain or
+a clock tree. Every spare cell is named ``spare_gNN_ROLE``
+(``spare_g07_flop0``, ``spare_g07_aoi21``) and every tie net ``spare_gNN_lo0``
+to ``lo4`` or ``spare_gNN_hi0``, so that an ECO script finds them by name.
+
+The plan was derived from release 2.1's placed registers. Group centres were
+tried on a 10 um grid. A group's box keeps clear of every placement blockage
+(the inner column gaps and the channel mouths' keep-outs included) and of the
+macros, of the port registers by 10 um and of their clock, data and launch
+wires by 5 um, because those registers hold the thinnest margins. A spare
+cell takes filler sites first, and a decap only where no run of filler sites
+in the box is long enough. It also keeps off clock wires on Metal1 and Metal2,
+which the router could not move to reach its pins. A greedy cover then placed
+the group that brought the most registers and RAM pins within reach, judged
+from its placed flops, until all were covered.
+
+The plan gives 85 groups, 1,785 cells and 25,139 um2 (2.96% of the
+standard-cell area). Every register lies within 199.2 um of a spare flop and
+every RAM enable pin within 178.5 um. The groups displace 2,085 filler cells
+and 1,740 decaps (0.8% of the decaps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Registers
+     - Worst distance (um)
+   * - West strip
+     - 15
+     - 2,250
+     - 196.0
+   * - Channels
+     - 29
+     - 937
+     - 199.1
+   * - Column gaps
+     - 0
+     - 53
+     - 197.4
+   * - Spine
+     - 32
+     - 3,140
+     - 199.2
+   * - East output region
+     - 9
+     - 1,520
+     - 194.5
+
+No group is placed in a column gap, since the plan keeps out of every
+blockage, so the gaps' 53 registers are reached from the channels and the
+spine. The picture shows the groups (yellow) on the release 2.2 layout.
+
+.. image:: spare_groups.png
+   :width: 600
+
+The hand-off views carry the spare list. For each group and each clock
+domain with registers within 200 um, it gives the nearest clock leaf with
+fewer than eight loads and the clock gates above it, the nearest leaf under
+the domain's root gate alone, and the nearest reset net with the register at
+the root of its tree, all within 300 um. A new flop can use a leaf behind a
+unit's own gate only where its function fits that gate's enable. In the core
+domain every group has a leaf with a free load, but the core reset tree
+reaches few registers (most of the datapath has no reset), so 28 of the 85
+groups can take a new core flop only without reset (``RESET_B`` tied high),
+and in the east output region every free core leaf lies behind a word gate
+of the output FIFO. A flop that needs a free-running core clock there, or a
+core reset far from its tree, needs a new leaf or a long reset wire, which
+is more than a metal-only change. Of the 8 groups that serve the SPI domain,
+one (``spare_g33``, with a single SPI register within reach) has no free
+``spi_clk`` leaf within 300 um.
+
+A spare that a later fix uses stops being a spare. The fix renames it (its
+``spare_`` prefix dropped), ties its unused inputs as the logic needs, and
+stitches a new flop into the scan chain of its neighbours, with ``SCE`` on
+the local scan-enable branch, so that scan patterns are generated again. The
+checks of spares then leave it out.
+
 Timing budgets
 --------------
 
