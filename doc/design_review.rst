@@ -659,3 +659,226 @@ against clamp(v, 4, 1019) for every input value.
        interface document as the range at the pins, the specification as
        the formula of the computation.
      - documentation
+
+Findings from the release 2.1 review
+------------------------------------
+
+These came from reading release 2.1's records, configurations and layout
+picture, and from one clean sign-off of release 2.1. Each is handled by
+release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The hand-off layout has no spare cells, so a late fix after the base
+       layers are released needs every mask again.
+     - medium
+     - Done. Release 2.2 carries 85 spare groups over the standard-cell area
+       (specification, Floorplan, on spare cells) under its own configuration
+       ``mci_chip_eco2`` with a ``[frozen]`` table. A metal-only change
+       through them follows as a separate change.
+     - sign-off of ``mci_chip_eco2`` (frozen, goals); ``make eco2-check-spares``
+   * - H2
+     - The whole sign-off of every release no longer fits one session.
+     - medium
+     - Done. ``make signoff`` builds releases 2.0, 2.1 and 2.2 to GDS and
+       signs off release 2.2 in full with every own check on its layout.
+       ``make signoff-2.0`` and ``make signoff-2.1`` keep the earlier
+       releases' runs.
+     - the release 2.2 run
+   * - H3
+     - The README's picture is 1,691 pixels and 3 MB.
+     - low
+     - Done. It is 1,000 pixels and 413 kB, and the full-size picture is
+       kept beside the records.
+     - ``make eco2-gds`` (``layout_small.png``)
+   * - H4
+     - Crosstalk into asynchronous pins is not reported on the routed,
+       extracted layout.
+     - medium
+     - Done. The release 2.2 stage reports it at every corner on its
+       extracted layout and mends each net at risk with a buffer (3 nets,
+       ``noise_buffer1`` to ``3``), then checks again. Release 2.1's layout
+       has 2 such nets at slow and 1 at typical.
+     - ``make eco2-noise``; the stage's noise report
+
+Findings from the review of the spare-cell plan
+-----------------------------------------------
+
+The plan for release 2.2 was reviewed before it was built. The table gives
+each finding and what now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - About 4 mm2 of free core at 200 um needs 50 to 100 groups, more than
+       a budget of 2 to 3% of the logic cells.
+     - high
+     - Done. The budget is 3% of the standard-cell area (86 groups). The plan
+       uses 85 (2.96%), keeps every blockage, and no register is beyond
+       199.2 um.
+     - the stage's plan report; ``make eco2-check-spares``
+   * - V2
+     - The own scan and gating scripts fail on spare flops.
+     - high
+     - Done. Both recognise spares by name. Scan shift still fails on a
+       spare in a chain, and the gated share is given with spares counted as
+       ungated (94.6%) and without them (96.7%). On releases 2.0 and 2.1 both
+       give the same figures as before, and their bad cases still fail.
+     - ``make eco2-scan-sim``, ``make eco2-power``, ``make eco2-bad-inputs``
+   * - V3
+     - The stage cannot write the hand-off views, which need the sign-off
+       run's effective SDC.
+     - high
+     - Done. The stage ends at DEF, GDS, netlist and picture. The views and
+       the spare list are built after the sign-off, by ``make eco2-handoff``.
+     - ``make signoff``
+   * - V4
+     - Being near is not being usable: a new flop needs a clock leaf with
+       room and a reset net, and a RAM input needs hold.
+     - medium
+     - Done. Every group has a delay cell. The spare list gives, per group
+       and domain, the nearest leaf with a free load and its gates, the
+       nearest leaf under the root gate alone and the nearest reset tree, and
+       says where a new flop is not possible (S1 to S3).
+     - ``make eco2-handoff`` (spare list and read-back), ``make eco2-spare-list-bad``
+   * - V5
+     - Spread-out ECO routing disturbs the thinnest margins.
+     - medium
+     - Partly as planned. With every other net held as special wires, 253
+       spare pins had no access, so the 573 nets with wires over spare pins
+       on Metal1 and Metal2 go to the router as well (239 rerouted). Clock
+       nets and the port registers' nets stay held, and the plan keeps 10 um
+       from those registers and 5 um from their wires. Every worst slack is
+       release 2.1's or better.
+     - the stage's timing table; sign-off slack and clocks;
+       ``make eco2-check-spares`` (clock nets changed)
+
+Review of the spare cells
+-------------------------
+
+The requirements, the plan and the stage were read, and the release 2.2
+trial layout and its spare list were worked through case by case: in each
+region an inverted control bit, a changed reset value, one more term in an
+enable, a new state flop in each clock domain, and one more term in a RAM
+enable, against the mix, the distance and the clock and reset nets within
+reach. Scan, the reset runs and the power figures were checked as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare list took any register's ``RESET_B`` net as a reset net,
+       but most registers have ``RESET_B`` tied high, so the list named tie
+       nets (already at eight loads) as resets.
+     - high
+     - Done. Nets driven by a tie cell are left out, and each reset net is
+       given with the register at its tree's root. The read-back fails on a
+       reset net driven by a tie cell.
+     - ``make eco2-spare-list-bad`` (tied reset case)
+   * - S2
+     - Most listed core leaves sit behind a unit's own clock gate, and in the
+       east output region every free core leaf is behind a word gate of the
+       output FIFO.
+     - medium
+     - Done. The list names the gates above each leaf and the nearest leaf
+       under the root gate alone, and the specification says where a
+       free-running core flop needs a new leaf.
+     - spare list; specification (spare cells)
+   * - S3
+     - The core reset tree has no sink near many groups, so a new reset flop
+       there needs a long reset wire.
+     - medium
+     - Stated. The list says per group and domain whether a new flop can
+       have a reset (``new_flop``), and 28 of the 85 groups can take a core
+       flop only without reset.
+     - spare list
+   * - S4
+     - No rule says what happens to a spare once it is used.
+     - medium
+     - Done in the specification and the integration notes: the spare is
+       renamed, a new flop is stitched into its neighbours' chain, and the
+       patterns are generated again.
+     - the change that uses the spares
+   * - S5
+     - A changed reset value takes both of a group's inverters, and the
+       chain link must stay on the true output.
+     - low
+     - Stated in the specification's mix table.
+     - ``make eco2-scan-sim`` on that change
+   * - S6
+     - RAM enable pins were no reach targets: four RAMs were 211 to 234 um
+       from the nearest group.
+     - low
+     - Done. The enable pins of every RAM are targets of the plan, and the
+       worst is now 178.5 um.
+     - the stage's plan report
+   * - S7
+     - Many nets beside spare pins were rerouted (scan links, scan-enable
+       branches, two clock-gate enables, RAM enables and reset nets) and the
+       specification did not say so, and the noise mend was not in the stage.
+     - medium
+     - Done. The record lists the rerouted nets by kind, the stage mends the
+       noise nets before its timing check, and sign-off times every path.
+     - the ECO 2 record; sign-off slack
+   * - S8
+     - The logic checks had not been run on the spares (tied inputs, open
+       outputs, 170 extra registers).
+     - medium
+     - Run. Structure and equivalence pass on the layout with spares, and
+       the frozen logic and clock-tree items fail only on the spare flops,
+       which ``except`` lists.
+     - sign-off structure, equiv, frozen
+   * - S9
+     - The tie-high net carries seven loads, so only one fix per group can
+       take a constant 1 from it.
+     - low
+     - Stated in the specification. A fix can also take a 1 from an
+       inverter on a tie-low net.
+     - none needed
+   * - S10
+     - Records for H1 to H4, V1 to V5 and the review cases were missing.
+     - low
+     - Done (this section, the ECO 2 and release 2.2 records, the README).
+     - documentation
+   * - S11
+     - The list had columns for the forwarded output clock, which has no
+       registers, and two sentences were wrong (every register on a chain,
+       column gaps excluded by their density cap).
+     - low
+     - Done.
+     - documentation
+   * - S12
+     - Power of the spares: leakage only, about 0.3 uW at typical, and the
+       gated share with spares counted as ungated.
+     - none
+     - Holds.
+     - ``make eco2-power``
+   * - S13
+     - Spare flops after reset, scan of unused spares, names and the
+       ``[frozen]`` table.
+     - none
+     - Hold. The spare flops are held in reset from power-up, the chains are
+       release 2.1's, and no clock net changed but the one that the noise
+       mend moved by about 1 um.
+     - ``make eco2-reset-sim``, ``make eco2-scan-sim``, ``make eco2-check-spares``

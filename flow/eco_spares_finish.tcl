@@ -51,6 +51,7 @@ exec env ECO_SUMMARY_DEF=$::env(ECO_START_DEF) ECO_SUMMARY_FILE=$before_file \
 # Nets at risk are mended here, ahead of the antenna and timing checks
 # below, so that those checks judge the mended layout.
 if {$::env(NOISE_TCL) ne ""} {
+    source $::env(FLOW_SCRIPTS)/routing_layers.tcl
     source $::env(NOISE_TCL)
     mend_noise
 }
