@@ -21,6 +21,8 @@ VIEWS = [
      "check/timing_{0}_*.rpt"),
     (r"mci_chip_(\w+)\.lib$", "openroad scripts/handoff_views.tcl, step model: write_timing_model (mode func)",
      "check/model_{0}.rpt"),
+    (r"mci_chip_spares\.tsv$", "openroad scripts/spare_list.tcl on the final DEF and sign-off's effective SDC (mode func, typical)",
+     "check/spares.rpt"),
 ]
 
 

@@ -45,7 +45,9 @@ $(SPARE_LIST): $(HANDOFF_DEF) $(SPARE_SDC) scripts/spare_list.tcl scripts/spare_
 	SPARE_LEFS="$(HANDOFF_LEFS)" SPARE_LIBS="$(TYPICAL_LIBS)" SPARE_DEF=$(HANDOFF_DEF) SPARE_SDC=$(SPARE_SDC) \
 	    SPARE_WORK=$(SPARE_DIR) SPARE_LIST=$@.partial $(OPENROAD_HANDOFF) scripts/spare_list.tcl \
 	    > $(SPARE_DIR)/spare_list.log 2>&1 || { tail -20 $(SPARE_DIR)/spare_list.log; exit 1; }
-	python3 scripts/spare_list.py --list $@.partial --def $(HANDOFF_DEF) --sdc $(SPARE_SDC)
+	mkdir -p $(HANDOFF_DIR)/check
+	python3 scripts/spare_list.py --list $@.partial --def $(HANDOFF_DEF) --sdc $(SPARE_SDC) > $(HANDOFF_DIR)/check/spares.rpt; \
+	    status=$$?; cat $(HANDOFF_DIR)/check/spares.rpt; test $$status -eq 0
 	mv $@.partial $@
 
 # Copies of the list without its last group, with one empty field and with a
