@@ -175,6 +175,12 @@ Worst slack of the stage's own timing on each extracted layout, in ns:
 Every other mode and corner is unchanged to 0.1 ps, and no slew,
 capacitance or fanout violation is new. No antenna rule is broken.
 
+Sign-off of the same layout in the release run (``release_2.2.rst``) gave a
+worst setup of 0.17948 ns at ``vout_ctl`` (release 2.1: 0.17948 ns), a worst
+hold of 0.13479 ns (0.13397 ns) and a vid_clk port skew of 0.41028 ns
+(0.40905 ns). The skew's 1.2 ps comes from the next frame's capture branch in
+the west strip, beside the noise mend's new nets, as that record shows.
+
 Own checks that know spares
 ---------------------------
 
