@@ -179,6 +179,13 @@ folder after the run: the spare list was made again from the run's effective
 SDC, read back (PASS), and the manifest was written for its 14 views. Nothing
 else of the build changed.
 
+The fixed target was then shown from a clean clone at commit d44487d: ``make
+eco2-gds`` rebuilt release 2.2's final DEF (``03e13676``), ``signoff run
+signoff/mci_chip_eco2.toml --only slack`` wrote the effective SDC of each
+mode and corner, and ``make eco2-handoff`` built and read back every view,
+18 of 18 slacks agreeing, and wrote the manifest of its 14 views, in 14
+minutes. A whole ``make signoff`` at a commit with the fix has not been run.
+
 What is left
 ------------
 
