@@ -15,10 +15,28 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 open_report $::env(REPORTS_DIR)/6_eco_spares_place.rpt
 
+# Group mix
+# Roles and cells of one group, largest first, which is the order in which
+# the plan places them.
+set mix {
+    flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 mux2 sg13g2_mux2_1 delay sg13g2_dlygate4sd3_1
+    xor2 sg13g2_xor2_1 nand3 sg13g2_nand3_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 buf sg13g2_buf_2
+    nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+    inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 tielo0 sg13g2_tielo tielo1 sg13g2_tielo tielo2 sg13g2_tielo
+    tielo3 sg13g2_tielo tielo4 sg13g2_tielo tiehi0 sg13g2_tiehi
+}
+
 # Layout for the plan
 set dump_file $::env(OBJECTS_DIR)/6_eco_spares_layout.tsv
 set dump [open $dump_file w]
 puts $dump "dbu\t$dbu"
+foreach {role master_name} $mix {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "ECO: no master $master_name"
+    }
+    puts $dump "mix\t$role\t$master_name\t[$master getWidth]"
+}
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
     set site [$row getSite]

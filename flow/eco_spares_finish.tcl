@@ -94,22 +94,30 @@ if {![dict exists $before slack]} {
     error "ECO: no figures of release 2.1 in $before_file"
 }
 
-# Every worst slack must stay at release 2.1's or above, within the
-# extraction's rounding.
+# The chip's thinnest margins, the functional setup at slow (the video
+# output) and the hold at fast in every mode, must stay at release 2.1's or
+# above. Every other worst slack may lose no more than 0.5 ps, and any loss
+# is listed for the record.
 note [format "%-8s %-8s %-6s %10s %10s" mode corner check "2.1" "2.2"]
 set losses {}
+set small_losses {}
 dict for {mode corners} [dict get $before slack] {
     dict for {corner sides} $corners {
         dict for {side slack} $sides {
             set check [expr {$side eq "max" ? "setup" : "hold"}]
             set now [dict get $after slack $mode $corner $side]
             note [format "%-8s %-8s %-6s %10.4f %10.4f" $mode $corner $check $slack $now]
-            if {$now < $slack - 0.0005} {
-                lappend losses "$check in $mode at $corner ([format %.4f $slack] to [format %.4f $now])"
+            set thinnest [expr {($mode eq "func" && $corner eq "slow" && $side eq "max") || ($corner eq "fast" && $side eq "min")}]
+            set loss "$check in $mode at $corner ([format %.6f $slack] to [format %.6f $now])"
+            if {$now < $slack - ($thinnest ? 0.0 : 0.0005)} {
+                lappend losses $loss
+            } elseif {$now < $slack} {
+                lappend small_losses $loss
             }
         }
     }
 }
+note "Losses within 0.5 ps: [expr {[llength $small_losses] ? [join $small_losses {; }] : {none}}]"
 set old_rows [expr {[dict exists $before electrical] ? [dict get $before electrical] : {}}]
 set new_rows {}
 foreach row [expr {[dict exists $after electrical] ? [dict get $after electrical] : {}}] {

@@ -13,21 +13,10 @@ GRID_UM = 10.0
 GUARD_CELL_UM = 10.0
 GUARD_WIRE_UM = 5.0
 
-GROUP = [
-    ("flop0", "sg13g2_sdfrbpq_1"), ("flop1", "sg13g2_sdfrbpq_1"),
-    ("mux2", "sg13g2_mux2_1"), ("delay", "sg13g2_dlygate4sd3_1"), ("xor2", "sg13g2_xor2_1"),
-    ("nand3", "sg13g2_nand3_1"), ("aoi21", "sg13g2_a21oi_1"), ("oai21", "sg13g2_o21ai_1"),
-    ("buf", "sg13g2_buf_2"), ("nand2_0", "sg13g2_nand2_1"), ("nand2_1", "sg13g2_nand2_1"),
-    ("nor2_0", "sg13g2_nor2_1"), ("nor2_1", "sg13g2_nor2_1"), ("inv0", "sg13g2_inv_1"),
-    ("inv1", "sg13g2_inv_1"),
-    ("tielo0", "sg13g2_tielo"), ("tielo1", "sg13g2_tielo"), ("tielo2", "sg13g2_tielo"),
-    ("tielo3", "sg13g2_tielo"), ("tielo4", "sg13g2_tielo"), ("tiehi0", "sg13g2_tiehi"),
-]
-SITES = {
-    "sg13g2_sdfrbpq_1": 35, "sg13g2_mux2_1": 10, "sg13g2_dlygate4sd3_1": 9, "sg13g2_xor2_1": 8,
-    "sg13g2_nand3_1": 5, "sg13g2_a21oi_1": 5, "sg13g2_o21ai_1": 5, "sg13g2_buf_2": 5,
-    "sg13g2_nand2_1": 4, "sg13g2_nor2_1": 4, "sg13g2_inv_1": 3, "sg13g2_tielo": 4, "sg13g2_tiehi": 4,
-}
+# The group's cells, in placement order, and their widths in sites come from
+# the layout dump, which takes them from the stage and the LEF.
+GROUP = []
+SITES = {}
 REGISTER_PREFIXES = ("sg13g2_df", "sg13g2_sdf", "sg13g2_dll", "sg13g2_dlh")
 
 
@@ -38,7 +27,7 @@ def fail(message):
 
 def read_layout(path):
     layout = {"rows": [], "blockages": [], "macros": [], "cells": [], "clock_wires": [],
-              "guard_cells": [], "guard_wires": [], "ram_pins": []}
+              "guard_cells": [], "guard_wires": [], "ram_pins": [], "mix": []}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -52,6 +41,8 @@ def read_layout(path):
                 layout["blockages"].append((*map(int, fields[1:5]), float(fields[5])))
             elif kind == "macro":
                 layout["macros"].append(tuple(map(int, fields[1:5])))
+            elif kind == "mix":
+                layout["mix"].append((fields[1], fields[2], int(fields[3])))
             elif kind == "rampin":
                 layout["ram_pins"].append((*map(int, fields[1:5]), fields[5]))
             elif kind == "guardcell":
@@ -67,6 +58,8 @@ def read_layout(path):
                 fail(f"unparsed line in {path}: {line.strip()}")
     if "dbu" not in layout or not layout["rows"]:
         fail(f"{path} has no rows")
+    if not layout["mix"]:
+        fail(f"{path} gives no group mix")
     return layout
 
 
@@ -227,6 +220,11 @@ def main():
     layout = read_layout(arguments.layout)
     dbu = layout["dbu"]
     rows = Rows(layout)
+    for role, master, width in layout["mix"]:
+        if width % rows.site:
+            fail(f"{master} is {width} units wide, not a whole number of sites")
+        GROUP.append((role, master))
+        SITES[master] = width // rows.site
     rows.index_clock_wires(layout["clock_wires"], int(0.3 * dbu))
     um = float(dbu)
 

@@ -38,7 +38,7 @@ TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 REACH_UM = 200.0
 REACH_LIMIT_UM = 300.0
 BOX_UM = 30.0
-BOX_LIMIT_UM = 40.0
+BOX_LIMIT_UM = 30.0
 LISTED_TOLERANCE_UM = 0.2
 
 SPARE_NAME = re.compile(r"spare_g(\d{2,})_(\w+)$")
