@@ -172,14 +172,62 @@ Worst slack of the stage's own timing on each extracted layout, in ns:
      - 3.7045
      - 3.7045
 
-Every other mode and corner is unchanged to 0.1 ps, and no slew,
-capacitance or fanout violation is new. No antenna rule is broken.
+The functional setup at slow and the hold at fast in every mode, the
+chip's thinnest margins, may lose nothing, and lose nothing. The setup of
+the capture and shift modes at slow lost 0.09 ps (3.704547 to 3.704461 ns
+and 3.704340 to 3.704254 ns), within the 0.5 ps that the stage allows
+elsewhere. Every other mode and corner is unchanged, no slew, capacitance
+or fanout violation is new, and no antenna rule is broken.
 
 Sign-off of the same layout in the release run (``release_2.2.rst``) gave a
 worst setup of 0.17948 ns at ``vout_ctl`` (release 2.1: 0.17948 ns), a worst
 hold of 0.13479 ns (0.13397 ns) and a vid_clk port skew of 0.41028 ns
 (0.40905 ns). The skew's 1.2 ps comes from the next frame's capture branch in
 the west strip, beside the noise mend's new nets, as that record shows.
+
+Sign-off also shows four smaller slacks lower than release 2.1's, none of
+them a margin of the README:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (sign-off)
+     - Release 2.1
+     - Release 2.2
+     - Path and cause
+   * - removal, func, slow
+     - 0.87841 ns
+     - 0.87404 ns
+     - ``u_reset_fifo_core.stage_2`` to ``u_fifo_prev.read_gray[0]``
+       ``RESET_B``; the reset tree of ``u_fifo_prev`` now has
+       ``noise_buffer1`` on ``net22207``
+   * - removal, func, typical
+     - 0.48779 ns
+     - 0.48524 ns
+     - the same path
+   * - recovery, func, slow
+     - 3.3671 ns
+     - 3.3668 ns
+     - ``u_reset_core.stage_2`` to ``u_next_ram_5.read_done`` ``RESET_B``
+   * - output setup, shift, slow
+     - 3.7045 ns
+     - 3.7044 ns
+     - ``u_spi.miso_bit`` to ``spi_miso``
+
+Trial sign-offs
+---------------
+
+Two partial sign-off runs of ``mci_chip_eco2`` judged trial layouts before the
+release run. On the first (82 groups, no guard, no noise mend), structure,
+equivalence, slack, electrical, gate-level bench, constrained, clocks and
+power passed, and the frozen logic and clock-tree items failed only on the
+164 spare flops, each reported as an added register and clock sink. That
+decided the ``except`` of ``[frozen]``. Its output setup was 0.17944 ns,
+0.04 ps under release 2.1's, and its vid_clk port skew 0.4091 ns; the guard
+around the port registers followed. On the second (85 groups, guard and
+noise mend), every check that it ran passed, frozen included with the
+``except``; it was stopped during the routing check, which the release run
+then passed.
 
 Own checks that know spares
 ---------------------------

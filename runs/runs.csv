@@ -61,5 +61,7 @@ eco1_limit,functional ECO on release 2.0's final database (GDS with seal ring an
 release_2.1_side_by_side,make signoff from a clean clone at 8b2ab01,0.179,0,0.134,11,0,848606,sign-off of mci_chip_eco1 (whole run; SIGNOFF PASS 31); mci_chip's sign-off stopped by the kernel for want of memory,release_2.1.rst
 release_2.1_sequential,make signoff from a clean clone at a360577 (ECO sign-off stopped unfinished),0.179,0,0.134,11,0,848214,sign-off of mci_chip (whole run; SIGNOFF PASS 29),release_2.1.rst
 release_2.1,make signoff from a clean clone at 7f7d65b (tag v2.1),0.179,0,0.134,11,0,848606,sign-off of mci_chip (whole run; SIGNOFF PASS 29) then of mci_chip_eco1 (whole run; SIGNOFF PASS 31); figures of mci_chip_eco1,release_2.1.rst
+eco2_trial_1,spare-cell trial layout (82 groups; no guard; no noise mend),0.17944,0,0.135,none added,0,n/a,partial sign-off of mci_chip_eco2 (frozen failed on the spare flops alone; goals not judged),eco2.rst
+eco2_trial_2,spare-cell trial layout (85 groups; guard; noise mend),0.179,0,0.135,none added,0,n/a,partial sign-off of mci_chip_eco2 (all run passed; stopped in routing),eco2.rst
 eco2_spares,spare-cell groups on release 2.1's final database (GDS with seal ring and fill),0.179,0,0.135,none added,0,873788,the stage's own timing on its extracted layout at d71357d; sign-off in release_2.2.rst,eco2.rst
 release_2.2,make signoff from a clean clone at d71357d (tag v2.2),0.179,0,0.135,11 (none added),0,873788,sign-off of mci_chip_eco2 (whole run; SIGNOFF PASS 31),release_2.2.rst
