@@ -82,7 +82,7 @@
       "+test=idle",
       "+test=passthrough",
       "+test=conflicts",
-      "+test=modes",
+      "+test=modes +then=reserved",
       "+test=overrun",
       "+test=resets",
       "+test=spi",
