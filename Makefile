@@ -226,3 +226,4 @@ include scripts/ir.mk
 include scripts/eco1.mk
 include scripts/eco2.mk
 include scripts/spares.mk
+include scripts/bench.mk

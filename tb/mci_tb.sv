@@ -86,7 +86,7 @@ module mci_tb;
   logic [95:0] segments [0:SEGMENT_DEPTH-1];
   logic [19:0] pixels [0:PIXEL_DEPTH-1];
 
-  string cases = "build/eco1/src/tests/cases/";
+  string cases = "tests/cases/";
   string test = "workload";
   string then_test = "";
   string failed_tests = "";
