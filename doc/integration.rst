@@ -141,11 +141,17 @@ Clocks
      - ``clk_vid_in`` forwarded through the output cells
 
 The three input clocks are asynchronous to one another, and the board need not
-relate them. The timing allows a setup uncertainty of 3% of each period
-(0.289 ns on ``clk_core``, 0.6 ns on the video clocks, 2.4 ns on ``clk_spi``)
-and a hold uncertainty of 50 ps, which the clock sources' jitter must stay
-within. ``clk_core`` must not run faster than 104 MHz nor ``clk_vid_in``
-faster than 50 MHz; ``clk_spi`` may run at any rate up to 12.5 MHz.
+relate their phases. ``clk_core`` and ``clk_vid_in`` must run at their rated
+104 MHz and 50 MHz. The source timing rules, the throughput and the status read
+timing are derived for these rates and are not given for others. A slower
+clock is not safer, because the output delay window assumes about 32 video
+cycles of core work at 104 MHz, and with a slow enough ``clk_vid_in`` a status
+read returns the snapshot of the transfer before it. ``clk_spi`` may run at any
+rate up to 12.5 MHz.
+
+The timing allows a setup uncertainty of 3% of each period (0.289 ns on
+``clk_core``, 0.6 ns on the video clocks, 2.4 ns on ``clk_spi``) and a hold
+uncertainty of 50 ps, which the clock sources' jitter must stay within.
 ``clk_vid_out`` runs whenever ``clk_vid_in`` runs.
 
 Video input timing
@@ -217,8 +223,8 @@ Output and SPI timing
 The output stream uses the source format on ``vout_data[9:0]`` and
 ``vout_ctl``. Every output changes within 1.5 ns of the matching edge of
 ``clk_vid_out``, into 10 pF. Output line y starts exactly D + y*P video cycles
-after the rising edge of ``clk_vid_in`` that captured the leading frame start,
-whatever the vectors or bank conflicts.
+after the rising edge of ``clk_vid_in`` that captured the first pixel of the
+leading frame (its valid bit), whatever the vectors or bank conflicts.
 
 The SPI slave uses mode 0, 24 bits a transfer, most significant bit first:
 bit 23 is 1 for a write, bits 22 to 16 the address, bits 15 to 0 the data.
@@ -238,8 +244,10 @@ after the write has reached the video domain. A write that ends at least 16
 video cycles before that frame start takes effect at it, and a later one at
 that frame start or the next. The settings of one change therefore land on the
 same frame when every write of the change ends 16 video cycles or more before
-the leading frame start, for example in the source's vertical blanking. If two
-writes to one register fall in one frame, the last one counts.
+the leading frame start, for example in the source's vertical blanking. A
+change written just after one stream's frame start can wait one frame more
+(interface, Frame-timed settings). If two writes to one register fall in one
+frame, the last one counts.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +308,8 @@ set.
        zero vectors
      - correct the vector timing against the vector row window, then clear
    * - ``VEC_OVERFLOW``
-     - a vector met a full FIFO and was lost; the vector FIFO fills only
-       while the vector path is held in reset
-     - send no vectors while ``SOFT_RESET_CORE`` is set, then clear
+     - a vector met a full FIFO and was lost
+     - cannot happen while the source timing rules hold; check the sender
    * - ``UNDERFLOW``
      - a pixel pair was not ready in time and was sent black (Y = 64,
        C = 512)

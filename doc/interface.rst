@@ -200,9 +200,9 @@ A block row is early when its first vector comes before its vector RAM is free,
 that is before the core has fetched the last output line of block row r-2. It
 is late when its vectors are not all in as its first output line starts. Either
 way the whole block row uses zero vectors, ``VEC_LATE`` is set, and the rest of
-its vectors are discarded. The vector unit takes every vector as it arrives, so
-the vector FIFO fills only while the vector path is held in reset; a vector that
-meets a full FIFO is lost and sets ``VEC_OVERFLOW``.
+its vectors are discarded. The vector unit takes every vector as it arrives. A
+vector that meets a full vector FIFO is lost and sets ``VEC_OVERFLOW`` (see
+Registers).
 
 Output stream
 -------------
@@ -213,9 +213,11 @@ the rising edge, C and frame start after the falling edge.
 
 Output line y (0 to H-1) is sent as W consecutive pixels. Its pixel 0 is driven
 after the rising edge of ``clk_vid_out`` that is forwarded from the rising edge
-of ``clk_vid_in`` exactly D + y*P video cycles after the one that captured the
-leading frame start (the forwarded edge leaves about 5 to 7 ns after its input
-edge at the slow corner).
+of ``clk_vid_in`` exactly D + y*P video cycles after the rising edge that
+captured the first pixel of the leading frame (its valid bit and Y). The
+frame-start bit of that pixel is captured at the falling edge that follows, but
+the count starts from the rising edge. The forwarded edge leaves about 5 to 7 ns
+after its input edge at the slow corner.
 Valid is high for exactly those W cycles of each line, and the frame-start bit is
 high with pixel 0 of line 0. Outside the lines valid is low and the data pins are
 low. The timing never depends on bank conflicts or vectors.
@@ -233,9 +235,9 @@ pair damages at most the rest of its frame.
 
 In idle, and from a reset until the first frame of a non-idle mode, valid stays
 low. ``clk_vid_out`` runs whenever ``clk_vid_in`` runs, and in the test modes
-it carries ``clk_core``. The output pins are undefined while the video reset is
-asserted, and a pin may carry a pulse under 1 ns when the reset is asserted in
-mid-line; they are low from the first cycle after it ends.
+it carries ``clk_core``. While the video domain is held in reset, ``vout_data``
+and ``vout_ctl`` are low. When the reset is asserted in mid-line, a pin may
+carry a pulse shorter than 1 ns as it goes low.
 
 SPI
 ---
@@ -259,7 +261,9 @@ A write takes effect at the 24th rising edge of ``clk_spi``. A read returns the
 register's value as it was at the eighth rising edge, on ``spi_miso`` during bits
 15 to 0. Status flags and counters are copied into the SPI clock domain by a
 request made at the third rising edge of each transfer, so a read returns them
-as they stood in their own domain at about that edge. ``spi_miso`` is low at every other time. A transfer cut short changes
+as they stood in their own domain at about that edge. While a soft reset is
+held, a read returns the flags and counters of that domain at their reset
+values. ``spi_miso`` is low at every other time. A transfer cut short changes
 nothing, and bits after the 24th are ignored. ``spi_cs_n`` high clears the shift
 logic, so every transfer starts afresh. ``spi_cs_n`` stays high for at least two
 ``clk_spi`` periods between transfers.
@@ -345,13 +349,24 @@ Unused addresses and unused bits read as 0, and writes to them are ignored.
 are used. A write to ``STATUS`` (any data) clears every flag and both
 performance counters, in their own domains. A flag raised in the same cycle as
 the clear stays set. ``rst_n`` clears everything, and each soft reset clears the
-flags of its own domain: the video domain owns ``VEC_OVERFLOW``, ``UNDERFLOW``
-and ``FIFO_OVERFLOW``, the core domain the others.
+flags and counters of its own domain. The video domain owns ``VEC_OVERFLOW``,
+``UNDERFLOW``, ``FIFO_OVERFLOW`` and ``FRAME_COUNT``. The core domain owns the
+other flags and the performance counters ``LINE_CYCLES`` and ``FETCH_LATENCY``,
+so ``SOFT_RESET_CORE`` clears them.
 
 ``FIFO_OVERFLOW`` means that an input FIFO was full when a word had to be
-pushed. It cannot happen while the source timing rules hold. ``FRAME_SHORT``
-means that a frame start came before all H lines of the previous frame had
-arrived; the short frame's missing lines are never waited for.
+pushed, and ``VEC_OVERFLOW`` that the vector FIFO was. Neither can be raised
+while the clocks run at their rated rates (see Pins) and the source timing
+rules hold. A core soft reset does not change this, because it holds both sides
+of every crossing FIFO in reset and the source data is dropped. A raised flag
+points to the sender.
+
+``FRAME_SHORT`` means that a stream started a new frame before all H lines of
+its previous frame had arrived (H as set for that previous frame). It is set at
+the next frame start of the short stream, and the missing lines are never
+waited for. When the frames that follow do not use that stream, or idle comes
+between, whether the flag is set is free. A frame cut by a soft reset may set it
+or not.
 
 Performance counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -384,6 +399,13 @@ In convert mode the trailing stream's frame start, up to 64 cycles after the
 leading one, belongs to the same frame. A write that reaches the video domain
 between the two is taken at the next frame, so both streams always start a
 frame with the same settings.
+
+A frame start does not take pending settings while a frame start of another
+stream that the pending mode uses came within the last 64 cycles. That frame
+then runs in the mode in force, and the next frame takes the new settings. For
+example, a convert mode written a few cycles after a previous-frame start, in
+pass-through of the previous frame, is not taken by a next-frame start that
+follows, which would otherwise cut the pass-through frame in progress.
 
 When idle is written while no frame is in progress, or once the output of the
 frame in progress has finished, idle takes effect at once, without waiting for a
@@ -442,15 +464,17 @@ Resets
      - one SPI write to set it and one to clear it
    * - ``SOFT_RESET_VIDEO`` set
      - The video domain and both sides of every crossing FIFO are held in
-       reset; output valid is low. After release the video domain reloads every
-       setting from the register file, whatever was written before, and takes
-       the next frame start.
+       reset, and output valid is low. After release the video domain reloads
+       every setting from the register file, whatever was written before, and
+       takes the next frame start. A release between the two frame starts of a
+       convert frame may send that frame black (with ``UNDERFLOW``) or not at
+       all, and the next frame is exact.
      - one SPI write to set it and one to clear it
 
-No port accepts a transfer while the logic behind it is in reset: source data
-during a video or crossing-FIFO reset is dropped, and an SPI transfer during
-``rst_n`` changes nothing. The soft-reset bits are themselves cleared only by
-``rst_n`` or an SPI write.
+Source data that arrives during a video or crossing-FIFO reset is dropped, and
+an SPI transfer during ``rst_n`` changes nothing. The SPI port keeps working
+while a soft reset is held (see SPI for status reads). The soft-reset bits are
+themselves cleared only by ``rst_n`` or an SPI write.
 
 Where requests meet
 -------------------

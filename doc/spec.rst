@@ -295,12 +295,14 @@ review, D4).
 Fetch and conflicts
 -------------------
 
-For each tile and frame the fetch engine needs two compensated rows (lines LA
-and LB) and the static row (line y). Each row keeps a cache of two words, one
-slot for even and one for odd word addresses, tagged with the RAM, the half and
-the word address, and cleared at each output line. A compensated row needs words
-b/3 and b/3+1 (b from the Edges section), the static row words x/3 and
-(x+1)/3. Inside a block a row usually needs at most one new word a tile.
+In convert mode the fetch engine reads, for each tile and frame, compensated
+row A (line LA) always, row B (line LB) only when hy = 1, and the static row
+(line y). In pass-through it reads the static row of the passed frame alone.
+Each row keeps a cache of two words, one slot for even and one for odd word
+addresses, tagged with the RAM, the half and the word address, and cleared at
+each output line. A compensated row needs words b/3 and b/3+1 (b from the
+Edges section), the static row words x/3 and (x+1)/3. Inside a block a row
+usually needs at most one new word a tile.
 
 Two requests for the same word of one RAM are served by one read. A second word
 from the same RAM waits one cycle. The static row shares a RAM with a compensated
@@ -315,13 +317,20 @@ Throughput budget
 
 720p50 needs one pair every 4.3 core cycles: a 1333-cycle video line lasts 2772
 core cycles for 640 pairs. The specification asks for one every three cycles
-over any line (1920 cycles a line). A tile costs one cycle plus one for each
-extra word on its busiest RAM in either frame. Inside a block each row moves two
-pixels a tile and needs a new word in two tiles of three; the static row shares
-a RAM with a compensated row only for vertical shifts of 0 and -1 half lines.
-At a block boundary with a large horizontal jump a compensated row needs two new
-words from one RAM. The line writer takes one cycle in about six on one RAM. The
-measured figure is in the README.
+over any line (1920 cycles a line at W = 1280). The rate leaves out the fixed
+9-cycle tail from C0 of the last tile to its push in C9, which ``LINE_CYCLES``
+includes, so a line of W pixels must count at most 1.5*W + 9 cycles (1929 at
+W = 1280).
+
+A tile costs one cycle plus one for each extra word on its busiest RAM in either
+frame. Inside a block each row moves two pixels a tile and needs a new word in
+two tiles of three. The static row shares a RAM with a compensated row for
+vertical shifts of -1, 0 and +1 half lines, since one of the rows is then on
+line y. At a block boundary with a large horizontal jump a compensated row
+needs two new words from one RAM. The line writer takes one cycle in about six
+on one RAM. Near the top and bottom lines, where clamping puts a compensated row
+on line y, a tile may cost less than this rule gives. The measured figure is in
+the README.
 
 Source line window and output delay
 -----------------------------------
