@@ -11,8 +11,8 @@ RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 KEYS := $(BUILD)/keys
 
-# Layout and sources that the own checks read: the frozen chip's unless an
-# ECO release names its own
+# Layout that the own checks read: the chip's without spares unless a
+# stage names its own
 CHECK_LAYOUT ?= $(BUILD)/mci_chip
 CHECK_OUT ?= $(BUILD)
 CHECK_DESIGN ?= design.json
@@ -159,52 +159,43 @@ SIGNOFF = signoff run signoff/mci_chip.toml
 CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early
-ci: ci-function eco1-compare-cases eco1-compare-cases-bad eco1-case-frozen place equiv ci-early
+ci: ci-function place equiv ci-early
 
-ci-function: eco1-copy
+ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function
-	$(ECO2_SIGNOFF) --only lock,design --out $(CI_OUT)/eco2_function
+	$(SPARES_SIGNOFF) --only lock,design --out $(CI_OUT)/spares_function
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.def --out $(CI_OUT)/early
 
-# Sign-off of the hand-off release
-# make signoff builds releases 2.0, 2.1 and 2.2 to GDS and runs the whole
-# sign-off of release 2.2 with its figures recorded, then every own check on
-# its layout, which runs even when sign-off fails. Each earlier release keeps
-# a target of its own. Two sign-offs side by side held 35 GB ahead of the
-# decks, which add 7 GB or more each, and the kernel stopped one of them on
-# the machine's 47 GB, so they are never run together. The recipes call make,
-# so make -n runs them too. Runs outside CI.
-.PHONY: signoff signoff-2.0 signoff-2.1 own-checks
-ECO1_SIGNOFF = signoff run signoff/mci_chip_eco1.toml
-ECO2_SIGNOFF = signoff run signoff/mci_chip_eco2.toml
+# Sign-off of the hand-off layout
+# make signoff builds the chip to GDS, adds the spare cells and runs the
+# whole sign-off of the layout with spares with its figures recorded, then
+# every own check on it, which runs even when sign-off fails. The layout
+# without spares keeps a target of its own. Two sign-offs side by side held
+# 35 GB ahead of the decks, which add 7 GB or more each, and the kernel
+# stopped one of them on the machine's 47 GB, so they are never run
+# together. The recipes call make, so make -n runs them too. Runs outside
+# CI.
+.PHONY: signoff signoff-base own-checks
+SPARES_SIGNOFF = signoff run signoff/mci_chip_eco2.toml
 OWN_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir
 
-signoff: gds eco1-gds eco2-gds eco1-synth eco1-copy
+signoff: gds eco2-gds
 	mkdir -p $(CI_OUT)
-	md5sum $(FINAL)/mci_chip.def $(ECO1_FINAL)/mci_chip.def $(ECO2_FINAL)/mci_chip.def | tee $(CI_OUT)/final_defs.md5
+	md5sum $(FINAL)/mci_chip.def $(ECO2_FINAL)/mci_chip.def | tee $(CI_OUT)/final_defs.md5
 	status=0; \
-	$(ECO2_SIGNOFF) --record --out $(CI_OUT)/eco2_full > $(CI_OUT)/eco2_full.log 2>&1 || status=$$?; \
+	$(SPARES_SIGNOFF) --record --out $(CI_OUT)/eco2_full > $(CI_OUT)/eco2_full.log 2>&1 || status=$$?; \
 	cat $(CI_OUT)/eco2_full.log; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
-signoff-2.0: gds
+signoff-base: gds
 	mkdir -p $(CI_OUT)
 	status=0; \
 	$(SIGNOFF) --record --out $(CI_OUT)/full > $(CI_OUT)/full.log 2>&1 || status=$$?; \
 	cat $(CI_OUT)/full.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
-signoff-2.1: eco1-gds eco1-synth eco1-copy
-	mkdir -p $(CI_OUT)
-	status=0; \
-	$(ECO1_SIGNOFF) --record --out $(CI_OUT)/eco1_full > $(CI_OUT)/eco1_full.log 2>&1 || status=$$?; \
-	cat $(CI_OUT)/eco1_full.log; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 own-checks:
@@ -223,7 +214,6 @@ check-signal-layers-bad:
 include scripts/reports.mk
 include scripts/handoff.mk
 include scripts/ir.mk
-include scripts/eco1.mk
 include scripts/eco2.mk
 include scripts/spares.mk
 include scripts/bench.mk

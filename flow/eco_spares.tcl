@@ -1,4 +1,4 @@
-# Spare-cell groups on release 2.1's routed layout: plan and placement
+# Spare-cell groups on the routed layout: plan and placement
 
 # Every start cell keeps its place. The plan takes the placed registers and
 # the free sites of the layout, chooses group sites and the filler (and,

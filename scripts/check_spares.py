@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of a final layout against the release 2.2 spare contract."""
+"""Spare-cell groups of a final layout against the spare contract of the specification."""
 import argparse
 import re
 import sys

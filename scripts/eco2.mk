@@ -1,13 +1,10 @@
-# Release 2.2: spare-cell groups on release 2.1's routed layout
-
-# Release 2.2 has release 2.1's function: sign-off runs the first ECO's
-# patched copy and its resynthesized netlist again, on this layout.
+# Spare-cell groups on the chip's routed layout
 ECO2 := $(BUILD)/eco2
 ECO2_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco2
 ECO2_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco2
 ECO2_FINAL := $(BUILD)/mci_chip_eco2/final
 
-KEY_eco2_place := $(call key,$(KEY_eco1_gds),flow/eco_common.tcl flow/eco_spares.tcl flow/spare_plan.py)
+KEY_eco2_place := $(call key,$(KEY_gds),flow/eco_common.tcl flow/eco_spares.tcl flow/spare_plan.py)
 KEY_eco2_route := $(call key,$(KEY_eco2_place),flow/eco_spares_route.tcl flow/routing_layers.tcl flow/def_splice.py)
 KEY_eco2_layout := $(call key,$(KEY_eco2_route),flow/eco_spares_finish.tcl flow/eco_extract.tcl flow/routing_layers.tcl $(NOISE_FILES))
 KEY_eco2_gds := $(call key,$(KEY_eco2_layout),scripts/seal_and_fill.py scripts/layout_image.tcl scripts/spare_image.tcl scripts/spare_picture.py)
@@ -17,10 +14,10 @@ KEY_eco2_gds := $(call key,$(KEY_eco2_layout),scripts/seal_and_fill.py scripts/l
 # Plan and placement of the groups
 eco2-place: $(ECO2_RESULTS)/6_2_spares_placed.def
 
-$(ECO2_RESULTS)/6_2_spares_placed.def: $(KEYS)/eco2_place.key $(ECO1_FINAL)/mci_chip.gds
+$(ECO2_RESULTS)/6_2_spares_placed.def: $(KEYS)/eco2_place.key $(FINAL)/mci_chip.gds
 	rm -f $@
 	mkdir -p $(@D)
-	ECO_START_ODB=$(ECO1_RESULTS)/6_final.odb ECO_START_SDC=$(ECO1_RESULTS)/6_final.sdc \
+	ECO_START_ODB=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc \
 	    TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" ECO_PLACED_DEF=$@.partial \
 	    $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=6_2_spares_place
 	mv $@.partial $@
@@ -39,17 +36,17 @@ $(ECO2_RESULTS)/6_3_spares_routed.def: $(KEYS)/eco2_route.key $(ECO2_RESULTS)/6_
 	mv $@.partial $@
 	rm -f $(ECO2_RESULTS)/6_3_scratch.def
 
-# Antennas, noise, extraction and timing against release 2.1
+# Antennas, noise, extraction and timing against the layout without spares
 eco2-layout: $(ECO2_RESULTS)/6_1_fill.odb
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(KEYS)/eco2_layout.key $(ECO2_RESULTS)/6_3_spares_routed.def
 	rm -f $@
-	ECO_ROUTED_DEF=$(ECO2_RESULTS)/6_3_spares_routed.def ECO_START_SDC=$(ECO1_RESULTS)/6_final.sdc \
-	    ECO_START_DEF=$(ECO1_RESULTS)/6_final.def TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" NOISE_TCL="$(NOISE_TCL)" \
+	ECO_ROUTED_DEF=$(ECO2_RESULTS)/6_3_spares_routed.def ECO_START_SDC=$(RESULTS)/6_final.sdc \
+	    ECO_START_DEF=$(RESULTS)/6_final.def TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" NOISE_TCL="$(NOISE_TCL)" \
 	    $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_spares_finish.tcl RUN_LOG_NAME_STEM=6_4_spares_finish
 	test -f $@
-	cp $(ECO1_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
-	cp $(ECO1_RESULTS)/6_final.sdc $(@D)/6_final.sdc
+	cp $(RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(@D)/6_final.sdc
 
 # Final views, GDS with seal ring and fill, and a picture
 eco2-gds: $(ECO2_FINAL)/mci_chip.gds
@@ -74,25 +71,24 @@ $(ECO2_FINAL)/mci_chip.gds: $(KEYS)/eco2_gds.key $(ECO2_RESULTS)/6_1_fill.odb
 	rm -f $(ECO2_FINAL)/die.png $(ECO2_FINAL)/spare_groups.png.rgb
 	mv $@.partial $@
 
-# Own checks on the release 2.2 layout
-# The same checks as on release 2.1, on the layout with spares, with the
-# first ECO's copy of the design and bench, into build/eco2/checks. The
-# hand-off views take the spare list too. The pin list must come out as the
-# frozen chip's.
-ECO2_CHECK_VARS = CHECK_LAYOUT=$(BUILD)/mci_chip_eco2 CHECK_OUT=$(ECO2)/checks CHECK_DESIGN=$(ECO1_SRC)/design.json \
-    CHECK_BENCH=$(ECO1_SRC)/tb/mci_tb.sv SIGNOFF_FULL=$(CI_OUT)/eco2_full PIN_LIST_FILE=$(ECO2)/checks/reports/pins.rst \
-    HANDOFF_SPARES=1 SPARE_START_DEF=$(ECO1_FINAL)/mci_chip.def
+# Own checks on the layout with spares
+# The chip's own checks on the layout with spares, into build/eco2/checks.
+# The hand-off views take the spare list too. The pin list must come out as
+# the committed one.
+ECO2_CHECK_VARS = CHECK_LAYOUT=$(BUILD)/mci_chip_eco2 CHECK_OUT=$(ECO2)/checks \
+    SIGNOFF_FULL=$(CI_OUT)/eco2_full PIN_LIST_FILE=$(ECO2)/checks/reports/pins.rst \
+    HANDOFF_SPARES=1 SPARE_START_DEF=$(FINAL)/mci_chip.def
 ECO2_CHECKS = scan-sim reset-sim check-signal-layers power clocks pins handoff ir check-spares check-spares-bad spare-list-bad noise
 
 .PHONY: eco2-checks eco2-%
-eco2-checks: $(ECO2_FINAL)/mci_chip.gds $(ECO1_SRC)/design.json
+eco2-checks: $(ECO2_FINAL)/mci_chip.gds
 	status=0; $(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) $(ECO2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco2-bad-inputs || status=1; \
-	cmp doc/pins.rst $(ECO2)/checks/reports/pins.rst || { echo "the release 2.2 pin list differs from the frozen chip's"; status=1; }; \
+	cmp doc/pins.rst $(ECO2)/checks/reports/pins.rst || { echo "the pin list of the layout with spares differs from doc/pins.rst"; status=1; }; \
 	exit $$status
 
-# One own check on the release 2.2 layout, as make eco2-power
-eco2-%: $(ECO2_FINAL)/mci_chip.gds $(ECO1_SRC)/design.json
+# One own check on the layout with spares, as make eco2-power
+eco2-%: $(ECO2_FINAL)/mci_chip.gds
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) $*
 
 # Bad inputs of the own checks that learn about spares, each of which must

@@ -30,7 +30,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/mci_chip.gds $(HANDOFF_DIR)/mci_chip.lef \
     $(HANDOFF_DIR)/mci_chip.v $(HANDOFF_DIR)/mci_chip.pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mci_chip_$(corner).lib $(HANDOFF_DIR)/mci_chip_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mci_chip_$(mode).sdc)
-# Release 2.2 and later carry the spare list too
+# The layout with spares carries the spare list too
 ifneq ($(HANDOFF_SPARES),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/mci_chip_spares.tsv
 endif

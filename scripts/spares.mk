@@ -1,4 +1,4 @@
-# Spare-cell groups of release 2.2: the own check of the layout and the spare list of the hand-off
+# Spare-cell groups: the own check of the layout and the spare list of the hand-off
 
 SPARE_DIR ?= $(CHECK_OUT)/spares
 SPARE_LAYOUT = $(CHECK_LAYOUT)/final
