@@ -58,7 +58,8 @@ corner. The windows are:
    * - Full load
      - ``workload``
      - Noise video and random full-range vectors at 1280 x 720, convert
-       mode, over output lines 0 to 7 after the line window fills
+       mode, over output lines 6 to 13, the first eight that start after
+       the 12-line window of the line RAMs has filled
    * - Idle from reset
      - ``idle``
      - No source frames, mode idle from reset

@@ -224,13 +224,16 @@ def case_workload(name="workload", mode=model.MODE_CONVERT, seed=1):
     s = settings(mode, width, 720, delay, period, phase=23)
     case.program(mode, width, 720, delay, period, phase=23)
 
+    # The window is output lines 6 to 13. Line 6 is the first that can start only after
+    # source line 11 has filled the 12-line window, and no line in it reads a row clamped
+    # at the top. Source lines up to 19 and block row 2 keep the streams busy to its end.
     lead = case.settled()
-    lines = 18
+    lines = 20
     case.frame(s, lead, prev=case.noise_frame(width, lines), next=case.noise_frame(width, lines),
-               vectors=case.random_rows(width, 2), offsets=(0, 5), vector_offset=12)
+               vectors=case.random_rows(width, 3), offsets=(0, 5), vector_offset=12)
 
-    first = lead + delay
-    last = lead + delay + 7 * period + width
+    first = lead + delay + 6 * period
+    last = lead + delay + 13 * period + width
     case.mark(first, "start")
     case.mark(last, "end")
     if mode == model.MODE_CONVERT:

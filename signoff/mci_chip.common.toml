@@ -107,7 +107,8 @@ from = ["rst_n", "u_core.u_reg_file.soft_reset_core", "u_core.u_reg_file.soft_re
 modes = ["func"]
 reason = "the reset pin and the soft-reset bits, each asserted at once and released through a reset synchronizer of its domain, and brought to the root gate enables through a two-flop synchronizer with its reset tied off"
 
-# Power over the workload run's window of eight output lines after the window fills
+# Power over output lines 6 to 13 of the workload run, the first eight to start
+# after the line window fills
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
