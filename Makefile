@@ -39,10 +39,10 @@ KEY_tapcell := $(call key,$(KEY_macro),flow/tapcell.tcl)
 KEY_pdn := $(call key,$(KEY_tapcell),flow/pdn.tcl)
 KEY_place := $(call key,$(KEY_pdn),flow/scan_stitch.tcl flow/clock_roots.tcl)
 KEY_check := $(call key,$(KEY_place),flow/place_report.tcl scripts/check_floorplan.tcl)
-KEY_cts := $(call key,$(KEY_place),flow/cts_repair.tcl)
+KEY_cts := $(call key,$(KEY_place),flow/cts_repair.tcl flow/modes.tcl)
 KEY_grt := $(call key,$(KEY_cts),scripts/judge_global_route.tcl)
 KEY_route := $(call key,$(KEY_grt),flow/decaps.tcl)
-KEY_eco := $(call key,$(KEY_route),flow/eco.tcl flow/eco_extract.tcl)
+KEY_eco := $(call key,$(KEY_route),flow/eco.tcl flow/eco_extract.tcl flow/modes.tcl)
 KEY_gds := $(call key,$(KEY_eco),scripts/seal_and_fill.py scripts/layout_image.tcl)
 
 $(KEYS)/%.key: FORCE

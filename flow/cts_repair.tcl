@@ -1,14 +1,11 @@
 # Timing repair behind the clock tree
 
+source $::env(FLOW_SCRIPTS)/modes.tcl
+
 # Constraints again
 # Read anew with the tree built, so that every budget sees its latencies.
-# The constraints name their own files from the project's root.
 set ::clock_tree_built 1
-set flow_folder [pwd]
-cd [file dirname [file dirname $::env(CHIP_SDC_FILE)]]
-source $::env(CHIP_SDC_FILE)
-cd $flow_folder
-set_propagated_clock [all_clocks]
+switch_mode func
 
 # Shift paths
 # scan_en stays free in the flow, so that hold is repaired along the chains
@@ -20,7 +17,7 @@ unset_case_analysis [get_ports scan_en]
 # flow's estimate, so every repair from here on gets 0.15 ns more hold
 # margin at the RAM clock pins alone.
 proc ram_hold_margin {} {
-    set_clock_uncertainty -hold 0.2 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold 0.2 [ram_clock_pins]
 }
 ram_hold_margin
 
@@ -513,23 +510,15 @@ repair_timing_helper
 # In the test modes every domain runs on clk_core through the test muxes,
 # so the paths between domains, which the functional mode bounds without a
 # hold check, are held to scan_clk there. Hold is repaired once more under
-# the capture mode's constraints, and the functional ones are read again
-# after it.
-proc read_constraints {mode} {
-    set ::SIGNOFF_MODE $mode
-    set flow_folder [pwd]
-    cd [file dirname [file dirname $::env(CHIP_SDC_FILE)]]
-    source $::env(CHIP_SDC_FILE)
-    cd $flow_folder
-    set_propagated_clock [all_clocks]
-}
+# the capture mode's constraints alone, and the functional ones are read
+# again after it, each into a clean state.
 # Cells stay where they are, since moving them also shifted the video
 # tree's port registers.
-read_constraints capture
+switch_mode capture
 ram_hold_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
-read_constraints func
+switch_mode func
 unset_case_analysis [get_ports scan_en]
 ram_hold_margin
 

@@ -419,16 +419,9 @@ while {[llength $found] && $round < $max_rounds} {
 # as every other end, so that hold is judged as sign-off judges it, and the
 # 0.2 ns is set again once the test modes are done.
 set hold_margin 0.1
-proc ram_clock_pins {} {
-    get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"
-}
+source $::env(FLOW_SCRIPTS)/modes.tcl
 proc read_constraints {mode} {
-    set ::SIGNOFF_MODE $mode
-    set flow_folder [pwd]
-    cd [file dirname [file dirname $::env(CHIP_SDC_FILE)]]
-    source $::env(CHIP_SDC_FILE)
-    cd $flow_folder
-    set_propagated_clock [all_clocks]
+    switch_mode $mode
     set_clock_uncertainty -hold 0.05 [ram_clock_pins]
 }
 proc worst_hold {} {

@@ -39,16 +39,9 @@ proc extract {name} {
 # Constraints by mode
 # Hold is judged as sign-off judges it, with the requirements' 50 ps at the
 # RAM clock pins as at every other end.
-proc ram_clock_pins {} {
-    get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"
-}
+source $::env(FLOW_SCRIPTS)/modes.tcl
 proc read_constraints {mode} {
-    set ::SIGNOFF_MODE $mode
-    set flow_folder [pwd]
-    cd [file dirname [file dirname $::env(CHIP_SDC_FILE)]]
-    source $::env(CHIP_SDC_FILE)
-    cd $flow_folder
-    set_propagated_clock [all_clocks]
+    switch_mode $mode
     set_clock_uncertainty -hold 0.05 [ram_clock_pins]
 }
 

@@ -7,7 +7,7 @@ ECO2_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco2
 ECO2_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco2
 ECO2_FINAL := $(BUILD)/mci_chip_eco2/final
 
-KEY_eco2_place := $(call key,$(KEY_eco1_gds),flow/eco_common.tcl flow/eco_spares.tcl flow/spare_plan.py)
+KEY_eco2_place := $(call key,$(KEY_eco1_gds),flow/eco_common.tcl flow/modes.tcl flow/eco_spares.tcl flow/spare_plan.py)
 KEY_eco2_route := $(call key,$(KEY_eco2_place),flow/eco_spares_route.tcl flow/routing_layers.tcl flow/def_splice.py)
 KEY_eco2_layout := $(call key,$(KEY_eco2_route),flow/eco_spares_finish.tcl flow/eco_extract.tcl flow/routing_layers.tcl $(NOISE_FILES))
 KEY_eco2_gds := $(call key,$(KEY_eco2_layout),scripts/seal_and_fill.py scripts/layout_image.tcl scripts/spare_image.tcl scripts/spare_picture.py)
