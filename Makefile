@@ -95,6 +95,24 @@ place: $(REPORTS)/place_checked
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+# Mode switches
+# The functional constraints read again after the test modes must equal the
+# first read, here on the placed design. The bad input switches as the flow
+# did before, sourcing each mode over the last, and must stop on capture's
+# case analysis of rst_n.
+.PHONY: check-modes check-modes-bad
+MODE_CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+MODE_CHECK = MODE_CHECK_ODB=$(MODE_CHECK_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_modes.tcl
+
+check-modes: $(MODE_CHECK_ODB)
+	MODE_CHECK_SWITCH=clean $(MODE_CHECK) RUN_LOG_NAME_STEM=check_modes
+
+check-modes-bad: $(MODE_CHECK_ODB)
+	mkdir -p $(REPORTS)
+	! MODE_CHECK_SWITCH=source $(MODE_CHECK) RUN_LOG_NAME_STEM=check_modes_bad > $(REPORTS)/check_modes_bad.log 2>&1
+	grep "FLW-0780" $(REPORTS)/check_modes_bad.log
+	grep -F "left over: set_case_analysis 1 [get_ports {rst_n}]" $(REPORTS)/check_modes_bad.log
+
 # Later stages
 # Each runs the flow's own steps by their do- targets, so that the flow
 # rebuilds nothing before them. A stage starts again when its key changes.
@@ -153,13 +171,13 @@ include tools/equiv.mk
 
 # Continuous integration
 # Function checks of sign-off, the flow through global placement with its
-# report and floorplan check, equivalence of the placed netlist with the RTL,
-# and sign-off's early checks on the placed DEF.
+# report and floorplan check, the mode switches, equivalence of the placed
+# netlist with the RTL, and sign-off's early checks on the placed DEF.
 SIGNOFF = signoff run signoff/mci_chip.toml
 CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early
-ci: ci-function eco1-compare-cases eco1-compare-cases-bad eco1-case-frozen place equiv ci-early
+ci: ci-function eco1-compare-cases eco1-compare-cases-bad eco1-case-frozen place check-modes check-modes-bad equiv ci-early
 
 ci-function: eco1-copy
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
