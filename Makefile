@@ -39,10 +39,10 @@ KEY_tapcell := $(call key,$(KEY_macro),flow/tapcell.tcl)
 KEY_pdn := $(call key,$(KEY_tapcell),flow/pdn.tcl)
 KEY_place := $(call key,$(KEY_pdn),flow/scan_stitch.tcl flow/clock_roots.tcl)
 KEY_check := $(call key,$(KEY_place),flow/place_report.tcl scripts/check_floorplan.tcl)
-KEY_cts := $(call key,$(KEY_place),flow/cts_repair.tcl)
+KEY_cts := $(call key,$(KEY_place),flow/cts_repair.tcl flow/modes.tcl)
 KEY_grt := $(call key,$(KEY_cts),scripts/judge_global_route.tcl)
 KEY_route := $(call key,$(KEY_grt),flow/decaps.tcl)
-KEY_eco := $(call key,$(KEY_route),flow/eco.tcl flow/eco_extract.tcl)
+KEY_eco := $(call key,$(KEY_route),flow/eco.tcl flow/eco_extract.tcl flow/modes.tcl)
 KEY_gds := $(call key,$(KEY_eco),scripts/seal_and_fill.py scripts/layout_image.tcl)
 
 $(KEYS)/%.key: FORCE
@@ -94,6 +94,24 @@ place: $(REPORTS)/place_checked
 # The floorplan check alone, on the placed design or on CHECK_DEF
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Mode switches
+# The functional constraints read again after the test modes must equal the
+# first read, here on the placed design. The bad input switches as the flow
+# did before, sourcing each mode over the last, and must stop on capture's
+# case analysis of rst_n.
+.PHONY: check-modes check-modes-bad
+MODE_CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+MODE_CHECK = MODE_CHECK_ODB=$(MODE_CHECK_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_modes.tcl
+
+check-modes: $(MODE_CHECK_ODB)
+	MODE_CHECK_SWITCH=clean $(MODE_CHECK) RUN_LOG_NAME_STEM=check_modes
+
+check-modes-bad: $(MODE_CHECK_ODB)
+	mkdir -p $(REPORTS)
+	! MODE_CHECK_SWITCH=source $(MODE_CHECK) RUN_LOG_NAME_STEM=check_modes_bad > $(REPORTS)/check_modes_bad.log 2>&1
+	grep "FLW-0780" $(REPORTS)/check_modes_bad.log
+	grep -F "left over: set_case_analysis 1 [get_ports {rst_n}]" $(REPORTS)/check_modes_bad.log
 
 # Later stages
 # Each runs the flow's own steps by their do- targets, so that the flow
@@ -153,13 +171,13 @@ include tools/equiv.mk
 
 # Continuous integration
 # Function checks of sign-off, the flow through global placement with its
-# report and floorplan check, equivalence of the placed netlist with the RTL,
-# and sign-off's early checks on the placed DEF.
+# report and floorplan check, the mode switches, equivalence of the placed
+# netlist with the RTL, and sign-off's early checks on the placed DEF.
 SIGNOFF = signoff run signoff/mci_chip.toml
 CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early
-ci: ci-function place equiv ci-early
+ci: ci-function place check-modes check-modes-bad equiv ci-early
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
