@@ -34,6 +34,7 @@ class Case:
         self.streams = {"prev": {}, "next": {}, "vec": {}}
         self.breaks = {"prev": set(), "next": set(), "vec": set()}
         self.cursor = 20
+        self.choices = {}
 
     # Commands
 
@@ -51,6 +52,19 @@ class Case:
 
     def write(self, address, data):
         return self.add("write", model.SPI_TRANSFER_CYCLES, address=address, data=data)
+
+    def open_write(self, address, data, taken, missed):
+        """A write close to a frame start. The model takes it at cycle taken in one outcome and
+        at cycle missed in the other, and the bench accepts either where they differ."""
+        self.choices[len(self.scenario.commands)] = (taken, missed)
+        return self.write(address, data)
+
+    def late_write(self, address, data, effect):
+        """A write that ends after a frame start, which the model takes at cycle effect, past the
+        markers that it must not reach."""
+        start = self.write(address, data)
+        self.scenario.commands[-1].effect = effect
+        return start
 
     def read(self, address, figure=""):
         return self.add("read", model.SPI_TRANSFER_CYCLES, address=address, figure=figure)
@@ -887,7 +901,10 @@ def hex_line(fields):
 
 def write_case(case, folder):
     scenario = case.build()
-    result = model.expected(scenario)
+    if case.choices:
+        result = model.expected_open(scenario, case.choices)
+    else:
+        result = model.expected(scenario)
     os.makedirs(folder, exist_ok=True)
 
     # Commands
@@ -932,17 +949,37 @@ def write_case(case, folder):
 
     # Expected output
     pixels = []
-    with open(os.path.join(folder, "expect.hex"), "w") as handle:
-        handle.write(HEADER)
-        for segment in result.segments:
+    closing = hex_line([(0xFFFFFFFF, 8), (0, 4), (0, 2), (0, 2), (0, 8)])
+
+    def segment_line(segment, index=None):
+        if index is None:
             index = 0
             if segment.pixels:
                 index = len(pixels)
                 pixels.extend(segment.pixels)
-            flags = (1 if segment.frame_start else 0) | (2 if segment.pair_phase else 0)
-            handle.write(hex_line([(segment.start, 8), (segment.length, 4), (segment.kind, 2),
-                                   (flags, 2), (index, 8)]))
-        handle.write(hex_line([(0xFFFFFFFF, 8), (0, 4), (0, 2), (0, 2), (0, 8)]))
+        flags = (1 if segment.frame_start else 0) | (2 if segment.pair_phase else 0)
+        return hex_line([(segment.start, 8), (segment.length, 4), (segment.kind, 2), (flags, 2), (index, 8)])
+
+    # A choice segment points at its two alternatives, each a list closed like the main one
+    # and stored after it
+    entry = len(result.segments) + 1
+    places = []
+    for segment in result.segments:
+        if segment.kind == model.KIND_CHOICE:
+            places.append(entry)
+            entry += sum(len(outcome) + 1 for outcome in segment.alternatives)
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        handle.write(HEADER)
+        choice = iter(places)
+        for segment in result.segments:
+            handle.write(segment_line(segment, next(choice) if segment.kind == model.KIND_CHOICE else None))
+        handle.write(closing)
+        for segment in result.segments:
+            if segment.kind == model.KIND_CHOICE:
+                for outcome in segment.alternatives:
+                    for part in outcome:
+                        handle.write(segment_line(part))
+                    handle.write(closing)
     with open(os.path.join(folder, "pixels.hex"), "w") as handle:
         handle.write(HEADER)
         handle.writelines(f"{(y << 10) | c:05x}\n" for y, c in pixels)

@@ -78,6 +78,7 @@ KIND_BLACK_OR_EXACT = 2
 KIND_LOOSE = 3
 KIND_BLACK = 4
 KIND_FREE = 5
+KIND_CHOICE = 6
 
 
 class Undetermined(Exception):
@@ -340,6 +341,7 @@ class Command:
     offset_ps: int = 0
     length_ps: int = 0
     figure: str = ""
+    effect: int = None
 
 
 @dataclass
@@ -359,6 +361,7 @@ class Segment:
     frame_start: bool = False
     pixels: list = None
     pair_phase: int = 0
+    alternatives: tuple = None
 
 
 @dataclass
@@ -498,7 +501,8 @@ class ChipModel:
         events = []
         for index, command in enumerate(self.scenario.commands):
             if command.op in ("write", "long"):
-                events.append((command.cycle + SPI_WRITE_END, 2, "write", index))
+                time = command.cycle + SPI_WRITE_END if command.effect is None else command.effect
+                events.append((time, 2, "write", index))
             elif command.op == "read":
                 events.append((command.cycle + SPI_READ_SAMPLE, 5, "read", index))
             elif command.op == "reset":
@@ -1100,3 +1104,72 @@ def expected(scenario):
     model = ChipModel(scenario)
     model.run()
     return model
+
+
+# Outcomes left open
+
+def segment_key(segment):
+    return (segment.start, segment.length, segment.kind, segment.frame_start,
+            tuple(segment.pixels) if segment.pixels else None, segment.pair_phase)
+
+
+def segment_end(segment):
+    return segment.start + segment.length
+
+
+def merge_reads(first, second):
+    """A read that the two outcomes predict alike is kept; otherwise only what they share is compared."""
+    if first == second:
+        return first
+    if first.ranged or second.ranged:
+        lows = [first.expect, second.expect]
+        highs = [first.alternative if first.ranged else first.expect,
+                 second.alternative if second.ranged else second.expect]
+        return Read(min(lows), 0xFFFF, max(highs), ranged=True)
+    mask = first.mask & second.mask & ~(first.expect ^ second.expect) & ~(first.alternative ^ second.alternative)
+    return Read(first.expect, mask & 0xFFFF, first.alternative)
+
+
+def expected_open(scenario, choices):
+    """Expected output where writes may take effect at either of two frame starts. choices maps
+    a command index to the write's effect cycle in the outcome where it is taken and in the one
+    where it is missed. The bench then accepts either outcome over the cycles where the two differ,
+    as one choice segment whose alternatives are whole segment lists."""
+    for index, (taken, _) in choices.items():
+        scenario.commands[index].effect = taken
+    base = expected(scenario)
+    base_keys = {segment_key(g) for g in base.segments}
+    windows = []
+    for index, (taken, missed) in choices.items():
+        scenario.commands[index].effect = missed
+        variant = expected(scenario)
+        scenario.commands[index].effect = taken
+        variant_keys = {segment_key(g) for g in variant.segments}
+        differing = [g for g in base.segments if segment_key(g) not in variant_keys] \
+            + [g for g in variant.segments if segment_key(g) not in base_keys]
+        for number, read in variant.reads.items():
+            base.reads[number] = merge_reads(base.reads[number], read)
+        if not differing:
+            continue
+
+        # Widen the window until no segment of either outcome crosses its edges
+        low = min(g.start for g in differing)
+        high = max(segment_end(g) for g in differing)
+        widened = True
+        while widened:
+            widened = False
+            for g in base.segments + variant.segments:
+                if g.start < high and segment_end(g) > low and (g.start < low or segment_end(g) > high):
+                    low, high = min(low, g.start), max(high, segment_end(g))
+                    widened = True
+        if any(low < w_high and high > w_low for w_low, w_high, _ in windows):
+            raise ScenarioError(f"{scenario.name}: open outcomes overlap around cycle {low}")
+        if high - low > 0xFFFF:
+            raise ScenarioError(f"{scenario.name}: open outcome from cycle {low} is too long")
+        inside = [[g for g in outcome.segments if low <= g.start < high] for outcome in (base, variant)]
+        windows.append((low, high, inside))
+
+    kept = [g for g in base.segments if not any(low <= g.start < high for low, high, _ in windows)]
+    choices_made = [Segment(low, high - low, KIND_CHOICE, alternatives=tuple(inside)) for low, high, inside in windows]
+    base.segments = sorted(kept + choices_made, key=lambda g: g.start)
+    return base

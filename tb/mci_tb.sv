@@ -23,6 +23,7 @@ module mci_tb;
   localparam int KIND_LOOSE = 3;
   localparam int KIND_BLACK = 4;
   localparam int KIND_FREE = 5;
+  localparam int KIND_CHOICE = 6;
 
   localparam logic [9:0] BLACK_Y = 10'd64;
   localparam logic [9:0] BLACK_C = 10'd512;
@@ -437,19 +438,24 @@ module mci_tb;
     end
   endtask
 
-  // Output checker
-  int segment_at = 0;
+  // Output checker. Walker 0 follows the main segment list, walkers 1 and 2 the
+  // two alternatives of the choice segment in force.
+  int segment_at [0:2];
   int checked = 0;
   logic [9:0] y_sample = '0;
   logic valid_sample = 1'b0;
   int cycle_sample = 0;
-  logic [19:0] even_got = '0;
-  logic [19:0] even_expected = '0;
+  logic [19:0] even_got [0:2];
+  logic [19:0] even_expected [0:2];
+  int choice_start = -1;
+  bit choice_alive [1:2];
+  string choice_error [1:2];
 
   task automatic clear_checker();
-    segment_at = 0;
+    segment_at[0] = 0;
     checked = 0;
     cycle_sample = -1;
+    choice_start = -1;
   endtask
 
   always @(posedge clk_vid_out) begin
@@ -475,17 +481,120 @@ module mci_tb;
     return $sformatf("valid %b Y %0d C %0d start %b", valid, y, c, fs);
   endfunction
 
-  task automatic check_output(input int cycle, input logic valid, input logic [9:0] y, input logic [9:0] c,
-                              input logic fs);
+  function automatic logic [95:0] locate(input int walker, input int cycle);
     logic [95:0] segment;
+    while (1) begin
+      segment = segments[segment_at[walker]];
+      if (cycle < int'(segment[95:64]) + int'(segment[63:48]) || segment[95:64] == 32'hFFFFFFFF) begin
+        break;
+      end
+      segment_at[walker]++;
+    end
+    return segment;
+  endfunction
+
+  // The mismatch of one output cycle against one segment, or an empty string
+  function automatic string judge(input int walker, input logic [95:0] segment, input int cycle,
+                                  input logic valid, input logic [9:0] y, input logic [9:0] c, input logic fs);
     int start;
-    int length;
     int kind;
     int offset;
     logic marker;
     logic [19:0] expected;
     logic [19:0] got;
     bit pair_end;
+
+    start = int'(segment[95:64]);
+    kind = int'(segment[47:40]);
+    if (segment[95:64] == 32'hFFFFFFFF || cycle < start) begin
+      if (valid !== 1'b0 || y !== 10'd0 || c !== 10'd0 || fs !== 1'b0) begin
+        return $sformatf("cycle %0d: expected no pixel, got %s", cycle, show(valid, y, c, fs));
+      end
+      return "";
+    end
+    if (kind == KIND_FREE) begin
+      return "";
+    end
+
+    offset = cycle - start;
+    marker = segment[32] && offset == 0;
+    expected = pixels[int'(segment[31:0]) + offset];
+    got = {y, c};
+    pair_end = ((offset + int'(segment[33])) % 2) == 1;
+
+    if (valid !== 1'b1 || fs !== marker) begin
+      return $sformatf("cycle %0d: pixel %0d of the line at %0d expected valid 1 start %b, got %s",
+                       cycle, offset, start, marker, show(valid, y, c, fs));
+    end
+    case (kind)
+      KIND_EXACT: begin
+        if (got !== expected) begin
+          return $sformatf("cycle %0d: pixel %0d of the line at %0d expected Y %0d C %0d, got Y %0d C %0d",
+                           cycle, offset, start, expected[19:10], expected[9:0], y, c);
+        end
+      end
+      KIND_BLACK: begin
+        if (got !== {BLACK_Y, BLACK_C}) begin
+          return $sformatf("cycle %0d: pixel %0d of the line at %0d expected black, got Y %0d C %0d",
+                           cycle, offset, start, y, c);
+        end
+      end
+      KIND_BLACK_OR_EXACT: begin
+        if (!pair_end) begin
+          even_got[walker] = got;
+          even_expected[walker] = expected;
+        end
+        else if (!({even_got[walker], got} === {even_expected[walker], expected} ||
+                   {even_got[walker], got} === {BLACK_Y, BLACK_C, BLACK_Y, BLACK_C})) begin
+          return $sformatf("cycle %0d: pair ending at pixel %0d of the line at %0d is neither black nor Y %0d C %0d, Y %0d C %0d; got Y %0d C %0d, Y %0d C %0d",
+                           cycle, offset, start, even_expected[walker][19:10], even_expected[walker][9:0],
+                           expected[19:10], expected[9:0], even_got[walker][19:10], even_got[walker][9:0], y, c);
+        end
+      end
+      default: begin
+      end
+    endcase
+    return "";
+  endfunction
+
+  // Either alternative may hold over the whole window, and the run fails once
+  // both have missed. Alternative 2 starts after the closing entry of alternative 1.
+  task automatic check_choice(input logic [95:0] segment, input int cycle, input logic valid,
+                              input logic [9:0] y, input logic [9:0] c, input logic fs);
+    string message;
+    if (int'(segment[95:64]) != choice_start) begin
+      choice_start = int'(segment[95:64]);
+      segment_at[1] = int'(segment[31:0]);
+      segment_at[2] = segment_at[1];
+      while (segments[segment_at[2]][95:64] != 32'hFFFFFFFF) begin
+        segment_at[2]++;
+      end
+      segment_at[2]++;
+      choice_alive[1] = 1'b1;
+      choice_alive[2] = 1'b1;
+    end
+    if (!choice_alive[1] && !choice_alive[2]) begin
+      return;
+    end
+    for (int walker = 1; walker <= 2; walker++) begin
+      if (choice_alive[walker]) begin
+        message = judge(walker, locate(walker, cycle), cycle, valid, y, c, fs);
+        if (message != "") begin
+          choice_alive[walker] = 1'b0;
+          choice_error[walker] = message;
+        end
+      end
+    end
+    if (!choice_alive[1] && !choice_alive[2]) begin
+      fail($sformatf("cycle %0d: neither outcome of the window from %0d holds; first: %s; second: %s",
+                     cycle, choice_start, choice_error[1], choice_error[2]));
+    end
+  endtask
+
+  task automatic check_output(input int cycle, input logic valid, input logic [9:0] y, input logic [9:0] c,
+                              input logic fs);
+    logic [95:0] segment;
+    string message;
 
     checked++;
     if ($isunknown({valid, y, c, fs})) begin
@@ -498,66 +607,15 @@ module mci_tb;
       fail($sformatf("cycle %0d: reserved code sent, %s", cycle, show(valid, y, c, fs)));
     end
 
-    while (1) begin
-      segment = segments[segment_at];
-      if (cycle < int'(segment[95:64]) + int'(segment[63:48]) || segment[95:64] == 32'hFFFFFFFF) begin
-        break;
-      end
-      segment_at++;
-    end
-    start = int'(segment[95:64]);
-    length = int'(segment[63:48]);
-    kind = int'(segment[47:40]);
-
-    if (segment[95:64] == 32'hFFFFFFFF || cycle < start) begin
-      if (valid !== 1'b0 || y !== 10'd0 || c !== 10'd0 || fs !== 1'b0) begin
-        fail($sformatf("cycle %0d: expected no pixel, got %s", cycle, show(valid, y, c, fs)));
-      end
+    segment = locate(0, cycle);
+    if (segment[95:64] != 32'hFFFFFFFF && cycle >= int'(segment[95:64]) && int'(segment[47:40]) == KIND_CHOICE) begin
+      check_choice(segment, cycle, valid, y, c, fs);
       return;
     end
-    if (kind == KIND_FREE) begin
-      return;
+    message = judge(0, segment, cycle, valid, y, c, fs);
+    if (message != "") begin
+      fail(message);
     end
-
-    offset = cycle - start;
-    marker = segment[32] && offset == 0;
-    expected = pixels[int'(segment[31:0]) + offset];
-    got = {y, c};
-    pair_end = ((offset + int'(segment[33])) % 2) == 1;
-
-    if (valid !== 1'b1 || fs !== marker) begin
-      fail($sformatf("cycle %0d: pixel %0d of the line at %0d expected valid 1 start %b, got %s",
-                     cycle, offset, start, marker, show(valid, y, c, fs)));
-      return;
-    end
-    case (kind)
-      KIND_EXACT: begin
-        if (got !== expected) begin
-          fail($sformatf("cycle %0d: pixel %0d of the line at %0d expected Y %0d C %0d, got Y %0d C %0d",
-                         cycle, offset, start, expected[19:10], expected[9:0], y, c));
-        end
-      end
-      KIND_BLACK: begin
-        if (got !== {BLACK_Y, BLACK_C}) begin
-          fail($sformatf("cycle %0d: pixel %0d of the line at %0d expected black, got Y %0d C %0d",
-                         cycle, offset, start, y, c));
-        end
-      end
-      KIND_BLACK_OR_EXACT: begin
-        if (!pair_end) begin
-          even_got = got;
-          even_expected = expected;
-        end
-        else if (!({even_got, got} === {even_expected, expected} ||
-                   {even_got, got} === {BLACK_Y, BLACK_C, BLACK_Y, BLACK_C})) begin
-          fail($sformatf("cycle %0d: pair ending at pixel %0d of the line at %0d is neither black nor Y %0d C %0d, Y %0d C %0d; got Y %0d C %0d, Y %0d C %0d",
-                         cycle, offset, start, even_expected[19:10], even_expected[9:0], expected[19:10],
-                         expected[9:0], even_got[19:10], even_got[9:0], y, c));
-        end
-      end
-      default: begin
-      end
-    endcase
   endtask
 
   // Verdict
