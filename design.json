@@ -86,7 +86,7 @@
       "+test=overrun",
       "+test=resets",
       "+test=spi",
-      "+test=errors",
+      "+test=errors +then=late_writes",
       "+test=edges",
       "+test=leading",
       "+test=stopping"

@@ -875,6 +875,64 @@ def case_resets():
     return case
 
 
+# Writes placed against frame starts. A write's 24th SPI edge comes EDGE cycles after
+# its command, and a frame-timed write must end 16 cycles before a frame start to be
+# sure of it.
+
+EDGE = model.SPI_WRITE_END - 1
+SURE = model.SETTINGS_MARGIN + 1
+MIDSIZE = dict(width=32, height=48, delay=442, period=64)
+
+
+def midsize(mode, phase=32, **changes):
+    values = dict(MIDSIZE, **changes)
+    return settings(mode, values["width"], values["height"], values["delay"], values["period"], phase)
+
+
+def ending(case, cycle):
+    """Places the next command so that its 24th SPI edge falls in the given cycle."""
+    return case.at(cycle - EDGE)
+
+
+def case_late_writes():
+    case = Case("late_writes", 15)
+    s = midsize(model.MODE_CONVERT, phase=31)
+    program(case, s)
+    lead = case.settled() + 40
+    case.frame(s, lead, **noise(case, s))
+
+    # A new phase well ahead of the frame start, then a write of a register's own value
+    # in its last cycles, which must not hold the new phase back
+    own = [(model.ADDR_WIDTH, s["width"] // 8, 2), (model.ADDR_CTRL, model.MODE_CONVERT, 3),
+           (model.ADDR_PHASE, None, 4), (model.ADDR_HEIGHT, 1, 2), (model.ADDR_OUT_DELAY, s["delay"], 3),
+           (model.ADDR_OUT_LINE_PERIOD, s["period"], 4), (model.ADDR_WIDTH, s["width"] // 8, 1),
+           (model.ADDR_PHASE, None, 5)]
+    phases = [42, 50, 20, 60, 10, 45, 25, 55]
+    for (address, value, offset), phase in zip(own, phases):
+        lead += frame_length(s)
+        s = dict(s, phase=phase)
+        ending(case, lead - 239)
+        case.write(model.ADDR_PHASE, s["phase"])
+        ending(case, lead - offset)
+        case.write(address, s["phase"] if value is None else value)
+        case.frame(s, lead, **noise(case, s))
+
+    # After a video soft reset the reload must not be held back either
+    for address, value, offset in [(model.ADDR_CTRL, model.MODE_CONVERT, 2), (model.ADDR_PHASE, s["phase"], 3),
+                                   (model.ADDR_OUT_DELAY, s["delay"], 4)]:
+        lead = output_end(lead, s) + 760
+        ending(case, lead - 500 - model.SPI_TRANSFER_CYCLES)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_VIDEO)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        ending(case, lead - offset)
+        case.write(address, value)
+        case.frame(s, lead, **noise(case, s))
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -890,6 +948,7 @@ CASES = {
     "stopping": case_stopping,
     "reserved": case_reserved,
     "passthrough_next": case_passthrough_next,
+    "late_writes": case_late_writes,
 }
 
 
