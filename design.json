@@ -87,7 +87,7 @@
       "+test=resets",
       "+test=spi",
       "+test=errors +then=late_writes",
-      "+test=edges",
+      "+test=edges +then=opening",
       "+test=leading",
       "+test=stopping"
     ]

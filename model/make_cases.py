@@ -933,6 +933,53 @@ def case_late_writes():
     return case
 
 
+def case_opening():
+    case = Case("opening", 16)
+    s = midsize(model.MODE_IDLE, phase=36)
+    program(case, s)
+    lead = case.settled() + 200
+
+    def opening(mode, offset, offsets, missed_after, reset=False):
+        """A mode written offset cycles before the frame start at lead, which may take it or
+        leave it to the next frame start, but must receive the frame whole if it takes it."""
+        if reset:
+            ending(case, lead - offset - model.SPI_TRANSFER_CYCLES)
+            case.write(model.ADDR_CTRL, mode | model.CTRL_SOFT_RESET_VIDEO)
+        ending(case, lead - offset)
+        case.open_write(model.ADDR_CTRL, mode, lead - SURE, lead + missed_after)
+        opened = dict(s, mode=mode)
+        case.frame(opened, lead, **noise(case, opened, vectors=mode == model.MODE_CONVERT, offsets=offsets))
+        return opened
+
+    # From idle to convert around the failing offset, and out of a video soft reset
+    for offset in (4, 5, 6):
+        opening(model.MODE_CONVERT, offset, (0, 3), 6)
+        case.at(lead + 1500)
+        case.write(model.ADDR_CTRL, model.MODE_IDLE)
+        lead += frame_length(s)
+    opening(model.MODE_CONVERT, 5, (0, 3), 6, reset=True)
+    case.at(lead + 1500)
+    case.write(model.ADDR_CTRL, model.MODE_IDLE)
+    lead += frame_length(s)
+
+    # Changes that open a stream: idle to previous, previous to next, next to previous,
+    # previous to convert, each from a frame of the mode before
+    # The stream that the new mode drops starts 100 cycles late, past the 64 cycles in
+    # which it could still pair with the other stream in the old mode.
+    steps = [(model.MODE_PASS_PREV, (0, 3), 6), (model.MODE_PASS_NEXT, (100, 0), 3),
+             (model.MODE_PASS_PREV, (0, 100), 3), (model.MODE_CONVERT, (3, 0), 6)]
+    for index, (mode, offsets, missed_after) in enumerate(steps):
+        opened = opening(mode, 5, offsets, missed_after)
+        lead += frame_length(s)
+        case.frame(opened, lead, **noise(case, opened, vectors=mode == model.MODE_CONVERT, offsets=offsets))
+        if index + 1 < len(steps):
+            lead += frame_length(s)
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -949,6 +996,7 @@ CASES = {
     "reserved": case_reserved,
     "passthrough_next": case_passthrough_next,
     "late_writes": case_late_writes,
+    "opening": case_opening,
 }
 
 
