@@ -88,7 +88,7 @@
       "+test=spi",
       "+test=errors +then=late_writes",
       "+test=edges +then=opening",
-      "+test=leading",
+      "+test=leading +then=idle_taken",
       "+test=stopping"
     ]
   },

@@ -980,6 +980,36 @@ def case_opening():
     return case
 
 
+def case_idle_taken():
+    case = Case("idle_taken", 17)
+    s = midsize(model.MODE_CONVERT, phase=27, delay=432)
+    spacing = frame_length(s) + 200
+    program(case, s)
+    lead = case.settled() + 40
+    case.frame(s, lead, **noise(case, s))
+
+    # Idle just before a frame start may stop that frame or follow it; a convert write
+    # that ends k cycles after a later frame start must leave that one dark
+    for sweep, (before, after) in enumerate([(4, 1), (4, 2), (4, 3), (3, 1)]):
+        lead += spacing
+        ending(case, lead - before)
+        case.open_write(model.ADDR_CTRL, model.MODE_IDLE, lead - SURE, lead + 6)
+        case.frame(s, lead, **noise(case, s))
+        if sweep == 0:
+            lead += spacing
+            case.frame(s, lead, **noise(case, s))
+        lead += spacing
+        ending(case, lead + after)
+        case.late_write(model.ADDR_CTRL, model.MODE_CONVERT, lead + 6)
+        case.frame(s, lead, **noise(case, s))
+        lead += spacing
+        case.frame(s, lead, **noise(case, s))
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -997,6 +1027,7 @@ CASES = {
     "passthrough_next": case_passthrough_next,
     "late_writes": case_late_writes,
     "opening": case_opening,
+    "idle_taken": case_idle_taken,
 }
 
 
