@@ -89,7 +89,7 @@
       "+test=errors +then=late_writes",
       "+test=edges +then=opening",
       "+test=leading +then=idle_taken",
-      "+test=stopping"
+      "+test=stopping +then=core_gates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1010,6 +1010,97 @@ def case_idle_taken():
     return case
 
 
+def case_core_gates():
+    case = Case("core_gates", 18)
+    s = midsize(model.MODE_CONVERT, phase=20)
+    length = frame_length(s)
+    lead = 0
+
+    def send(mode, offsets=(0, 3)):
+        sent = dict(s, mode=mode)
+        case.frame(sent, lead, **noise(case, sent, vectors=mode == model.MODE_CONVERT, offsets=offsets))
+
+    # Each group starts from rst_n, so that a frame start word left behind by one group
+    # cannot change the next
+    def restart(mode, establish=True):
+        nonlocal lead
+        if lead:
+            case.at(output_end(lead, s) + 20)
+            case.reset()
+        program(case, dict(s, mode=mode))
+        lead = case.settled() + 40
+        if establish:
+            send(mode)
+            lead += length
+
+    def core_reset(release):
+        ending(case, release - model.SPI_TRANSFER_CYCLES)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_CORE)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+
+    # Convert after a core soft reset, with idle ending just after the frame start: that
+    # frame must still be converted whole
+    for release, after in ((450, 1), (340, 1)):
+        restart(model.MODE_CONVERT)
+        lead += 700
+        core_reset(lead - release)
+        ending(case, lead + after)
+        case.late_write(model.ADDR_CTRL, model.MODE_IDLE, lead + 6)
+        send(model.MODE_CONVERT)
+
+    # From idle, the first pass-through frame, with idle again ending just after its start
+    for after in (1, 2):
+        restart(model.MODE_IDLE, establish=False)
+        lead += 500
+        ending(case, lead - 400)
+        case.write(model.ADDR_CTRL, model.MODE_PASS_PREV)
+        ending(case, lead + after)
+        case.late_write(model.ADDR_CTRL, model.MODE_IDLE, lead + 6)
+        send(model.MODE_PASS_PREV)
+
+    # Pass-through of the next frame written ahead, then the previous one again in the
+    # last cycles, with both markers together: either mode, but whole
+    for offset in (0, 1):
+        restart(model.MODE_PASS_PREV)
+        ending(case, lead - 400)
+        case.write(model.ADDR_CTRL, model.MODE_PASS_NEXT)
+        ending(case, lead - offset)
+        case.open_write(model.ADDR_CTRL, model.MODE_PASS_PREV, lead - SURE, lead + 3)
+        send(model.MODE_PASS_PREV, offsets=(0, 0))
+
+    # Convert from idle and from pass-through of the next frame, with the next stream
+    # 24 and 33 cycles behind and a mode without the previous stream written between
+    for start, trailing, later in ((model.MODE_IDLE, 24, model.MODE_PASS_NEXT),
+                                   (model.MODE_PASS_NEXT, 33, model.MODE_IDLE)):
+        restart(start, establish=start != model.MODE_IDLE)
+        lead += 500
+        ending(case, lead - 300)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        ending(case, lead + 1)
+        case.late_write(model.ADDR_CTRL, later, lead + 3)
+        send(model.MODE_CONVERT, offsets=(0, trailing))
+
+    # A core soft reset between frames, idle and pass-through of the next frame, then the
+    # previous frame written in mid-frame: the frame goes on whole
+    restart(model.MODE_CONVERT)
+    lead -= length
+    case.at(output_end(lead, s) + 20)
+    case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_CORE)
+    case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+    case.write(model.ADDR_CTRL, model.MODE_IDLE)
+    case.write(model.ADDR_CTRL, model.MODE_PASS_NEXT)
+    lead = case.settled() + 40
+    send(model.MODE_PASS_NEXT)
+    case.at(lead + 2000)
+    case.write(model.ADDR_CTRL, model.MODE_PASS_PREV)
+    lead += length
+    send(model.MODE_PASS_PREV)
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1028,6 +1119,7 @@ CASES = {
     "late_writes": case_late_writes,
     "opening": case_opening,
     "idle_taken": case_idle_taken,
+    "core_gates": case_core_gates,
 }
 
 
