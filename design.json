@@ -86,10 +86,10 @@
       "+test=overrun",
       "+test=resets",
       "+test=spi",
-      "+test=errors",
-      "+test=edges",
-      "+test=leading",
-      "+test=stopping"
+      "+test=errors +then=late_writes",
+      "+test=edges +then=opening",
+      "+test=leading +then=idle_taken",
+      "+test=stopping +then=core_gates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,6 +34,7 @@ class Case:
         self.streams = {"prev": {}, "next": {}, "vec": {}}
         self.breaks = {"prev": set(), "next": set(), "vec": set()}
         self.cursor = 20
+        self.choices = {}
 
     # Commands
 
@@ -51,6 +52,19 @@ class Case:
 
     def write(self, address, data):
         return self.add("write", model.SPI_TRANSFER_CYCLES, address=address, data=data)
+
+    def open_write(self, address, data, taken, missed):
+        """A write close to a frame start. The model takes it at cycle taken in one outcome and
+        at cycle missed in the other, and the bench accepts either where they differ."""
+        self.choices[len(self.scenario.commands)] = (taken, missed)
+        return self.write(address, data)
+
+    def late_write(self, address, data, effect):
+        """A write that ends after a frame start, which the model takes at cycle effect, past the
+        markers that it must not reach."""
+        start = self.write(address, data)
+        self.scenario.commands[-1].effect = effect
+        return start
 
     def read(self, address, figure=""):
         return self.add("read", model.SPI_TRANSFER_CYCLES, address=address, figure=figure)
@@ -864,6 +878,232 @@ def case_resets():
     return case
 
 
+# Writes placed against frame starts. A write's 24th SPI edge comes EDGE cycles after
+# its command, and a frame-timed write must end 16 cycles before a frame start to be
+# sure of it.
+
+EDGE = model.SPI_WRITE_END - 1
+SURE = model.SETTINGS_MARGIN + 1
+MIDSIZE = dict(width=32, height=48, delay=442, period=64)
+
+
+def midsize(mode, phase=32, **changes):
+    values = dict(MIDSIZE, **changes)
+    return settings(mode, values["width"], values["height"], values["delay"], values["period"], phase)
+
+
+def ending(case, cycle):
+    """Places the next command so that its 24th SPI edge falls in the given cycle."""
+    return case.at(cycle - EDGE)
+
+
+def case_late_writes():
+    case = Case("late_writes", 15)
+    s = midsize(model.MODE_CONVERT, phase=31)
+    program(case, s)
+    lead = case.settled() + 40
+    case.frame(s, lead, **noise(case, s))
+
+    # A new phase well ahead of the frame start, then a write of a register's own value
+    # in its last cycles, which must not hold the new phase back
+    own = [(model.ADDR_WIDTH, s["width"] // 8, 2), (model.ADDR_CTRL, model.MODE_CONVERT, 3),
+           (model.ADDR_PHASE, None, 4), (model.ADDR_HEIGHT, 1, 2), (model.ADDR_OUT_DELAY, s["delay"], 3),
+           (model.ADDR_OUT_LINE_PERIOD, s["period"], 4), (model.ADDR_WIDTH, s["width"] // 8, 1),
+           (model.ADDR_PHASE, None, 5)]
+    phases = [42, 50, 20, 60, 10, 45, 25, 55]
+    for (address, value, offset), phase in zip(own, phases):
+        lead += frame_length(s)
+        s = dict(s, phase=phase)
+        ending(case, lead - 239)
+        case.write(model.ADDR_PHASE, s["phase"])
+        ending(case, lead - offset)
+        case.write(address, s["phase"] if value is None else value)
+        case.frame(s, lead, **noise(case, s))
+
+    # After a video soft reset the reload must not be held back either
+    for address, value, offset in [(model.ADDR_CTRL, model.MODE_CONVERT, 2), (model.ADDR_PHASE, s["phase"], 3),
+                                   (model.ADDR_OUT_DELAY, s["delay"], 4)]:
+        lead = output_end(lead, s) + 760
+        ending(case, lead - 500 - model.SPI_TRANSFER_CYCLES)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_VIDEO)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        ending(case, lead - offset)
+        case.write(address, value)
+        case.frame(s, lead, **noise(case, s))
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
+def case_opening():
+    case = Case("opening", 16)
+    s = midsize(model.MODE_IDLE, phase=36)
+    program(case, s)
+    lead = case.settled() + 200
+
+    def opening(mode, offset, offsets, missed_after, reset=False):
+        """A mode written offset cycles before the frame start at lead, which may take it or
+        leave it to the next frame start, but must receive the frame whole if it takes it."""
+        if reset:
+            ending(case, lead - offset - model.SPI_TRANSFER_CYCLES)
+            case.write(model.ADDR_CTRL, mode | model.CTRL_SOFT_RESET_VIDEO)
+        ending(case, lead - offset)
+        case.open_write(model.ADDR_CTRL, mode, lead - SURE, lead + missed_after)
+        opened = dict(s, mode=mode)
+        case.frame(opened, lead, **noise(case, opened, vectors=mode == model.MODE_CONVERT, offsets=offsets))
+        return opened
+
+    # From idle to convert around the failing offset, and out of a video soft reset
+    for offset in (4, 5, 6):
+        opening(model.MODE_CONVERT, offset, (0, 3), 6)
+        case.at(lead + 1500)
+        case.write(model.ADDR_CTRL, model.MODE_IDLE)
+        lead += frame_length(s)
+    opening(model.MODE_CONVERT, 5, (0, 3), 6, reset=True)
+    case.at(lead + 1500)
+    case.write(model.ADDR_CTRL, model.MODE_IDLE)
+    lead += frame_length(s)
+
+    # Changes that open a stream: idle to previous, previous to next, next to previous,
+    # previous to convert, each from a frame of the mode before
+    # The stream that the new mode drops starts 100 cycles late, past the 64 cycles in
+    # which it could still pair with the other stream in the old mode.
+    steps = [(model.MODE_PASS_PREV, (0, 3), 6), (model.MODE_PASS_NEXT, (100, 0), 3),
+             (model.MODE_PASS_PREV, (0, 100), 3), (model.MODE_CONVERT, (3, 0), 6)]
+    for index, (mode, offsets, missed_after) in enumerate(steps):
+        opened = opening(mode, 5, offsets, missed_after)
+        lead += frame_length(s)
+        case.frame(opened, lead, **noise(case, opened, vectors=mode == model.MODE_CONVERT, offsets=offsets))
+        if index + 1 < len(steps):
+            lead += frame_length(s)
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
+def case_idle_taken():
+    case = Case("idle_taken", 17)
+    s = midsize(model.MODE_CONVERT, phase=27, delay=432)
+    spacing = frame_length(s) + 200
+    program(case, s)
+    lead = case.settled() + 40
+    case.frame(s, lead, **noise(case, s))
+
+    # Idle just before a frame start may stop that frame or follow it; a convert write
+    # that ends k cycles after a later frame start must leave that one dark
+    for sweep, (before, after) in enumerate([(4, 1), (4, 2), (4, 3), (3, 1)]):
+        lead += spacing
+        ending(case, lead - before)
+        case.open_write(model.ADDR_CTRL, model.MODE_IDLE, lead - SURE, lead + 6)
+        case.frame(s, lead, **noise(case, s))
+        if sweep == 0:
+            lead += spacing
+            case.frame(s, lead, **noise(case, s))
+        lead += spacing
+        ending(case, lead + after)
+        case.late_write(model.ADDR_CTRL, model.MODE_CONVERT, lead + 6)
+        case.frame(s, lead, **noise(case, s))
+        lead += spacing
+        case.frame(s, lead, **noise(case, s))
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
+def case_core_gates():
+    case = Case("core_gates", 18)
+    s = midsize(model.MODE_CONVERT, phase=20)
+    length = frame_length(s)
+    lead = 0
+
+    def send(mode, offsets=(0, 3)):
+        sent = dict(s, mode=mode)
+        case.frame(sent, lead, **noise(case, sent, vectors=mode == model.MODE_CONVERT, offsets=offsets))
+
+    # Each group starts from rst_n, so that a frame start word left behind by one group
+    # cannot change the next
+    def restart(mode, establish=True):
+        nonlocal lead
+        if lead:
+            case.at(output_end(lead, s) + 20)
+            case.reset()
+        program(case, dict(s, mode=mode))
+        lead = case.settled() + 40
+        if establish:
+            send(mode)
+            lead += length
+
+    def core_reset(release):
+        ending(case, release - model.SPI_TRANSFER_CYCLES)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_CORE)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+
+    # Convert after a core soft reset, with idle ending just after the frame start: that
+    # frame must still be converted whole
+    for release, after in ((450, 1), (340, 1)):
+        restart(model.MODE_CONVERT)
+        lead += 700
+        core_reset(lead - release)
+        ending(case, lead + after)
+        case.late_write(model.ADDR_CTRL, model.MODE_IDLE, lead + 6)
+        send(model.MODE_CONVERT)
+
+    # From idle, the first pass-through frame, with idle again ending just after its start
+    for after in (1, 2):
+        restart(model.MODE_IDLE, establish=False)
+        lead += 500
+        ending(case, lead - 400)
+        case.write(model.ADDR_CTRL, model.MODE_PASS_PREV)
+        ending(case, lead + after)
+        case.late_write(model.ADDR_CTRL, model.MODE_IDLE, lead + 6)
+        send(model.MODE_PASS_PREV)
+
+    # Pass-through of the next frame written ahead, then the previous one again in the
+    # last cycles, with both markers together: either mode, but whole
+    for offset in (0, 1):
+        restart(model.MODE_PASS_PREV)
+        ending(case, lead - 400)
+        case.write(model.ADDR_CTRL, model.MODE_PASS_NEXT)
+        ending(case, lead - offset)
+        case.open_write(model.ADDR_CTRL, model.MODE_PASS_PREV, lead - SURE, lead + 3)
+        send(model.MODE_PASS_PREV, offsets=(0, 0))
+
+    # Convert from idle and from pass-through of the next frame, with the next stream
+    # 24 and 33 cycles behind and a mode without the previous stream written between
+    for start, trailing, later in ((model.MODE_IDLE, 24, model.MODE_PASS_NEXT),
+                                   (model.MODE_PASS_NEXT, 33, model.MODE_IDLE)):
+        restart(start, establish=start != model.MODE_IDLE)
+        lead += 500
+        ending(case, lead - 300)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        ending(case, lead + 1)
+        case.late_write(model.ADDR_CTRL, later, lead + 3)
+        send(model.MODE_CONVERT, offsets=(0, trailing))
+
+    # A core soft reset between frames, idle and pass-through of the next frame, then the
+    # previous frame written in mid-frame: the frame goes on whole
+    restart(model.MODE_CONVERT)
+    lead -= length
+    case.at(output_end(lead, s) + 20)
+    case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_CORE)
+    case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+    case.write(model.ADDR_CTRL, model.MODE_IDLE)
+    case.write(model.ADDR_CTRL, model.MODE_PASS_NEXT)
+    lead = case.settled() + 40
+    send(model.MODE_PASS_NEXT)
+    case.at(lead + 2000)
+    case.write(model.ADDR_CTRL, model.MODE_PASS_PREV)
+    lead += length
+    send(model.MODE_PASS_PREV)
+    case.at(output_end(lead, s) + 20)
+    case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -879,6 +1119,10 @@ CASES = {
     "stopping": case_stopping,
     "reserved": case_reserved,
     "passthrough_next": case_passthrough_next,
+    "late_writes": case_late_writes,
+    "opening": case_opening,
+    "idle_taken": case_idle_taken,
+    "core_gates": case_core_gates,
 }
 
 
@@ -890,7 +1134,10 @@ def hex_line(fields):
 
 def write_case(case, folder):
     scenario = case.build()
-    result = model.expected(scenario)
+    if case.choices:
+        result = model.expected_open(scenario, case.choices)
+    else:
+        result = model.expected(scenario)
     os.makedirs(folder, exist_ok=True)
 
     # Commands
@@ -935,17 +1182,37 @@ def write_case(case, folder):
 
     # Expected output
     pixels = []
-    with open(os.path.join(folder, "expect.hex"), "w") as handle:
-        handle.write(HEADER)
-        for segment in result.segments:
+    closing = hex_line([(0xFFFFFFFF, 8), (0, 4), (0, 2), (0, 2), (0, 8)])
+
+    def segment_line(segment, index=None):
+        if index is None:
             index = 0
             if segment.pixels:
                 index = len(pixels)
                 pixels.extend(segment.pixels)
-            flags = (1 if segment.frame_start else 0) | (2 if segment.pair_phase else 0)
-            handle.write(hex_line([(segment.start, 8), (segment.length, 4), (segment.kind, 2),
-                                   (flags, 2), (index, 8)]))
-        handle.write(hex_line([(0xFFFFFFFF, 8), (0, 4), (0, 2), (0, 2), (0, 8)]))
+        flags = (1 if segment.frame_start else 0) | (2 if segment.pair_phase else 0)
+        return hex_line([(segment.start, 8), (segment.length, 4), (segment.kind, 2), (flags, 2), (index, 8)])
+
+    # A choice segment points at its two alternatives, each a list closed like the main one
+    # and stored after it
+    entry = len(result.segments) + 1
+    places = []
+    for segment in result.segments:
+        if segment.kind == model.KIND_CHOICE:
+            places.append(entry)
+            entry += sum(len(outcome) + 1 for outcome in segment.alternatives)
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        handle.write(HEADER)
+        choice = iter(places)
+        for segment in result.segments:
+            handle.write(segment_line(segment, next(choice) if segment.kind == model.KIND_CHOICE else None))
+        handle.write(closing)
+        for segment in result.segments:
+            if segment.kind == model.KIND_CHOICE:
+                for outcome in segment.alternatives:
+                    for part in outcome:
+                        handle.write(segment_line(part))
+                    handle.write(closing)
     with open(os.path.join(folder, "pixels.hex"), "w") as handle:
         handle.write(HEADER)
         handle.writelines(f"{(y << 10) | c:05x}\n" for y, c in pixels)
