@@ -418,9 +418,21 @@ module mci_tb;
 
     load_case(name);
     run_case();
-    if (then_test != "") begin
+
+    // Later cases, separated by commas
+    while (then_test != "") begin
+      int comma;
+      comma = then_test.len();
+      for (int i = 0; i < then_test.len(); i++) begin
+        if (then_test[i] == ",") begin
+          comma = i;
+          break;
+        end
+      end
+      name = then_test.substr(0, comma - 1);
+      then_test = (comma < then_test.len()) ? then_test.substr(comma + 1, then_test.len() - 1) : "";
       restart();
-      load_case(then_test);
+      load_case(name);
       run_case();
     end
     finish_run();
