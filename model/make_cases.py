@@ -861,6 +861,67 @@ def case_resets():
     return case
 
 
+def case_line_count():
+    case = Case("line_count", 15)
+    low = settings(model.MODE_PASS_PREV, 8, 48, 263, 38)
+    tall = dict(low, height=720)
+
+    # A frame of 48 lines, then one of 720
+    program(case, low)
+    lead = case.settled() + 40
+    case.frame(low, lead, prev=case.noise_frame(8, 48))
+    case.at(lead + 1000)
+    case.write(model.ADDR_HEIGHT, 15)
+    lead += frame_length(low)
+    case.frame(tall, lead, prev=case.noise_frame(8, 720))
+    case.at(output_end(lead, tall) + 20)
+    case.read(model.ADDR_STATUS)
+
+    # A first frame of K lines on a stream, then a whole frame. The stream was last used
+    # before rst_n, or never since, while a mode without it or idle was in force.
+    trials = [
+        (1, model.MODE_PASS_PREV, None),
+        (20, model.MODE_PASS_PREV, model.MODE_PASS_NEXT),
+        (30, model.MODE_PASS_PREV, model.MODE_IDLE),
+        (42, model.MODE_CONVERT, None),
+        (9, model.MODE_PASS_NEXT, model.MODE_PASS_PREV),
+    ]
+    for count, mode, before in trials:
+        case.reset()
+        s = dict(low, mode=mode)
+        stream = "next" if mode == model.MODE_PASS_NEXT else "prev"
+        if before is None:
+            program(case, s)
+            lead = case.settled() + 40
+        else:
+            first = dict(s, mode=before if before != model.MODE_IDLE else model.MODE_PASS_NEXT)
+            program(case, first)
+            lead = case.settled() + 40
+            case.frame(first, lead, **noise(case, first, vectors=False))
+            if before == model.MODE_IDLE:
+                case.at(output_end(lead, first) + 20)
+                case.write(model.ADDR_CTRL, model.MODE_IDLE)
+                case.at(case.cursor + 1000)
+                case.write(model.ADDR_CTRL, mode)
+                lead = case.settled() + 40
+            else:
+                case.at(lead + 1000)
+                case.write(model.ADDR_CTRL, mode)
+                lead += frame_length(first)
+        vectors = mode == model.MODE_CONVERT
+        frame = noise(case, s, vectors=vectors)
+        frame[stream] = frame[stream][:count]
+        case.frame(s, lead, **frame)
+        lead += frame_length(s)
+        case.frame(s, lead, **noise(case, s, vectors=vectors))
+        case.at(lead + 40)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 0)
+        case.at(output_end(lead, s) + 20)
+        case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -876,6 +937,7 @@ CASES = {
     "stopping": case_stopping,
     "reserved": case_reserved,
     "passthrough_next": case_passthrough_next,
+    "line_count": case_line_count,
 }
 
 
