@@ -922,6 +922,79 @@ def case_line_count():
     case.end(case.cursor + 2)
     return case
 
+def case_short_flag():
+    case = Case("short_flag", 16)
+    base = settings(model.MODE_CONVERT, 16, 48, 330, 48)
+
+    # HEIGHT changes between frames, with either stream leading. Two frames lose the
+    # trailing stream's last lines before a shorter frame follows.
+    plan = [
+        (96, (0, 3), None),
+        (48, (0, 3), None),
+        (144, (0, 3), None),
+        (96, (0, 3), ("next", 70)),
+        (48, (0, 3), None),
+        (96, (20, 0), ("prev", 70)),
+        (48, (20, 0), None),
+    ]
+    program(case, dict(base, height=plan[0][0]))
+    lead = case.settled() + 40
+    for index, (height, offsets, cut) in enumerate(plan):
+        s = dict(base, height=height)
+        frame = noise(case, s, offsets=offsets)
+        if cut is not None:
+            frame[cut[0]] = frame[cut[0]][:cut[1]]
+        case.frame(s, lead, **frame)
+        case.at(lead + 100)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 0)
+        if index + 1 < len(plan) and plan[index + 1][0] != height:
+            case.write(model.ADDR_HEIGHT, plan[index + 1][0] // 48)
+        lead += frame_length(s)
+    case.at(output_end(lead - frame_length(s), s) + 20)
+    case.read(model.ADDR_STATUS)
+
+    # Idle taken at the end of a frame's output sends its settings to one stream only.
+    # Idle and a new format are written while lines 30 to 42 of a convert frame arrive,
+    # then a frame in that format comes while idle, and convert follows with the next
+    # stream leading. Then the same through pass-through of the next frame, with the
+    # previous stream leading afterwards.
+    wide = settings(model.MODE_CONVERT, 56, 48, 484, 72)
+    other = settings(model.MODE_IDLE, 48, 96, 432, 64)
+    for middle, offsets in ((None, (10, 0)), (model.MODE_PASS_NEXT, (0, 10))):
+        case.reset()
+        program(case, wide)
+        lead = case.settled() + 40
+        case.frame(wide, lead, **noise(case, wide))
+        if middle is not None:
+            case.at(lead + 1000)
+            case.write(model.ADDR_CTRL, middle)
+            lead += frame_length(wide)
+            s = dict(wide, mode=middle)
+            case.frame(s, lead, **noise(case, s, vectors=False))
+        case.at(lead + 30 * wide["period"] + 10)
+        case.write(model.ADDR_CTRL, model.MODE_IDLE)
+        case.write(model.ADDR_WIDTH, other["width"] // 8)
+        case.write(model.ADDR_HEIGHT, other["height"] // 48)
+        case.write(model.ADDR_OUT_LINE_PERIOD, other["period"])
+        case.write(model.ADDR_OUT_DELAY, other["delay"])
+        lead += frame_length(wide)
+        if middle is None:
+            case.frame(other, lead, **noise(case, other, vectors=False))
+            lead += frame_length(other)
+        case.at(output_end(lead - frame_length(wide), wide) + 200)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 0)
+        program(case, wide)
+        lead = max(lead, case.settled() + 40)
+        case.frame(wide, lead, **noise(case, wide, offsets=offsets))
+        case.at(lead + 100)
+        case.read(model.ADDR_STATUS)
+        case.at(output_end(lead, wide) + 20)
+        case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -938,6 +1011,7 @@ CASES = {
     "reserved": case_reserved,
     "passthrough_next": case_passthrough_next,
     "line_count": case_line_count,
+    "short_flag": case_short_flag,
 }
 
 
