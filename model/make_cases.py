@@ -995,6 +995,57 @@ def case_short_flag():
     case.end(case.cursor + 2)
     return case
 
+def case_held_status():
+    case = Case("held_status", 17)
+    s = settings(model.MODE_CONVERT, 16, 48, 330, 48)
+    program(case, s)
+    lead = case.settled() + 40
+
+    # Each trial raises UNDERFLOW in a frame that loses its last 8 previous lines, then
+    # FRAME_SHORT and VEC_LATE in the next frame, and holds one domain in soft reset. A
+    # whole frame goes first, so that the short frame is never the first of its stream.
+    # Every trial takes an even number of transfers, and 0 or 1 of them come between the
+    # last flag and the reset, so that the reset comes with either state of the status
+    # request toggle.
+    core = [model.ADDR_STATUS, model.ADDR_LINE_CYCLES, model.ADDR_FETCH_LATENCY]
+    video = [model.ADDR_STATUS, model.ADDR_FRAME_COUNT]
+    trials = [
+        (model.CTRL_SOFT_RESET_CORE, 0, core),
+        (model.CTRL_SOFT_RESET_CORE, 1, core),
+        (model.CTRL_SOFT_RESET_VIDEO, 0, video),
+        (model.CTRL_SOFT_RESET_VIDEO, 1, video),
+    ]
+    for reset, transfers, reads in trials:
+        case.frame(s, lead, **noise(case, s))
+        lead += frame_length(s)
+        frame = noise(case, s)
+        frame["prev"] = frame["prev"][:40]
+        case.frame(s, lead, **frame)
+        case.at(lead + 100)
+        case.write(model.ADDR_STATUS, 0)
+        lead += frame_length(s)
+        times = [case.vector_time(lead, s, r) for r in range(6)]
+        times[5] = lead + s["delay"] + 40 * s["period"] + s["width"] + 20
+        case.frame(s, lead, vector_times=times, **noise(case, s))
+
+        case.at(output_end(lead, s) + 100)
+        for _ in range(transfers):
+            case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | reset)
+        case.at(case.cursor + 20)
+        for address in reads:
+            case.read(address)
+        case.write(model.ADDR_STATUS, 0)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        if (transfers + len(reads)) % 2 == 0:
+            case.read(model.ADDR_CTRL)
+        lead = case.settled() + 40
+    case.at(output_end(lead - frame_length(s), s) + 20)
+    case.read(model.ADDR_FRAME_COUNT)
+    case.end(case.cursor + 2)
+    return case
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1012,6 +1063,7 @@ CASES = {
     "passthrough_next": case_passthrough_next,
     "line_count": case_line_count,
     "short_flag": case_short_flag,
+    "held_status": case_held_status,
 }
 
 

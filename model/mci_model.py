@@ -47,6 +47,8 @@ FLAG_UNDERFLOW = 1 << 4
 FLAG_FIFO_OVERFLOW = 1 << 5
 FLAG_FRAME_SHORT = 1 << 6
 FLAG_ALL = 0x7F
+CORE_FLAGS = FLAG_OVERRUN["prev"] | FLAG_OVERRUN["next"] | FLAG_VEC_LATE | FLAG_FRAME_SHORT
+VIDEO_FLAGS = FLAG_VEC_OVERFLOW | FLAG_UNDERFLOW | FLAG_FIFO_OVERFLOW
 
 # SPI transfer timing in video cycles after the command's cycle
 SPI_WRITE_END = 95
@@ -381,6 +383,7 @@ class FlagLog:
     def __init__(self):
         self.events = []
         self.clears = []
+        self.holds = []
 
     def raise_flag(self, bits, early, late=None):
         self.events.append((early, early if late is None else late, bits, "set"))
@@ -394,6 +397,15 @@ class FlagLog:
     def clear(self, time):
         self.clears.append(time)
 
+    def hold(self, bits, start):
+        """A soft reset holds the flags of its domain at zero until its release."""
+        self.holds.append([bits, start, None])
+
+    def release(self, bits, end):
+        for hold in self.holds:
+            if hold[0] == bits and hold[2] is None:
+                hold[2] = end
+
     def expect(self, time):
         value = 0
         mask = FLAG_ALL
@@ -406,6 +418,9 @@ class FlagLog:
         return value, mask
 
     def state(self, bit, time):
+        for bits, start, end in self.holds:
+            if bits & bit and start + CROSSING_MARGIN <= time and (end is None or time <= end):
+                return 0
         clears = [c for c in self.clears if c <= time]
         last_clear = max(clears, default=None)
         state = 0
@@ -541,6 +556,9 @@ class ChipModel:
         for interval in self.core_resets + self.video_resets:
             if interval[1] is None:
                 interval[1] = start
+        for hold in self.flags.holds:
+            if hold[2] is None:
+                hold[2] = start
         self.resets.append((start, end))
         self.register_history.append((start, None, None))
         self.flags.clear(start)
@@ -576,6 +594,7 @@ class ChipModel:
         if new & CTRL_SOFT_RESET_CORE and not old & CTRL_SOFT_RESET_CORE:
             self.core_resets.append([time, None])
             self.flags.unknown(core_flags, time)
+            self.flags.hold(CORE_FLAGS, time)
             if self.current is not None:
                 frame = self.current
                 if frame.black_from is None or frame.black_from > time:
@@ -583,17 +602,23 @@ class ChipModel:
         if old & CTRL_SOFT_RESET_CORE and not new & CTRL_SOFT_RESET_CORE:
             self.core_resets[-1][1] = time
             self.flags.unknown(core_flags, time)
+            self.flags.release(CORE_FLAGS, time)
             self.last_source = {}
 
         if new & CTRL_SOFT_RESET_VIDEO and not old & CTRL_SOFT_RESET_VIDEO:
+            # The core flags stay as they are only when no frame is left in the core
+            frame = self.current
+            quiet = frame is None or time >= frame.output_end() + CORE_LINE_LATENCY
             self.video_resets.append([time, None])
             self.cut_current(time)
             self.free_windows.append((int(time) - 1, int(time) + RESET_SETTLE))
-            self.flags.unknown(FLAG_ALL, time)
+            self.flags.unknown(VIDEO_FLAGS if quiet else FLAG_ALL, time)
+            self.flags.hold(VIDEO_FLAGS, time)
         if old & CTRL_SOFT_RESET_VIDEO and not new & CTRL_SOFT_RESET_VIDEO:
             self.video_resets[-1][1] = time
             self.video = Settings.from_registers(self.registers_at(time))
             self.flags.unknown(FLAG_ALL, time)
+            self.flags.release(VIDEO_FLAGS, time)
 
     def core_in_reset(self, time, margin=0):
         return any(start - margin <= time and (end is None or time <= end + margin)
@@ -601,6 +626,15 @@ class ChipModel:
 
     def video_in_reset(self, time, margin=0):
         return any(start - margin <= time and (end is None or time <= end + margin)
+                   for start, end in self.video_resets)
+
+    def core_held(self, time):
+        """A core soft reset has held the counters at zero for a while at this time."""
+        return any(start + CROSSING_MARGIN <= time and (end is None or time <= end)
+                   for start, end in self.core_resets)
+
+    def video_held(self, time):
+        return any(start + CROSSING_MARGIN <= time and (end is None or time <= end)
                    for start, end in self.video_resets)
 
     def cut_current(self, time):
@@ -1004,6 +1038,8 @@ class ChipModel:
         if address in (ADDR_LINE_CYCLES, ADDR_FETCH_LATENCY):
             return self.counter_read(address, time)
         if address == ADDR_FRAME_COUNT:
+            if self.video_held(time):
+                return Read(0, 0xFFFF, 0)
             last_reset = max([start for start, _ in self.resets if start <= time], default=-1)
             if any(last_reset < start <= time for start, _ in self.video_resets):
                 return Read(0, 0, 0)
@@ -1065,6 +1101,8 @@ class ChipModel:
     def counter_read(self, address, time):
         """LINE_CYCLES or FETCH_LATENCY as a range over the lines counted since the last clear."""
         last_clear = max([c for c in self.clears if c <= time], default=0)
+        if self.core_held(time):
+            return Read(0, 0xFFFF, 0, ranged=True)
         if any(last_clear - CROSSING_MARGIN <= start <= time for start, _ in self.core_resets):
             return Read(0, 0, 0)
         limit = FETCH_LATENCY if address == ADDR_FETCH_LATENCY else 0xFFFF
