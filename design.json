@@ -79,7 +79,7 @@
     "seconds": 11,
     "plusargs": [
       "+test=workload",
-      "+test=idle +then=line_count,short_flag,held_status",
+      "+test=idle +then=line_count,short_flag,held_status,pairing",
       "+test=passthrough",
       "+test=conflicts",
       "+test=modes +then=reserved",

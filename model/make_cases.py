@@ -1046,6 +1046,83 @@ def case_held_status():
     case.end(case.cursor + 2)
     return case
 
+def case_pairing():
+    case = Case("pairing", 18)
+    s = settings(model.MODE_CONVERT, 32, 48, 430, 64, 24)
+    video = model.MODE_CONVERT | model.CTRL_SOFT_RESET_VIDEO
+
+    # A whole frame after the damage has its vector frame start either 1 cycle after the
+    # leading one and well ahead of the trailing stream, or 12 cycles after it and behind
+    # both streams
+    ahead = dict(offsets=(0, 30), vector_offset=1)
+    behind = dict(offsets=(0, 3), vector_offset=12)
+
+    def whole(lead, timing):
+        case.frame(s, lead, **noise(case, s, **timing))
+        return lead + frame_length(s)
+
+    # A core reset between trials, so that each one starts with the frame starts paired
+    def fresh(lead):
+        case.at(output_end(lead - frame_length(s), s) + 20 - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_CORE)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        return max(lead, case.cursor + model.SPI_WRITE_END + 20)
+
+    program(case, s)
+    lead = whole(case.settled() + 40, behind)
+
+    # Video reset taking effect 12 to 44 cycles after the leading frame start, released at
+    # once or after the frame's output, with the next frame 60 cycles after the release.
+    # The next stream starts 20 cycles after the previous one and the vectors 40 after.
+    for end, held in ((12, False), (30, False), (38, True), (44, False)):
+        lead = fresh(lead)
+        frame = noise(case, s, offsets=(0, 20), vector_offset=40)
+        following = lead + end + model.SPI_TRANSFER_CYCLES + 60
+        if held:
+            following = output_end(lead, s) + 20 + model.SPI_WRITE_END + 60
+        else:
+            # The source gives up the frame before the next one begins
+            lines = (following - lead - 60) // s["period"]
+            frame["prev"] = frame["prev"][:lines]
+            frame["next"] = frame["next"][:lines]
+            frame["vectors"] = frame["vectors"][:2]
+        case.frame(s, lead, **frame)
+        case.at(lead + end - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, video)
+        case.at(following - 60 - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        lead = whole(following, ahead)
+
+    # Video reset set 600 cycles before a frame start and released between the frame
+    # starts of its two streams, the trailing one 24 or 33 cycles behind
+    for offsets in ((0, 24), (33, 0)):
+        fresh(lead)
+        case.write(model.ADDR_CTRL, video)
+        lead = case.cursor - model.SPI_TRANSFER_CYCLES + model.SPI_WRITE_END + 600
+        case.frame(s, lead, **noise(case, s, offsets=offsets, vector_offset=40))
+        case.at(lead + 3 - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        lead = whole(lead + frame_length(s), behind)
+
+    # A frame without vectors, a frame in which one source stream sends nothing, and a
+    # frame in which the vector stream starts again after block row 1
+    for damage, timing in ((None, ahead), ("prev", behind), ("next", behind), (1, behind)):
+        lead = fresh(lead)
+        frame = noise(case, s, **behind)
+        vectors = frame.pop("vectors")
+        if damage in ("prev", "next"):
+            frame[damage] = None
+            frame["vectors"] = vectors
+        case.frame(s, lead, **frame)
+        if damage == 1:
+            cycle = case.vector_rows(lead + 12, vectors[:2], [lead, lead])
+            case.vector_rows(cycle + 2, case.random_rows(s["width"], s["height"] // 8), [cycle + 2] * 6)
+        lead = whole(lead + frame_length(s), timing)
+    case.at(output_end(lead - frame_length(s), s) + 20)
+    case.read(model.ADDR_FRAME_COUNT)
+    case.end(case.cursor + 2)
+    return case
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1064,6 +1141,7 @@ CASES = {
     "line_count": case_line_count,
     "short_flag": case_short_flag,
     "held_status": case_held_status,
+    "pairing": case_pairing,
 }
 
 

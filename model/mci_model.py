@@ -848,6 +848,7 @@ class ChipModel:
         columns = s.width // 8
         rows = s.height // 8
         vectors = []
+        restarted = False
         if frame.vector_marker is not None:
             samples = [(c, w) for c, w in self.scenario.samples["vec"] if c >= frame.vector_marker]
             stop = None
@@ -855,6 +856,14 @@ class ChipModel:
                 if w & (1 << 8):
                     stop = c
                     break
+
+            # A vector marker that belongs to no frame starts the vector stream again in
+            # mid-frame, which the interface leaves open for every row of the frame
+            claimed = {f.vector_marker for f in self.frames}
+            following = min([f.start for f in self.frames if f.start > frame.start]
+                            + [frame.start + s.delay + s.height * s.period])
+            restarted = stop is not None and stop not in claimed and stop < following \
+                and (frame.cut is None or stop < frame.cut)
             if frame.cut is not None:
                 stop = frame.cut if stop is None else min(stop, frame.cut)
             high = None
@@ -893,6 +902,9 @@ class ChipModel:
                     state = "late"
                 elif earliest is None or arrival + VECTOR_LATENCY >= earliest:
                     state = "open"
+
+            if restarted:
+                state = "open"
 
             when = frame.line_time(first_line)
             if state == "early":
