@@ -1104,6 +1104,268 @@ def case_core_gates():
     return case
 
 
+def case_line_count():
+    case = Case("line_count", 15)
+    low = settings(model.MODE_PASS_PREV, 8, 48, 263, 38)
+    tall = dict(low, height=720)
+
+    # A frame of 48 lines, then one of 720
+    program(case, low)
+    lead = case.settled() + 40
+    case.frame(low, lead, prev=case.noise_frame(8, 48))
+    case.at(lead + 1000)
+    case.write(model.ADDR_HEIGHT, 15)
+    lead += frame_length(low)
+    case.frame(tall, lead, prev=case.noise_frame(8, 720))
+    case.at(output_end(lead, tall) + 20)
+    case.read(model.ADDR_STATUS)
+
+    # A first frame of K lines on a stream, then a whole frame. The stream was last used
+    # before rst_n, or never since, while a mode without it or idle was in force.
+    trials = [
+        (1, model.MODE_PASS_PREV, None),
+        (20, model.MODE_PASS_PREV, model.MODE_PASS_NEXT),
+        (30, model.MODE_PASS_PREV, model.MODE_IDLE),
+        (42, model.MODE_CONVERT, None),
+        (9, model.MODE_PASS_NEXT, model.MODE_PASS_PREV),
+    ]
+    for count, mode, before in trials:
+        case.reset()
+        s = dict(low, mode=mode)
+        stream = "next" if mode == model.MODE_PASS_NEXT else "prev"
+        if before is None:
+            program(case, s)
+            lead = case.settled() + 40
+        else:
+            first = dict(s, mode=before if before != model.MODE_IDLE else model.MODE_PASS_NEXT)
+            program(case, first)
+            lead = case.settled() + 40
+            case.frame(first, lead, **noise(case, first, vectors=False))
+            if before == model.MODE_IDLE:
+                case.at(output_end(lead, first) + 20)
+                case.write(model.ADDR_CTRL, model.MODE_IDLE)
+                case.at(case.cursor + 1000)
+                case.write(model.ADDR_CTRL, mode)
+                lead = case.settled() + 40
+            else:
+                case.at(lead + 1000)
+                case.write(model.ADDR_CTRL, mode)
+                lead += frame_length(first)
+        vectors = mode == model.MODE_CONVERT
+        frame = noise(case, s, vectors=vectors)
+        frame[stream] = frame[stream][:count]
+        case.frame(s, lead, **frame)
+        lead += frame_length(s)
+        case.frame(s, lead, **noise(case, s, vectors=vectors))
+        case.at(lead + 40)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 0)
+        case.at(output_end(lead, s) + 20)
+        case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+def case_short_flag():
+    case = Case("short_flag", 16)
+    base = settings(model.MODE_CONVERT, 16, 48, 330, 48)
+
+    # HEIGHT changes between frames, with either stream leading. Two frames lose the
+    # trailing stream's last lines before a shorter frame follows.
+    plan = [
+        (96, (0, 3), None),
+        (48, (0, 3), None),
+        (144, (0, 3), None),
+        (96, (0, 3), ("next", 70)),
+        (48, (0, 3), None),
+        (96, (20, 0), ("prev", 70)),
+        (48, (20, 0), None),
+    ]
+    program(case, dict(base, height=plan[0][0]))
+    lead = case.settled() + 40
+    for index, (height, offsets, cut) in enumerate(plan):
+        s = dict(base, height=height)
+        frame = noise(case, s, offsets=offsets)
+        if cut is not None:
+            frame[cut[0]] = frame[cut[0]][:cut[1]]
+        case.frame(s, lead, **frame)
+        case.at(lead + 100)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 0)
+        if index + 1 < len(plan) and plan[index + 1][0] != height:
+            case.write(model.ADDR_HEIGHT, plan[index + 1][0] // 48)
+        lead += frame_length(s)
+    case.at(output_end(lead - frame_length(s), s) + 20)
+    case.read(model.ADDR_STATUS)
+
+    # Idle taken at the end of a frame's output sends its settings to one stream only.
+    # Idle and a new format are written while lines 30 to 42 of a convert frame arrive,
+    # then a frame in that format comes while idle, and convert follows with the next
+    # stream leading. Then the same through pass-through of the next frame, with the
+    # previous stream leading afterwards.
+    wide = settings(model.MODE_CONVERT, 56, 48, 484, 72)
+    other = settings(model.MODE_IDLE, 48, 96, 432, 64)
+    for middle, offsets in ((None, (10, 0)), (model.MODE_PASS_NEXT, (0, 10))):
+        case.reset()
+        program(case, wide)
+        lead = case.settled() + 40
+        case.frame(wide, lead, **noise(case, wide))
+        if middle is not None:
+            case.at(lead + 1000)
+            case.write(model.ADDR_CTRL, middle)
+            lead += frame_length(wide)
+            s = dict(wide, mode=middle)
+            case.frame(s, lead, **noise(case, s, vectors=False))
+        case.at(lead + 30 * wide["period"] + 10)
+        case.write(model.ADDR_CTRL, model.MODE_IDLE)
+        case.write(model.ADDR_WIDTH, other["width"] // 8)
+        case.write(model.ADDR_HEIGHT, other["height"] // 48)
+        case.write(model.ADDR_OUT_LINE_PERIOD, other["period"])
+        case.write(model.ADDR_OUT_DELAY, other["delay"])
+        lead += frame_length(wide)
+        if middle is None:
+            case.frame(other, lead, **noise(case, other, vectors=False))
+            lead += frame_length(other)
+        case.at(output_end(lead - frame_length(wide), wide) + 200)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 0)
+        program(case, wide)
+        lead = max(lead, case.settled() + 40)
+        case.frame(wide, lead, **noise(case, wide, offsets=offsets))
+        case.at(lead + 100)
+        case.read(model.ADDR_STATUS)
+        case.at(output_end(lead, wide) + 20)
+        case.read(model.ADDR_STATUS)
+    case.end(case.cursor + 2)
+    return case
+
+def case_held_status():
+    case = Case("held_status", 17)
+    s = settings(model.MODE_CONVERT, 16, 48, 330, 48)
+    program(case, s)
+    lead = case.settled() + 40
+
+    # Each trial raises UNDERFLOW in a frame that loses its last 8 previous lines, then
+    # FRAME_SHORT and VEC_LATE in the next frame, and holds one domain in soft reset. A
+    # whole frame goes first, so that the short frame is never the first of its stream.
+    # Every trial takes an even number of transfers, and 0 or 1 of them come between the
+    # last flag and the reset, so that the reset comes with either state of the status
+    # request toggle.
+    core = [model.ADDR_STATUS, model.ADDR_LINE_CYCLES, model.ADDR_FETCH_LATENCY]
+    video = [model.ADDR_STATUS, model.ADDR_FRAME_COUNT]
+    trials = [
+        (model.CTRL_SOFT_RESET_CORE, 0, core),
+        (model.CTRL_SOFT_RESET_CORE, 1, core),
+        (model.CTRL_SOFT_RESET_VIDEO, 0, video),
+        (model.CTRL_SOFT_RESET_VIDEO, 1, video),
+    ]
+    for reset, transfers, reads in trials:
+        case.frame(s, lead, **noise(case, s))
+        lead += frame_length(s)
+        frame = noise(case, s)
+        frame["prev"] = frame["prev"][:40]
+        case.frame(s, lead, **frame)
+        case.at(lead + 100)
+        case.write(model.ADDR_STATUS, 0)
+        lead += frame_length(s)
+        times = [case.vector_time(lead, s, r) for r in range(6)]
+        times[5] = lead + s["delay"] + 40 * s["period"] + s["width"] + 20
+        case.frame(s, lead, vector_times=times, **noise(case, s))
+
+        case.at(output_end(lead, s) + 100)
+        for _ in range(transfers):
+            case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | reset)
+        case.at(case.cursor + 20)
+        for address in reads:
+            case.read(address)
+        case.write(model.ADDR_STATUS, 0)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        if (transfers + len(reads)) % 2 == 0:
+            case.read(model.ADDR_CTRL)
+        lead = case.settled() + 40
+    case.at(output_end(lead - frame_length(s), s) + 20)
+    case.read(model.ADDR_FRAME_COUNT)
+    case.end(case.cursor + 2)
+    return case
+
+def case_pairing():
+    case = Case("pairing", 18)
+    s = settings(model.MODE_CONVERT, 32, 48, 430, 64, 24)
+    video = model.MODE_CONVERT | model.CTRL_SOFT_RESET_VIDEO
+
+    # A whole frame after the damage has its vector frame start either 1 cycle after the
+    # leading one and well ahead of the trailing stream, or 12 cycles after it and behind
+    # both streams
+    ahead = dict(offsets=(0, 30), vector_offset=1)
+    behind = dict(offsets=(0, 3), vector_offset=12)
+
+    def whole(lead, timing):
+        case.frame(s, lead, **noise(case, s, **timing))
+        return lead + frame_length(s)
+
+    # A core reset between trials, so that each one starts with the frame starts paired
+    def fresh(lead):
+        case.at(output_end(lead - frame_length(s), s) + 20 - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT | model.CTRL_SOFT_RESET_CORE)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        return max(lead, case.cursor + model.SPI_WRITE_END + 20)
+
+    program(case, s)
+    lead = whole(case.settled() + 40, behind)
+
+    # Video reset taking effect 12 to 44 cycles after the leading frame start, released at
+    # once or after the frame's output, with the next frame 60 cycles after the release.
+    # The next stream starts 20 cycles after the previous one and the vectors 40 after.
+    for end, held in ((12, False), (30, False), (38, True), (44, False)):
+        lead = fresh(lead)
+        frame = noise(case, s, offsets=(0, 20), vector_offset=40)
+        following = lead + end + model.SPI_TRANSFER_CYCLES + 60
+        if held:
+            following = output_end(lead, s) + 20 + model.SPI_WRITE_END + 60
+        else:
+            # The source gives up the frame before the next one begins
+            lines = (following - lead - 60) // s["period"]
+            frame["prev"] = frame["prev"][:lines]
+            frame["next"] = frame["next"][:lines]
+            frame["vectors"] = frame["vectors"][:2]
+        case.frame(s, lead, **frame)
+        case.at(lead + end - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, video)
+        case.at(following - 60 - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        lead = whole(following, ahead)
+
+    # Video reset set 600 cycles before a frame start and released between the frame
+    # starts of its two streams, the trailing one 24 or 33 cycles behind
+    for offsets in ((0, 24), (33, 0)):
+        fresh(lead)
+        case.write(model.ADDR_CTRL, video)
+        lead = case.cursor - model.SPI_TRANSFER_CYCLES + model.SPI_WRITE_END + 600
+        case.frame(s, lead, **noise(case, s, offsets=offsets, vector_offset=40))
+        case.at(lead + 3 - model.SPI_WRITE_END)
+        case.write(model.ADDR_CTRL, model.MODE_CONVERT)
+        lead = whole(lead + frame_length(s), behind)
+
+    # A frame without vectors, a frame in which one source stream sends nothing, and a
+    # frame in which the vector stream starts again after block row 1
+    for damage, timing in ((None, ahead), ("prev", behind), ("next", behind), (1, behind)):
+        lead = fresh(lead)
+        frame = noise(case, s, **behind)
+        vectors = frame.pop("vectors")
+        if damage in ("prev", "next"):
+            frame[damage] = None
+            frame["vectors"] = vectors
+        case.frame(s, lead, **frame)
+        if damage == 1:
+            cycle = case.vector_rows(lead + 12, vectors[:2], [lead, lead])
+            case.vector_rows(cycle + 2, case.random_rows(s["width"], s["height"] // 8), [cycle + 2] * 6)
+        lead = whole(lead + frame_length(s), timing)
+    case.at(output_end(lead - frame_length(s), s) + 20)
+    case.read(model.ADDR_FRAME_COUNT)
+    case.end(case.cursor + 2)
+    return case
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1123,6 +1385,10 @@ CASES = {
     "opening": case_opening,
     "idle_taken": case_idle_taken,
     "core_gates": case_core_gates,
+    "line_count": case_line_count,
+    "short_flag": case_short_flag,
+    "held_status": case_held_status,
+    "pairing": case_pairing,
 }
 
 
