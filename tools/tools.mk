@@ -11,4 +11,7 @@ export OPENROAD_EXE := $(PNR_EXE)
 # A small block alone, such as an ECO's logic: TOP RTL_FILE NETLIST
 BLOCK_SYNTH_CMD = $(SYNTH_EXE) tools/synth_block.tcl
 
+# Hold repair of the electrical ECO, sourced by flow/eco.tcl
+export HOLD_REPAIR_TCL := $(CURDIR)/tools/hold_repair.tcl
+
 include tools/noise.mk
