@@ -42,7 +42,7 @@ KEY_check := $(call key,$(KEY_place),flow/place_report.tcl scripts/check_floorpl
 KEY_cts := $(call key,$(KEY_place),flow/cts_repair.tcl flow/modes.tcl)
 KEY_grt := $(call key,$(KEY_cts),scripts/judge_global_route.tcl)
 KEY_route := $(call key,$(KEY_grt),flow/decaps.tcl)
-KEY_eco := $(call key,$(KEY_route),flow/eco.tcl flow/eco_extract.tcl flow/modes.tcl)
+KEY_eco := $(call key,$(KEY_route),flow/eco.tcl flow/eco_extract.tcl flow/modes.tcl tools/hold_repair.tcl)
 KEY_gds := $(call key,$(KEY_eco),scripts/seal_and_fill.py scripts/layout_image.tcl)
 
 $(KEYS)/%.key: FORCE

@@ -444,6 +444,7 @@ proc cell_masters {} {
     return $masters
 }
 
+source $::env(HOLD_REPAIR_TCL)
 set hold_cells 0
 foreach mode {func capture shift} {
     read_constraints $mode
@@ -454,7 +455,7 @@ foreach mode {func capture shift} {
     }
     set masters [cell_masters]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_size_down -skip_pin_swap -skip_remap
+    repair_hold_ends $hold_margin
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
