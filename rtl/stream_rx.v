@@ -89,8 +89,10 @@ module stream_rx (
                 pixel_index <= line_end ? 11'd0 : pixel_now + 11'd1;
                 lane        <= word_end ? 2'd0 : lane_now + 2'd1;
             end
-            if (take_pixel & line_end) begin
-                line_index <= line_now + 10'd1;
+            if (frame_accept) begin
+                line_index <= 10'd0;
+            end else if (take_pixel & line_end) begin
+                line_index <= line_index + 10'd1;
             end
             if (take_pixel & (lane_now == 2'd0)) begin
                 lane_0 <= pixel;
