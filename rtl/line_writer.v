@@ -19,7 +19,6 @@ module line_writer #(
     input  wire        control_enable,
 
     input  wire [1:0]  mode,
-    input  wire [3:0]  height48,
     input  wire [9:0]  lines_fetched,
     output wire [9:0]  lines_written,
     output wire        overrun,
@@ -50,6 +49,7 @@ module line_writer #(
     wire       drop;
     wire       store;
     wire [9:0] height;
+    reg  [3:0] frame_height48;
     reg  [9:0] line;
     reg  [8:0] word;
     reg  [5:0] slot_ram;
@@ -73,7 +73,10 @@ module line_writer #(
     // Frame short, checked against the frame that ends
     // Only a frame that this writer itself opened can end short: the first
     // frame after idle finds the mode already switched by the other stream.
-    assign height = {1'b0, height48, 5'd0} + {2'b00, height48, 4'd0};
+    // The height is the one from this writer's own frame-start word, because
+    // the other stream's word or an idle settings word may already have
+    // loaded the next frame's height into the core.
+    assign height = {1'b0, frame_height48, 5'd0} + {2'b00, frame_height48, 4'd0};
     assign frame_short = frame_word & frame_open & (line < height);
 
     // Slot check at the first word of a line
@@ -99,12 +102,14 @@ module line_writer #(
 
     always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
+            frame_height48 <= 4'd15;
             line <= 10'd0;
             word <= 9'd0;
             slot_ram <= 6'b000001;
             slot_half <= 1'b0;
             dropping <= 1'b0;
         end else if (realign) begin
+            frame_height48 <= fifo_payload[20:17];
             line <= 10'd0;
             word <= 9'd0;
             slot_ram <= 6'b000001;
