@@ -3,7 +3,9 @@
 // for a snapshot at the third rising edge of every transfer. The source copies
 // its live values into a held register and toggles the acknowledge, and we
 // refresh the SPI copy from the held register once the acknowledge has been
-// synchronized, which is by the seventh edge.
+// synchronized, which is by the seventh edge. A source held in soft reset never
+// acknowledges, so while its soft-reset bit is set we read its reset value,
+// which is zero for every flag and counter.
 module status_sync #(
     parameter WIDTH = 8
 ) (
@@ -13,7 +15,8 @@ module status_sync #(
     input  wire             read_rst_n,
     input  wire             request,
     input  wire             clear,
-    output reg  [WIDTH-1:0] value,
+    input  wire             soft_reset,
+    output wire [WIDTH-1:0] value,
 
     input  wire             source_clk,
     input  wire             source_rst_n,
@@ -25,6 +28,7 @@ module status_sync #(
     reg             clear_toggle;
     wire            acknowledge_synced;
     reg             acknowledge_seen;
+    reg [WIDTH-1:0] copy;
 
     wire            request_synced;
     wire            clear_synced;
@@ -60,11 +64,13 @@ module status_sync #(
 
     always @(posedge copy_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
-            value <= {WIDTH{1'b0}};
+            copy <= {WIDTH{1'b0}};
         end else begin
-            value <= held;
+            copy <= held;
         end
     end
+
+    assign value = copy & ~{WIDTH{soft_reset}};
 
     sync_2ff u_sync_acknowledge (
         .clk   (read_clk),
