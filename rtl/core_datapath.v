@@ -49,6 +49,7 @@ module core_datapath #(
     wire         convert;
     wire         frame_start;
     wire         running;
+    wire         vector_restart;
     wire         vector_lead;
     wire         vector_lag;
     wire         prev_control_pop;
@@ -212,6 +213,7 @@ module core_datapath #(
         .convert            (convert),
         .frame_start        (frame_start),
         .running            (running),
+        .vector_restart     (vector_restart),
         .vector_lead        (vector_lead),
         .vector_lag         (vector_lag),
         .overrun_prev       (prev_overrun),
@@ -288,6 +290,7 @@ module core_datapath #(
         .frame_start      (vector_frame_start),
         .convert          (convert),
         .width8           (width8),
+        .vector_restart   (vector_restart),
         .vector_lead      (vector_lead),
         .vector_lag       (vector_lag),
         .rows_started     (rows_started),

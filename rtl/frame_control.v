@@ -1,9 +1,12 @@
 // Settings in force in the core, frame start, vector frame pairing and sticky flags.
 // Every frame-start or settings word loads the settings as it is popped, so the
-// mode changes with the word that carries it, and the frame starts for the
-// sequencer once each stream of the new mode has delivered its frame-start word.
-// We run on the ungated branch because words can arrive for a path whose clock is
-// about to stop, and a clear must reach the flags while every path is stopped.
+// mode changes with the word that carries it. The first frame-start word of a
+// frame opens a pairing window, and the sequencer's frame starts once every stream
+// of the new mode has delivered its word inside it. A window that closes short of
+// that drops its frame, and only the first vector frame start inside a window
+// restarts the vector unit. We run on the ungated branch because words can arrive
+// for a path whose clock is about to stop, and a clear must reach the flags while
+// every path is stopped.
 module frame_control (
     input  wire        clk,
     input  wire        rst_n,
@@ -26,6 +29,7 @@ module frame_control (
     output wire        convert,
     output wire        frame_start,
     output reg         running,
+    output wire        vector_restart,
     output reg         vector_lead,
     output reg         vector_lag,
 
@@ -43,6 +47,12 @@ module frame_control (
     localparam [1:0] MODE_PREV    = 2'd2;
     localparam [1:0] MODE_NEXT    = 2'd3;
 
+    // The start words of one frame leave the video domain within 64 video cycles,
+    // 133 core cycles at 104 MHz. The window adds margin for the crossing and still
+    // closes well before the earliest next frame, about 170 video cycles on after
+    // a video reset that is cleared at once.
+    localparam [7:0] PAIRING_WINDOW = 8'd160;
+
     wire        settings_clk;
     wire        flags_clk;
     wire        load;
@@ -51,8 +61,15 @@ module frame_control (
     wire        next_start;
     wire        idle_load;
     wire [3:0]  flag_set;
+    wire        window_open;
+    wire        window_end;
+    wire        opening;
+    wire        window_inside;
+    wire        window_start;
+    reg  [7:0]  window_count;
     reg         seen_prev;
     reg         seen_next;
+    reg         seen_vector;
 
     // Words are taken from the FIFOs only once the core is out of reset
     always @(posedge clk or negedge rst_n) begin
@@ -91,26 +108,59 @@ module frame_control (
         end
     end
 
-    // Frame start once every stream of the mode has started
+    // Pairing window, restarted by a stream start word once it has run out
+    assign window_open = window_count != 8'd0;
+    assign window_end = window_count == 8'd1;
+    assign window_inside = window_open & ~window_end;
+    assign window_start = (prev_start | next_start) & ~window_inside;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_count <= 8'd0;
+        end else if (window_start) begin
+            window_count <= PAIRING_WINDOW;
+        end else if (window_open) begin
+            window_count <= window_count - 8'd1;
+        end
+    end
+
+    // Frame start once every stream of the mode has started in the window
     assign convert = mode == MODE_CONVERT;
     assign use_prev = convert | (mode == MODE_PREV);
     assign use_next = convert | (mode == MODE_NEXT);
-    assign frame_start = (seen_prev | seen_next) & (seen_prev | ~use_prev) & (seen_next | ~use_next);
+    assign opening = seen_prev | seen_next;
+    assign frame_start = opening & (seen_prev | ~use_prev) & (seen_next | ~use_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seen_prev <= 1'b0;
             seen_next <= 1'b0;
         end else begin
-            seen_prev <= prev_start | (seen_prev & ~frame_start & ~idle_load);
-            seen_next <= next_start | (seen_next & ~frame_start & ~idle_load);
+            seen_prev <= prev_start | (seen_prev & ~frame_start & ~idle_load & ~window_end);
+            seen_next <= next_start | (seen_next & ~frame_start & ~idle_load & ~window_end);
         end
     end
 
     // Vector frame pairing
-    // The vector frame-start word may come before or after the sequencer's
-    // frame start. Lead means the vector unit is already in the new frame,
-    // lag means the sequencer is, and the vector unit drops what it receives.
+    // Only the first vector start in a window restarts the vector unit, and it
+    // may come in the same cycle as the stream word that opens the window. Any
+    // other one belongs to no frame, and the vector unit discards the vectors
+    // behind it but keeps the rows it has stored.
+    assign vector_restart = vector_frame_start & (window_start | (window_inside & ~seen_vector));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen_vector <= 1'b0;
+        end else begin
+            seen_vector <= vector_restart | (seen_vector & window_inside);
+        end
+    end
+
+    // Lead means the vector unit is already in the frame that is opening, lag
+    // means the sequencer has started a frame whose vectors have not come, so the
+    // vector unit drops what it receives. A restart after the frame start ends
+    // the lag. When a window closes without its frame, vectors taken for it are
+    // held off by lag until the next frame's own vector start.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             vector_lead <= 1'b0;
@@ -118,12 +168,15 @@ module frame_control (
         end else if (!convert) begin
             vector_lead <= 1'b0;
             vector_lag <= 1'b0;
-        end else if (vector_frame_start & ~frame_start) begin
-            vector_lead <= ~vector_lag;
-            vector_lag <= 1'b0;
-        end else if (frame_start & ~vector_frame_start) begin
+        end else if (frame_start) begin
             vector_lead <= 1'b0;
-            vector_lag <= ~vector_lead;
+            vector_lag <= ~(vector_lead | vector_restart);
+        end else if (vector_restart) begin
+            vector_lead <= opening | window_start;
+            vector_lag <= 1'b0;
+        end else if (window_end & opening) begin
+            vector_lead <= 1'b0;
+            vector_lag <= vector_lead | vector_lag;
         end
     end
 

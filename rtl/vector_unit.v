@@ -2,8 +2,10 @@
 // Each component v becomes fwd = (v*f + 32) >> 6, d_prev = -fwd and d_next = v - fwd.
 // Block row r goes to the RAM of parity r & 1 only if the sequencer has finished
 // row r-2 at its first vector and has not yet started row r; otherwise the row is
-// dropped and read as zero vectors. Nothing waits, so the vector FIFO only fills
-// while this path is stopped or in reset.
+// dropped and read as zero vectors. A frame-start word that frame control does
+// not take as the restart of a frame only makes us discard the vectors behind it.
+// Nothing waits, so the vector FIFO only fills while this path is stopped or in
+// reset.
 module vector_unit (
     input  wire        clk,
     input  wire        rst_n,
@@ -17,6 +19,7 @@ module vector_unit (
 
     input  wire        convert,
     input  wire [7:0]  width8,
+    input  wire        vector_restart,
     input  wire        vector_lead,
     input  wire        vector_lag,
     input  wire [6:0]  rows_started,
@@ -44,6 +47,7 @@ module vector_unit (
     reg  [6:0]  row;
     reg  [7:0]  column;
     reg         accepting;
+    reg         discarding;
     reg         v1_valid;
     reg  [10:0] v1_x;
     reg  [4:0]  v1_y;
@@ -88,7 +92,7 @@ module vector_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Pop every word; a frame-start word restarts the row count
+    // Pop every word
     assign vec_fifo_pop = ~vec_fifo_empty & convert;
     assign frame_start = vec_fifo_pop & vec_fifo_frame;
     assign vector_pop = vec_fifo_pop & ~vec_fifo_frame;
@@ -100,11 +104,11 @@ module vector_unit (
     assign last = column == width8 - 8'd1;
     assign late = ~vector_lead & (row < rows_started);
     assign early = (row >= 7'd2) & (vector_lead | (rows_finished + 7'd1 < row));
-    assign accept = ~vector_lag & ~late & (first ? ~early : accepting);
+    assign accept = ~vector_lag & ~discarding & ~late & (first ? ~early : accepting);
 
     clock_gate u_phase_gate (
         .clk         (clk),
-        .enable      (frame_start),
+        .enable      (vector_restart),
         .test_enable (scan_en),
         .gated_clk   (phase_clk)
     );
@@ -118,10 +122,14 @@ module vector_unit (
             row <= 7'd0;
             column <= 8'd0;
             accepting <= 1'b0;
-        end else if (frame_start) begin
+            discarding <= 1'b0;
+        end else if (vector_restart) begin
             row <= 7'd0;
             column <= 8'd0;
             accepting <= 1'b0;
+            discarding <= 1'b0;
+        end else if (frame_start) begin
+            discarding <= 1'b1;
         end else if (vector_pop) begin
             accepting <= accept;
             if (last) begin
@@ -189,7 +197,7 @@ module vector_unit (
             stored <= 2'b00;
             stored_row_0 <= 7'd0;
             stored_row_1 <= 7'd0;
-        end else if (frame_start) begin
+        end else if (vector_restart) begin
             stored <= 2'b00;
         end else if (v2_valid & v2_last) begin
             stored[v2_row[0]] <= 1'b1;
