@@ -63,10 +63,12 @@ module video_control (
     localparam [1:0] MODE_PASS_NEXT = 2'd3;
 
     localparam [6:0] PARTNER_WINDOW = 7'd64;
+    localparam [1:0] GATE_SETTLE    = 2'd2;
 
     reg        pending;
-    reg        pending_wait;
-    reg        pending_ready;
+    reg  [1:0] prev_gate_cycles;
+    reg  [1:0] next_gate_cycles;
+    reg  [1:0] vector_gate_cycles;
     reg  [6:0] window_count;
     reg  [6:0] prev_recent;
     reg  [6:0] next_recent;
@@ -77,6 +79,10 @@ module video_control (
     wire       written_idle;
     wire       written_uses_prev;
     wire       written_uses_next;
+    wire       written_convert;
+    wire       prev_settled;
+    wire       next_settled;
+    wire       vector_settled;
     wire       pending_due;
     wire       prev_may_take;
     wire       next_may_take;
@@ -104,29 +110,49 @@ module video_control (
     wire [2:0] flag_events;
     wire       settings_clk;
 
-    // Pending settings become due two cycles after they arrive, once the
-    // root gates that they open are running.
+    // Pending settings become due once every root gate that the written mode
+    // needs has been requested for two cycles, so that its clock is running.
     assign written_idle      = (written_mode == MODE_IDLE);
     assign written_uses_prev = (written_mode == MODE_CONVERT) | (written_mode == MODE_PASS_PREV);
     assign written_uses_next = (written_mode == MODE_CONVERT) | (written_mode == MODE_PASS_NEXT);
-    assign pending_due       = pending_ready & ~settings_load;
+    assign written_convert   = (written_mode == MODE_CONVERT);
+    assign prev_settled      = (prev_gate_cycles == GATE_SETTLE);
+    assign next_settled      = (next_gate_cycles == GATE_SETTLE);
+    assign vector_settled    = (vector_gate_cycles == GATE_SETTLE);
+    assign pending_due       = pending & (prev_settled | ~written_uses_prev) & (next_settled | ~written_uses_next)
+                             & (vector_settled | ~written_convert);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending       <= 1'b0;
-            pending_wait  <= 1'b0;
-            pending_ready <= 1'b0;
-        end else if (settings_load) begin
-            pending       <= 1'b1;
-            pending_wait  <= 1'b0;
-            pending_ready <= 1'b0;
+            pending <= 1'b0;
         end else if (take) begin
-            pending       <= 1'b0;
-            pending_wait  <= 1'b0;
-            pending_ready <= 1'b0;
+            pending <= 1'b0;
+        end else if (settings_load) begin
+            pending <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_gate_cycles   <= 2'd0;
+            next_gate_cycles   <= 2'd0;
+            vector_gate_cycles <= 2'd0;
         end else begin
-            pending_wait  <= pending;
-            pending_ready <= pending_wait;
+            if (!gate_prev) begin
+                prev_gate_cycles <= 2'd0;
+            end else if (!prev_settled) begin
+                prev_gate_cycles <= prev_gate_cycles + 2'd1;
+            end
+            if (!gate_next) begin
+                next_gate_cycles <= 2'd0;
+            end else if (!next_settled) begin
+                next_gate_cycles <= next_gate_cycles + 2'd1;
+            end
+            if (!gate_vector) begin
+                vector_gate_cycles <= 2'd0;
+            end else if (!vector_settled) begin
+                vector_gate_cycles <= vector_gate_cycles + 2'd1;
+            end
         end
     end
 
@@ -262,7 +288,7 @@ module video_control (
 
     assign gate_prev   = prev_used | (pending & written_uses_prev);
     assign gate_next   = next_used | (pending & written_uses_next);
-    assign gate_vector = vector_used | (pending & (written_mode == MODE_CONVERT));
+    assign gate_vector = vector_used | (pending & written_convert);
     assign gate_output = (mode != MODE_IDLE) | (pending & ~written_idle);
 
     // Sticky flags: [0] vector overflow, [1] underflow, [2] input FIFO overflow
