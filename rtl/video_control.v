@@ -63,7 +63,7 @@ module video_control (
     localparam [1:0] MODE_PASS_NEXT = 2'd3;
 
     localparam [6:0] PARTNER_WINDOW = 7'd64;
-    localparam [1:0] GATE_SETTLE    = 2'd2;
+    localparam [1:0] GATE_SETTLE    = 2'd3;
 
     reg        pending;
     reg  [1:0] prev_gate_cycles;
@@ -111,7 +111,10 @@ module video_control (
     wire       settings_clk;
 
     // Pending settings become due once every root gate that the written mode
-    // needs has been requested for two cycles, so that its clock is running.
+    // needs has been requested for three cycles. The data pins are captured on
+    // the stream's gated clock, whose enable is registered in clock_control, and
+    // the marker is seen one cycle after the edge that captured its pixel, so a
+    // shorter wait would lose that edge.
     assign written_idle      = (written_mode == MODE_IDLE);
     assign written_uses_prev = (written_mode == MODE_CONVERT) | (written_mode == MODE_PASS_PREV);
     assign written_uses_next = (written_mode == MODE_CONVERT) | (written_mode == MODE_PASS_NEXT);
