@@ -66,6 +66,7 @@ module video_control (
     localparam [1:0] GATE_SETTLE    = 2'd3;
 
     reg        pending;
+    reg  [1:0] settled_mode;
     reg  [1:0] prev_gate_cycles;
     reg  [1:0] next_gate_cycles;
     reg  [1:0] vector_gate_cycles;
@@ -83,7 +84,13 @@ module video_control (
     wire       prev_settled;
     wire       next_settled;
     wire       vector_settled;
-    wire       pending_due;
+    wire       written_settled;
+    wire [1:0] due_mode;
+    wire       due_idle;
+    wire       due_uses_prev;
+    wire       due_uses_next;
+    wire       settled_uses_prev;
+    wire       settled_uses_next;
     wire       prev_may_take;
     wire       next_may_take;
     wire [1:0] prev_lead_mode;
@@ -110,10 +117,10 @@ module video_control (
     wire [2:0] flag_events;
     wire       settings_clk;
 
-    // Pending settings become due once every root gate that the written mode
-    // needs has been requested for three cycles. The data pins are captured on
-    // the stream's gated clock, whose enable is registered in clock_control, and
-    // the marker is seen one cycle after the edge that captured its pixel, so a
+    // Pending settings are due once every root gate that the written mode needs
+    // has been requested for three cycles. The data pins are captured on the
+    // stream's gated clock, whose enable is registered in clock_control, and the
+    // marker is seen one cycle after the edge that captured its pixel, so a
     // shorter wait would lose that edge.
     assign written_idle      = (written_mode == MODE_IDLE);
     assign written_uses_prev = (written_mode == MODE_CONVERT) | (written_mode == MODE_PASS_PREV);
@@ -122,16 +129,32 @@ module video_control (
     assign prev_settled      = (prev_gate_cycles == GATE_SETTLE);
     assign next_settled      = (next_gate_cycles == GATE_SETTLE);
     assign vector_settled    = (vector_gate_cycles == GATE_SETTLE);
-    assign pending_due       = pending & (prev_settled | ~written_uses_prev) & (next_settled | ~written_uses_next)
+    assign written_settled   = (prev_settled | ~written_uses_prev) & (next_settled | ~written_uses_next)
                              & (vector_settled | ~written_convert);
+
+    // While a newly written mode waits for its gates, a frame start takes the
+    // mode that was written before it, and its gates stay open. Only a CTRL
+    // write can open a path, so the other settings are those written before.
+    assign due_mode          = written_settled ? written_mode : settled_mode;
+    assign due_idle          = (due_mode == MODE_IDLE);
+    assign due_uses_prev     = (due_mode == MODE_CONVERT) | (due_mode == MODE_PASS_PREV);
+    assign due_uses_next     = (due_mode == MODE_CONVERT) | (due_mode == MODE_PASS_NEXT);
+    assign settled_uses_prev = (settled_mode == MODE_CONVERT) | (settled_mode == MODE_PASS_PREV);
+    assign settled_uses_next = (settled_mode == MODE_CONVERT) | (settled_mode == MODE_PASS_NEXT);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending <= 1'b0;
-        end else if (take) begin
-            pending <= 1'b0;
-        end else if (settings_load) begin
-            pending <= 1'b1;
+            pending      <= 1'b0;
+            settled_mode <= MODE_IDLE;
+        end else begin
+            if (take & written_settled) begin
+                pending <= 1'b0;
+            end else if (settings_load) begin
+                pending <= 1'b1;
+            end
+            if (written_settled) begin
+                settled_mode <= written_mode;
+            end
         end
     end
 
@@ -163,10 +186,10 @@ module video_control (
     // settings when the other stream of the new mode has started its frame in
     // the last 64 cycles, because that stream's frame-start word is gone. The
     // frame then runs in the mode in force, and the next one takes them.
-    assign prev_may_take  = pending_due & ~(written_uses_next & (next_recent != 7'd0));
-    assign next_may_take  = pending_due & ~(written_uses_prev & (prev_recent != 7'd0));
-    assign prev_lead_mode = (prev_may_take & ~written_idle) ? written_mode : mode;
-    assign next_lead_mode = (next_may_take & ~written_idle) ? written_mode : mode;
+    assign prev_may_take  = pending & ~(due_uses_next & (next_recent != 7'd0));
+    assign next_may_take  = pending & ~(due_uses_prev & (prev_recent != 7'd0));
+    assign prev_lead_mode = (prev_may_take & ~due_idle) ? due_mode : mode;
+    assign next_lead_mode = (next_may_take & ~due_idle) ? due_mode : mode;
     assign prev_lead_uses = (prev_lead_mode == MODE_CONVERT) | (prev_lead_mode == MODE_PASS_PREV);
     assign next_lead_uses = (next_lead_mode == MODE_CONVERT) | (next_lead_mode == MODE_PASS_NEXT);
 
@@ -178,8 +201,8 @@ module video_control (
     assign lead         = prev_leads | next_leads;
 
     // Taking the settings
-    assign take            = (prev_leads & prev_may_take) | (next_leads & next_may_take) | (pending_due & written_idle & ~output_busy);
-    assign frame_mode      = take ? written_mode : mode;
+    assign take            = (prev_leads & prev_may_take) | (next_leads & next_may_take) | (pending & due_idle & ~output_busy);
+    assign frame_mode      = take ? due_mode : mode;
     assign frame_uses_prev = (frame_mode == MODE_CONVERT) | (frame_mode == MODE_PASS_PREV);
     assign frame_uses_next = (frame_mode == MODE_CONVERT) | (frame_mode == MODE_PASS_NEXT);
     assign frame_active    = (frame_mode != MODE_IDLE);
@@ -192,7 +215,7 @@ module video_control (
 
     // When idle is taken, one settings word goes to a stream of the old mode:
     // the leading one at a marker, else prev unless only next was in use.
-    assign idle_taken         = take & written_idle & (mode != MODE_IDLE);
+    assign idle_taken         = take & due_idle & (mode != MODE_IDLE);
     assign settings_to_prev   = lead ? prev_leads : (mode != MODE_PASS_NEXT);
     assign prev_settings_push = idle_taken & settings_to_prev & fifo_ready;
     assign next_settings_push = idle_taken & ~settings_to_prev & fifo_ready;
@@ -270,7 +293,7 @@ module video_control (
             delay  <= 16'd8700;
             period <= 16'd1333;
         end else begin
-            mode   <= written_mode;
+            mode   <= due_mode;
             phase  <= written_phase;
             width  <= width_limited;
             height <= height_limited;
@@ -289,10 +312,10 @@ module video_control (
     assign next_used   = (mode == MODE_CONVERT) | (mode == MODE_PASS_NEXT);
     assign vector_used = (mode == MODE_CONVERT);
 
-    assign gate_prev   = prev_used | (pending & written_uses_prev);
-    assign gate_next   = next_used | (pending & written_uses_next);
-    assign gate_vector = vector_used | (pending & written_convert);
-    assign gate_output = (mode != MODE_IDLE) | (pending & ~written_idle);
+    assign gate_prev   = prev_used | (pending & (written_uses_prev | settled_uses_prev));
+    assign gate_next   = next_used | (pending & (written_uses_next | settled_uses_next));
+    assign gate_vector = vector_used | (pending & (written_convert | (settled_mode == MODE_CONVERT)));
+    assign gate_output = (mode != MODE_IDLE) | (pending & (~written_idle | (settled_mode != MODE_IDLE)));
 
     // Sticky flags: [0] vector overflow, [1] underflow, [2] input FIFO overflow
     assign flag_events = {prev_overflow | next_overflow, underflow, vector_overflow};
