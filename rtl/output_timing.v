@@ -72,7 +72,10 @@ module output_timing (
     assign slot_last_pair = (slot_index[10:1] == last_pixel[10:1]);
     assign slot_last_line = line_start ? (line_number == last_line) : on_last_line;
     assign frame_done     = slot & slot_last_pair & slot_last_line;
-    assign busy           = lines_pending | in_line;
+
+    // Busy from the cycle of the frame start itself, because idle taken before
+    // lines_pending rises would stop this clock with the countdown loaded.
+    assign busy           = frame_start | lines_pending | in_line;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
