@@ -993,7 +993,7 @@ def case_idle_taken():
 
     # Idle just before a frame start may stop that frame or follow it; a convert write
     # that ends k cycles after a later frame start must leave that one dark
-    for sweep, (before, after) in enumerate([(4, 1), (4, 2), (4, 3), (3, 1)]):
+    for sweep, (before, after) in enumerate([(4, 1), (0, 2), (1, 3), (2, 1), (3, 2), (5, 3)]):
         lead += spacing
         ending(case, lead - before)
         case.open_write(model.ADDR_CTRL, model.MODE_IDLE, lead - SURE, lead + 6)
