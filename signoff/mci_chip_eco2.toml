@@ -53,3 +53,32 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/no_upper_bound.patch"
 fails = "bench"
+
+# Each interface repair taken out again must fail the bench run that covers it
+[[fault]]
+patch = "tests/faults/line_count_carried.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_flag_next_height.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_write_holds_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/opening_short_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_taken_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pairing_one_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_status_stale.patch"
+fails = "bench"
