@@ -3,7 +3,8 @@
 // rst_n pin, with the soft resets masked. The root clock gates sit here beside
 // the tree roots, and we register their enables on the ungated branch so that
 // the gates never see a glitch. A core gate opens as soon as the newly written
-// mode needs it and closes once the mode in force in the core no longer does.
+// mode needs it and closes once the mode in force in the core no longer does
+// and its input FIFO has been emptied.
 // Every root gate is also opened by its domain's reset, so that the registers
 // behind it without a reset of their own are clocked while the domain is in
 // reset. That reset term comes from a plain synchronizer of the reset source,
@@ -21,6 +22,10 @@ module clock_control (
     input  wire       settings_toggle,
     input  wire [1:0] written_mode,
     input  wire [1:0] core_mode,
+    input  wire [3:0] prev_fifo_free,
+    input  wire [3:0] next_fifo_free,
+    input  wire       prev_fifo_pop,
+    input  wire       next_fifo_pop,
 
     input  wire       video_gate_prev,
     input  wire       video_gate_next,
@@ -52,6 +57,8 @@ module clock_control (
     localparam [1:0] MODE_PASS_PREV = 2'd2;
     localparam [1:0] MODE_PASS_NEXT = 2'd3;
 
+    localparam [3:0] INPUT_FIFO_DEPTH = 4'd8;
+
     wire       core_source_n;
     wire       video_source_n;
     wire       fifo_source_n;
@@ -61,6 +68,10 @@ module clock_control (
     /* verilator lint_on UNUSEDSIGNAL */
     wire       core_gate_reset_n;
     wire       video_gate_reset_n;
+    reg        video_prev_occupied;
+    reg        video_next_occupied;
+    wire       core_prev_occupied;
+    wire       core_next_occupied;
     reg        core_enable_prev;
     reg        core_enable_next;
     reg        core_enable_vector;
@@ -156,6 +167,31 @@ module clock_control (
         .q     (video_gate_reset_n)
     );
 
+    // Input FIFO occupancy
+    // A frame-start or settings word can be pushed for a path just before a
+    // new mode closes the path's core gate, and the read side of the FIFO
+    // cannot see it while that gate is closed. We keep the gate open while the
+    // write side sees any word unread, since the read pointer that it compares
+    // with moves only once the core has popped the word.
+    always @(posedge video_clk_free or negedge fifo_video_rst_n) begin
+        if (!fifo_video_rst_n) begin
+            video_prev_occupied <= 1'b0;
+            video_next_occupied <= 1'b0;
+        end else begin
+            video_prev_occupied <= (prev_fifo_free != INPUT_FIFO_DEPTH);
+            video_next_occupied <= (next_fifo_free != INPUT_FIFO_DEPTH);
+        end
+    end
+
+    sync_2ff #(
+        .WIDTH (2)
+    ) u_sync_occupied (
+        .clk   (core_clk_free),
+        .rst_n (fifo_core_rst_n),
+        .d     ({video_next_occupied, video_prev_occupied}),
+        .q     ({core_next_occupied, core_prev_occupied})
+    );
+
     // Core gate enables
     settings_sync #(
         .WIDTH (2)
@@ -169,6 +205,9 @@ module clock_control (
         .load     (core_settings_load)
     );
 
+    // A pop also holds its path and the mix path open for the next edge,
+    // because the frame start that a popped word raises is sampled there,
+    // before the new mode in the core can hold the gates itself.
     always @(posedge core_clk_free) begin
         if (!core_gate_reset_n) begin
             core_enable_prev   <= 1'b1;
@@ -176,10 +215,12 @@ module clock_control (
             core_enable_vector <= 1'b1;
             core_enable_mix    <= 1'b1;
         end else begin
-            core_enable_prev   <= (core_written_mode == MODE_CONVERT) | (core_written_mode == MODE_PASS_PREV) | (core_mode == MODE_CONVERT) | (core_mode == MODE_PASS_PREV);
-            core_enable_next   <= (core_written_mode == MODE_CONVERT) | (core_written_mode == MODE_PASS_NEXT) | (core_mode == MODE_CONVERT) | (core_mode == MODE_PASS_NEXT);
+            core_enable_prev   <= (core_written_mode == MODE_CONVERT) | (core_written_mode == MODE_PASS_PREV) | (core_mode == MODE_CONVERT) | (core_mode == MODE_PASS_PREV)
+                                | core_prev_occupied | prev_fifo_pop;
+            core_enable_next   <= (core_written_mode == MODE_CONVERT) | (core_written_mode == MODE_PASS_NEXT) | (core_mode == MODE_CONVERT) | (core_mode == MODE_PASS_NEXT)
+                                | core_next_occupied | next_fifo_pop;
             core_enable_vector <= (core_written_mode == MODE_CONVERT) | (core_mode == MODE_CONVERT);
-            core_enable_mix    <= (core_written_mode != MODE_IDLE) | (core_mode != MODE_IDLE);
+            core_enable_mix    <= (core_written_mode != MODE_IDLE) | (core_mode != MODE_IDLE) | prev_fifo_pop | next_fifo_pop;
         end
     end
 

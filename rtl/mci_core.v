@@ -114,6 +114,7 @@ module mci_core (
     wire        prev_push;
     wire [65:0] prev_push_data;
     wire        prev_full;
+    wire [3:0]  prev_free;
     wire [65:0] prev_fifo_data;
     wire        prev_fifo_empty;
     wire        prev_fifo_pop;
@@ -121,6 +122,7 @@ module mci_core (
     wire        next_push;
     wire [65:0] next_push_data;
     wire        next_full;
+    wire [3:0]  next_free;
     wire [65:0] next_fifo_data;
     wire        next_fifo_empty;
     wire        next_fifo_pop;
@@ -157,8 +159,6 @@ module mci_core (
 
     // FIFO counts that no unit needs
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [3:0]  prev_free;
-    wire [3:0]  next_free;
     wire [5:0]  vector_free;
     wire [5:0]  vector_level;
     wire        out_fifo_full;
@@ -179,6 +179,10 @@ module mci_core (
         .settings_toggle   (settings_toggle),
         .written_mode      (written_mode),
         .core_mode         (core_mode),
+        .prev_fifo_free    (prev_free),
+        .next_fifo_free    (next_free),
+        .prev_fifo_pop     (prev_fifo_pop),
+        .next_fifo_pop     (next_fifo_pop),
         .video_gate_prev   (video_gate_prev),
         .video_gate_next   (video_gate_next),
         .video_gate_vector (video_gate_vector),
