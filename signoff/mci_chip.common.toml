@@ -86,6 +86,11 @@ from = ["u_core.u_reg_file.settings_toggle",
 reason = "toggles of the settings, status request, acknowledge and clear handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_control.video_prev_occupied", "u_core.u_clock_control.video_next_occupied"]
+reason = "the input FIFOs' write sides showing a word not yet read, registered in the video domain and brought to the core root gate enables through a two-flop synchronizer, so a gate stays open until its stream's last word is read"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_fifo_prev.storage", "u_core.u_fifo_next.storage", "u_core.u_fifo_vector.storage", "u_core.u_fifo_out.storage"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"

@@ -82,3 +82,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/held_status_stale.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_gates_stranded.patch"
+fails = "bench"
