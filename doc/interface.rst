@@ -500,6 +500,8 @@ Where requests meet
    * - SPI write and a frame start in the same video cycle
      - The order is free: the write takes effect at this frame or the next.
    * - Two SPI writes to one frame-timed register within one frame
-     - The last one before the leading frame start counts.
+     - The last one that ends at least 16 video cycles before the leading
+       frame start counts at it. One that ends later may take effect there
+       or at the next frame start.
    * - Soft reset set and a frame start together
      - The reset wins; the frame start is dropped.
