@@ -233,7 +233,31 @@ dict for {name master} $start_cells {
 
 # Nets that the repair counts
 # RSZ-9970 gives a count alone. set_dont_touch takes a net out of that
-# count, so each net that the trial changed is checked again under it.
+# count, so each net that the trial changed, and the warned net, is tried
+# alone under it first. A net that the repair splits is counted once for
+# each part, so a net is named with the whole drop that it gives.
+proc count_without {nets} {
+    begin_trial
+    set_dont_touch $nets
+    tee -variable text -quiet {repair_design}
+    end_trial -undo
+    unset_dont_touch $nets
+    return [dict get [parse_repair $text] found]
+}
+
+proc name_net {net_name drop} {
+    if {$drop < 0} {
+        error "noise: set_dont_touch on $net_name raised the count by [expr {-$drop}]"
+    }
+    if {$drop > 0} {
+        lappend ::at_risk $net_name
+        incr ::accounted $drop
+        if {$drop > 1} {
+            puts "noise: $net_name takes $drop out of the count of RSZ-9970"
+        }
+    }
+}
+
 set candidates {}
 foreach net_name [concat [dict keys $cures] [dict get $check warned_net]] {
     if {$net_name ne "" && [$block findNet $net_name] ne "NULL" && $net_name ni $candidates} {
@@ -242,20 +266,64 @@ foreach net_name [concat [dict keys $cures] [dict get $check warned_net]] {
 }
 set found [dict get $check found]
 set at_risk {}
+set accounted 0
 if {$found} {
     foreach net_name $candidates {
-        begin_trial
-        set_dont_touch [get_nets $net_name]
-        tee -variable text -quiet {repair_design}
-        end_trial -undo
-        unset_dont_touch [get_nets $net_name]
-        if {[dict get [parse_repair $text] found] == $found - 1} {
-            lappend at_risk $net_name
+        name_net $net_name [expr {$found - [count_without [get_nets $net_name]]}]
+    }
+}
+
+# Other nets ahead of the pins
+# When the first candidates fall short, every other net in the fan-in of a
+# set, reset or RAM pin is searched in groups. A group whose count drops is
+# halved, and its second half is given the rest of the group's drop.
+set pool [dict create]
+if {$accounted < $found} {
+    set memory_cells [get_cells -quiet -filter "is_memory == 1 || is_macro == 1" *]
+    set pins [concat [all_registers -async_pins] [get_pins -quiet -of_objects $memory_cells -filter "direction == input"]]
+    foreach net [get_nets -quiet -of_objects [get_fanin -to $pins -flat]] {
+        set net_name [[sta::sta_to_db_net $net] getName]
+        if {$net_name ni $candidates} {
+            dict set pool $net_name $net
         }
     }
 }
-if {[llength $at_risk] != $found} {
-    error "noise: RSZ-9970 counts $found nets, of which [llength $at_risk] were found by name"
+set trials 0
+if {[dict size $pool]} {
+    set groups [list [list [dict keys $pool] [expr {$found - [count_without [dict values $pool]]}]]]
+    incr trials
+    while {[llength $groups]} {
+        set groups [lassign $groups group]
+        lassign $group names drop
+        if {$drop < 0 || $drop > $found} {
+            error "noise: set_dont_touch on [llength $names] nets changed the count of $found by $drop"
+        }
+        if {$drop == 0} {
+            continue
+        }
+        if {[llength $names] == 1} {
+            name_net [lindex $names 0] $drop
+            continue
+        }
+        set half [expr {[llength $names] / 2}]
+        set first [lrange $names 0 $half-1]
+        set first_drop [expr {$found - [count_without [lmap name $first {dict get $pool $name}]]}]
+        incr trials
+        lappend groups [list $first $first_drop] [list [lrange $names $half end] [expr {$drop - $first_drop}]]
+    }
+    puts "noise: $trials group trials over [dict size $pool] nets in the fan-in of set, reset and RAM pins"
+}
+if {$accounted != $found} {
+    error "noise: RSZ-9970 counts $found nets, of which $accounted were found by name"
+}
+
+# The drops are added up as if each net left the count on its own, so the
+# named nets are tried once more together and must leave none.
+if {$found} {
+    set left [count_without [lmap net_name $at_risk {get_nets $net_name}]]
+    if {$left} {
+        error "noise: with all [llength $at_risk] named nets under set_dont_touch, RSZ-9970 still counts $left of $found"
+    }
 }
 
 # Summary
