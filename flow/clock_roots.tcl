@@ -1,4 +1,4 @@
-# Root clock gates, test clock muxes and the output control bit beside their pads
+# Root clock gates, test clock muxes and the output bits beside their pads
 
 # Each domain's root gates split its tree where it enters the core, so that
 # a stopped branch carries no clock at all. The video and SPI clock muxes,
@@ -66,42 +66,44 @@ place_beside [$pad findITerm p2c] [concat $mux [find_inst {u_clock_control[./]u_
 set pad [find_inst {(^|[./])u_pad_clk_spi[./]u_cell$}]
 place_beside [$pad findITerm p2c] [find_inst {u_clock_control[./]u_mux_spi[./]u_cell$}]
 
-# Output control bit
+# Output bits beside their pads
 # The DDR launch stage clusters round the forwarded clock's pad, and the
-# placer may leave the vout_ctl bit anywhere in that cluster, up to 900 um
-# from its pad, which is the last of the run. That pad wire then sets the
-# worst output setup, so the bit's cells go to the north end of the stage's
-# region, next to its pad.
-set control_cells {}
+# placer may leave a bit anywhere in that cluster, up to 900 um from its pad
+# for vout_ctl, the last of the run. The longer pad wires then set the worst
+# output setup, so each bit's cells go on the row at its own pad's height,
+# at the stage's mean x, inside the stage's region.
+set bit_cells [dict create]
 set data_x 0
 set data_count 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first {u_core.u_ddr_out.g_bit\[10\].} $name] == 0} {
-        lappend control_cells $inst
-    } elseif {[string first {u_core.u_ddr_out.g_bit\[} $name] == 0} {
+    if {[regexp {^u_core\.u_ddr_out\.g_bit\\\[([0-9]+)\\\]\.} [$inst getName] -> bit]} {
+        dict lappend bit_cells $bit $inst
         set box [$inst getBBox]
         incr data_x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr data_count
     }
 }
-if {![llength $control_cells] || !$data_count} {
-    utl::error FLW 752 "No cells of the DDR launch stage found."
+if {[dict size $bit_cells] != 11} {
+    utl::error FLW 752 "[dict size $bit_cells] of the 11 bits of the DDR launch stage found."
 }
-set box [[lindex [find_inst {(^|[./])u_pad_vout_ctl[./]u_cell$}] 0] getBBox]
-set region_top [[lindex [[$block findRegion east_output] getBoundaries] 0] yMax]
+set region_box [lindex [[$block findRegion east_output] getBoundaries] 0]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set width 0
-foreach inst $control_cells {
-    incr width [[$inst getMaster] getWidth]
-}
-set x [expr {min($data_x / $data_count, [[$block getCoreArea] xMax] - $width)}]
-lassign [nearest_row_point $x [expr {min(([$box yMin] + [$box yMax]) / 2, $region_top - 2 * $row_height)}]] x y
-utl::info FLW 753 [format "%d cells of the vout_ctl bit at %.2f %.2f" [llength $control_cells] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-foreach inst $control_cells {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
+dict for {bit cells} $bit_cells {
+    set pad_name [expr {$bit == 10 ? "vout_ctl" : "vout_data_$bit"}]
+    set box [[lindex [find_inst "(^|\[./\])u_pad_${pad_name}\[./\]u_cell\$"] 0] getBBox]
+    set width 0
+    foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set x [expr {min($data_x / $data_count, [[$block getCoreArea] xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$region_box yMin] + 2 * $row_height), [$region_box yMax] - 2 * $row_height)}]
+    lassign [nearest_row_point $x $y] x y
+    utl::info FLW 753 [format "%d cells of %s at %.2f %.2f" [llength $cells] $pad_name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
 }

@@ -462,6 +462,9 @@ utl::info FLW 774 [format "DDR output: %d tree pins on one branch from %s; risin
 # that the offsets at the pins are the delay cells' alone: no repair adds
 # cells on the way to the pin, and the register's load does not follow the
 # chain order. Hold on the buffered side is repaired as anywhere else.
+# The buffer stands beside the register, since placed between the loads it
+# left the register a long wire to it where the bit sits away from the
+# cluster.
 set ddr_side 0
 foreach register $ddr_launch {
     set name [get_full_name $register]
@@ -483,7 +486,7 @@ foreach register $ddr_launch {
     if {$found != 1 || ![llength $side_pins]} {
         utl::error FLW 776 "DDR output: $name drives $found delay cells and [llength $side_pins] other pins."
     }
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $side_pins \
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $side_pins -location [pin_centre [get_pins $escaped/Q]] \
         -buffer_name ddr_side_$ddr_side -net_name ddr_side_net_$ddr_side
     incr ddr_side
     set_dont_touch [get_nets -of_objects [get_pins $escaped/Q]]
