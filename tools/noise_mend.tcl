@@ -269,7 +269,16 @@ proc plan_mends {check} {
             set iterms {}
             set sum_x 0
             set sum_y 0
-            foreach pin [dict get $entry pins] {
+            set pins [dict get $entry pins]
+            set where "at the pins at risk"
+
+            # A net that reaches set, reset or RAM pins only through later
+            # cells has no pin at risk of its own: its loads are buffered.
+            if {![llength $pins]} {
+                set pins [dict keys $loads]
+                set where "at the loads of a net ahead of the pins at risk"
+            }
+            foreach pin $pins {
                 if {![dict exists $loads $pin]} {
                     error "noise: pin $pin at risk is not on net $net_name"
                 }
@@ -283,7 +292,7 @@ proc plan_mends {check} {
                 error "noise: net $net_name is at risk with no pin to buffer"
             }
             lappend buffers [list $::noise_buffer_cell [microns [expr {$sum_x / [llength $iterms]}]] \
-                [microns [expr {$sum_y / [llength $iterms]}]] $iterms "a $::noise_buffer_cell at the pins at risk"]
+                [microns [expr {$sum_y / [llength $iterms]}]] $iterms "a $::noise_buffer_cell $where"]
         }
         foreach buffer $buffers {
             lassign $buffer master x y iterms how
