@@ -1,8 +1,8 @@
-# Crosstalk onto set, reset and RAM pins, checked and mended in the release 2.2 stage (laypnr)
+# Crosstalk onto set, reset and RAM pins, checked and mended in the spare-cell stage (laypnr)
 
 set ::noise_script [file join [file dirname [file normalize [info script]]] noise.tcl]
 set ::noise_buffer_cell sg13g2_buf_4
-set ::noise_rounds 2
+set ::noise_rounds 3
 
 proc noise_line {line} {
     puts $::noise_report $line
@@ -369,7 +369,7 @@ proc join_region {inst x y iterms} {
 }
 
 # Placement and routing of one round
-# Every cell is locked, fill included, and plain fill cells within reach of
+# Every cell is locked, fill included, and fill and decap cells within reach of
 # a new buffer's place are taken out, so that only the new buffers are
 # legalised, and close to where they are put. A grown driver stays where it
 # is. The router keeps every sound wire and moves one only to make way.
@@ -378,6 +378,86 @@ proc join_region {inst x y iterms} {
 # stage found 135 new slew and capacitance violations at the ports and shift
 # setup at slow fell from 3.70 ns to 0.46 ns.
 set ::noise_reach 20.0
+
+# Start with room
+# Where the repair's place has too little fill and decap within reach for the
+# buffer, the legaliser took it up to 421 um away. The start moves instead to
+# the nearest point, in steps of 10 um out to 100 um, inside the region
+# that the buffer will join (its loads' group, else the one at its place) or
+# outside all of them, where fill and decap of that same region within
+# reach cover three times the buffer's area. Cells of a region are no room
+# for a buffer outside it, and the reverse.
+proc region_at {x y} {
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [$region getName]
+            }
+        }
+    }
+    return none
+}
+
+proc room_at {x y region} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($::noise_reach * $dbu)}]
+    set row [[lindex [$block getRows] 0] getBBox]
+    set rows [expr {2 * ([$row yMax] - [$row yMin])}]
+    set area 0
+    foreach cell $::noise_room_cells {
+        lassign $cell x0 y0 x1 y1 cell_region
+        if {$cell_region eq $region && $x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $rows && $y0 < $y + $rows} {
+            incr area [expr {($x1 - $x0) * ($y1 - $y0)}]
+        }
+    }
+    return $area
+}
+
+proc room_near {x y need iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {round((100 + 2 * $::noise_reach) * $dbu)}]
+    set ::noise_room_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $::env(FILL_CELLS) && ![string match sg13g2_decap_* $master]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {abs([$box xMin] - $x) > $span || abs([$box yMin] - $y) > $span} {
+            continue
+        }
+        lappend ::noise_room_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [region_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    set region [region_at $x $y]
+    set groups [lsort -unique [lmap iterm $iterms {
+        expr {[[$iterm getInst] getGroup] eq "NULL" ? "none" : [[[$iterm getInst] getGroup] getName]}
+    }]]
+    if {[llength $groups] == 1 && $groups ne "none"} {
+        set region [[[[ord::get_db_block] findGroup $groups] getRegion] getName]
+    }
+    for {set radius 0} {$radius <= 100} {incr radius 10} {
+        set step [expr {$radius * $dbu}]
+        foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+            if {$radius == 0 && ($dx != 0 || $dy != 0)} {
+                continue
+            }
+            set px [expr {$x + $dx * $step}]
+            set py [expr {$y + $dy * $step}]
+            if {[region_at $px $py] ne $region} {
+                continue
+            }
+            if {[room_at $px $py $region] >= 3 * $need} {
+                if {$radius > 0} {
+                    utl::info FLW 795 [format "noise: a buffer starts %d um from the repair's place, where there is room" $radius]
+                }
+                return [list $px $py]
+            }
+        }
+    }
+    error [format "noise: no room for a buffer within 100 um of (%.1f %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 proc apply_mends {round mends} {
     set block [ord::get_db_block]
@@ -420,8 +500,8 @@ proc apply_mends {round mends} {
             if {![string match noise_* [$inst getName]]} {
                 error "noise: the new buffer is named [$inst getName]"
             }
-            set x [expr {round([dict get $mend x] * $dbu)}]
-            set y [expr {round([dict get $mend y] * $dbu)}]
+            lassign [room_near [expr {round([dict get $mend x] * $dbu)}] [expr {round([dict get $mend y] * $dbu)}] \
+                [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}] [dict get $mend iterms]] x y
             $inst setLocation $x $y
             join_region $inst $x $y [dict get $mend iterms]
             $inst setPlacementStatus PLACED
@@ -440,8 +520,11 @@ proc apply_mends {round mends} {
     }
 
     # Buffers legalised
+    # Decap cells within reach go too, because the spare groups took most of
+    # the fill cells' sites, and with fill alone no new buffer found a place.
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
+        set master [[$inst getMaster] getName]
+        if {$master ni $::env(FILL_CELLS) && ![string match sg13g2_decap_* $master]} {
             continue
         }
         set box [$inst getBBox]
@@ -492,11 +575,14 @@ proc apply_mends {round mends} {
     # Cells and wires against the start of the round
     set moved {}
     set fill_removed 0
+    set decap_removed 0
     set places_after [cell_places]
     dict for {name place} $places_before {
         if {![dict exists $places_after $name]} {
             if {[lindex $place 3] in $::env(FILL_CELLS)} {
                 incr fill_removed
+            } elseif {[string match sg13g2_decap_* [lindex $place 3]]} {
+                incr decap_removed
             } else {
                 lappend moved "$name removed"
             }
@@ -523,7 +609,7 @@ proc apply_mends {round mends} {
         noise_line [format "  %s %s placed at (%s %s), %s um from where it was put%s" [$inst getName] \
             [[$inst getMaster] getName] [microns $x] [microns $y] [microns [expr {abs($x - $start_x) + abs($y - $start_y)}]] $group]
     }
-    noise_line "  No start or spare cell moved. $fill_removed fill cells were removed and $fill_added placed."
+    noise_line "  No start or spare cell moved. $fill_removed fill and $decap_removed decap cells were removed and $fill_added fill cells placed."
 
     set changed {}
     set wires_after [wire_signatures]
