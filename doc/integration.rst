@@ -356,29 +356,21 @@ edge. An input that changes earlier than 5 ns after the edge can be taken by
 the first flop of a chain on that same edge, because the clock tree reaches it
 about 3.5 ns late at the slow corner.
 
-Release 2.1 keeps the chains, their order and their lengths, but twelve flops
-of the output writer's word register now capture the limited sample (the low
-three bits of each sample). Capture patterns must therefore be generated from
-release 2.1's own netlist. Patterns made from release 2.0's netlist expect the
-unlimited word in those flops.
-
-Release 2.2 adds 170 spare flops and 1,615 other spare cells (specification,
-Floorplan, on spare cells). They lie outside the scan chains, which keep
-release 2.1's order and lengths, so release 2.1's patterns apply unchanged.
+The layout carries 162 spare flops and 1,539 other spare cells
+(specification, Floorplan, on spare cells). They lie outside the scan chains.
 Every spare input is tied and every spare output is open, so the spares' pins
 cannot be tested. Their faults are outside the fault list, and a pattern
 generator must be told that the ``spare_*`` cells are not observable. A fix
 that uses a spare flop stitches it into a chain, and the patterns are then
-generated again from that release's netlist.
+generated again from that netlist.
 
 Hand-off views
 --------------
 
-The views of the chip as released at 2.2 come from the layout with spare
-cells: ``make eco2-handoff`` builds them into ``build/eco2/checks/handoff``
-after the sign-off run of release 2.2, and the spare list is among them.
-``make eco1-handoff`` and ``make handoff`` build the same views of releases
-2.1 and 2.0 into ``build/eco1/checks/handoff`` and ``build/handoff``. Each set
+The views of the chip come from the layout with spare cells: ``make
+eco2-handoff`` builds them into ``build/eco2/checks/handoff`` after the
+sign-off run, and the spare list is among them. ``make handoff`` builds the
+same views of the layout without spares into ``build/handoff``. Each set
 has a manifest naming each file, its checksum, the command that made it and
 the commit.
 
@@ -406,7 +398,7 @@ the commit.
      - constraints of the modes ``func``, ``shift`` and ``capture`` as sign-off
        read them, with capacitance in fF
    * - ``mci_chip_spares.tsv``
-     - release 2.2 only: each spare group with its place and cells, and for
+     - each spare group with its place and cells, and for
        each clock domain the nearest clock net that can take one more load
        and the nearest reset net, with their distances
    * - ``manifest.tsv``

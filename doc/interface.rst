@@ -225,8 +225,7 @@ low. The timing never depends on bank conflicts or vectors.
 Every Y and C sample sent with valid high lies in 4 to 1019, since codes 0 to 3
 and 1020 to 1023 are reserved for timing references on the serial interfaces
 that the output feeds (SMPTE ST 296 over ST 292). A sample outside that range
-is sent as 4 or 1019, in every mode. This limit came with release 2.1. Release
-2.0 and earlier sent such a sample unchanged.
+is sent as 4 or 1019, in every mode.
 
 When a pair of pixels is not ready at its time, both pixels are sent as black
 (Y = 64, C = 512) with valid high, ``UNDERFLOW`` is set, and the late pair is

@@ -121,9 +121,8 @@ codes 0 to 3 and 1020 to 1023 for timing references. Blanking (valid low and
 data low) and black pairs (Y = 64, C = 512) are not changed, and neither are
 valid, frame start, line timing, latency or the registers.
 
-The limit came with release 2.1. Up to release 2.0 the chip sent the median
-or the static pixel unchanged. In convert mode a median of five is reserved
-only when three of its candidates are, so a reserved code reaches the median
+In convert mode a median of five is reserved only when three of its
+candidates are, so a reserved code reaches the median
 mainly in flat areas, such as a field of code 0 from a source that does not
 keep to the range, while in pass-through every reserved source sample would
 reach the pins.
@@ -519,9 +518,10 @@ channels and the spine turn around those corners. Logic that synthesis moved
 out of the strip's units (the input FIFOs' read multiplexers, for example)
 joins their region by its connections, so that it stays in the strip and off
 the channels' mouths. With the power grid's straps kept out of the lane
-beside the strip (below), global routing without timing ends 11 tracks over
-the adjusted capacity at release 2.0, against 736 at release 1.0
-(``runs/global_route_overflow.rst``). The target of none is not yet met.
+beside the strip (below), global routing without timing ends 9 tracks over
+the adjusted capacity, one on each of 9 gcell edges, all with free tracks
+(``runs/global_route_overflow.rst`` has the steps that brought it down from
+736). The target of none is not yet met.
 
 The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
 the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins
@@ -533,7 +533,7 @@ between the west strip and the first RAM column.
 Spare cells
 ~~~~~~~~~~~
 
-From release 2.2 the layout carries groups of spare cells, so that a late fix
+The layout carries groups of spare cells, so that a late fix
 can be made by rewiring them in metal alone. Each group holds one fixed set,
 chosen for the small changes that such a fix usually needs:
 
@@ -582,8 +582,8 @@ of the nearest spare flop) of a group, and a group's cells lie within a box of
 distance, and none may be more than 300 um away. The enable pins of every RAM
 (``A_MEN``, ``A_REN``, ``A_WEN``) are reached in the same way, so that a new
 enable term finds a spare gate and a delay cell near its RAM. The spares are
-budgeted by area: at most 3% of the standard-cell area, which is 848,606 um2
-on release 2.1's layout, so 25,458 um2 or 86 groups.
+budgeted by area: at most 3% of the standard-cell area, which is 837,841 um2
+on the layout without spares, so 25,135 um2 or 84 groups.
 
 Every input of a spare is tied to one of the group's tie cells, and every
 output is left open. The flops are held in reset, with clock, data, scan data
@@ -596,7 +596,7 @@ a clock tree. Every spare cell is named ``spare_gNN_ROLE``
 (``spare_g07_flop0``, ``spare_g07_aoi21``) and every tie net ``spare_gNN_lo0``
 to ``lo4`` or ``spare_gNN_hi0``, so that an ECO script finds them by name.
 
-The plan was derived from release 2.1's placed registers. Group centres were
+The plan is derived from the placed registers of the layout without spares. Group centres were
 tried on a 10 um grid. A group's box keeps clear of every placement blockage
 (the inner column gaps and the channel mouths' keep-outs included) and of the
 macros, of the port registers by 10 um and of their clock, data and launch
@@ -607,10 +607,13 @@ which the router could not move to reach its pins. A greedy cover then placed
 the group that brought the most registers and RAM pins within reach, judged
 from its placed flops, until all were covered.
 
-The plan gives 85 groups, 1,785 cells and 25,139 um2 (2.96% of the
-standard-cell area). Every register lies within 199.2 um of a spare flop and
-every RAM enable pin within 178.5 um. The groups displace 2,085 filler cells
-and 1,740 decaps (0.8% of the decaps).
+The plan gives 81 groups, 1,701 cells and 23,956 um2 (2.86% of the
+standard-cell area). Every RAM enable pin lies within 177.6 um of a spare
+flop, and every register within 200 um but two, the read-data registers
+``u_vec_ram_0.read_data[5]`` (211.6 um) and ``u_vec_ram_1.read_data[6]``
+(207.7 um) beside the vector RAMs, where the plan found no candidate centre
+within 200 um that kept clear of the blockages and had free sites. The groups displace 264 filler cells and 2,218
+decaps (1.0% of the decaps), since the layout's fill is mostly decaps.
 
 .. list-table::
    :header-rows: 1
@@ -620,29 +623,29 @@ and 1,740 decaps (0.8% of the decaps).
      - Registers
      - Worst distance (um)
    * - West strip
-     - 15
-     - 2,250
-     - 196.0
+     - 16
+     - 2,264
+     - 193.4
    * - Channels
      - 29
-     - 937
-     - 199.1
+     - 815
+     - 194.9
    * - Column gaps
      - 0
-     - 53
-     - 197.4
+     - 59
+     - 194.6
    * - Spine
-     - 32
-     - 3,140
-     - 199.2
+     - 28
+     - 3,266
+     - 211.6
    * - East output region
-     - 9
-     - 1,520
-     - 194.5
+     - 8
+     - 1,526
+     - 190.2
 
 No group is placed in a column gap, since the plan keeps out of every
-blockage, so the gaps' 53 registers are reached from the channels and the
-spine. The picture shows the groups (yellow) on the release 2.2 layout.
+blockage, so the gaps' 59 registers are reached from the channels and the
+spine. The picture shows the groups (yellow) on the layout.
 
 .. image:: spare_groups.png
    :width: 600
@@ -788,10 +791,12 @@ figures are in the README:
      - 0.366
      - 0.784
 
-At release 1.2 the worst setup was that of ``vout_ctl``, whose drive cell
-stood about 900 um from its pad (finding O9); the data bits had 0.26 ns or
-more at the slow corner. Since release 2.0 that bit's cells are placed next to
-its pad after global placement, and its setup at the slow corner is 0.179 ns.
+The pad wires set the worst output setup. Left to the placer, a bit's cells
+may stand up to 900 um from its pad (finding O9), so after global placement
+every bit's cells are placed on the row at its own pad's height. Each launch
+register's side buffer, which drives the other register's XOR and the scan
+chain, stands beside the register, so that the register sees one short wire
+to its delay cell whatever the chain order.
 
 The timing session of the stage alone on a hand-built tree, with no wires,
 gives 0.20 to 0.95 ns by edge and corner. The layout adds the scan launch
@@ -810,23 +815,13 @@ measure: the scan shift through all four chains, the four-state reset check,
 power by workload with the RAM enables and the gated-flop share, clocks by
 domain, and the signal layers.
 
-RTL freeze
-----------
+RTL changes
+-----------
 
-The RTL is frozen as of the change that moved the core side of the crossing
-FIFOs onto their paths' root-gated clocks. From then on an RTL change needs a
-reason from a sign-off report, a review finding or a failing test, and the
-die and core outline above stay fixed. Coverage is part of the continuous
-integration run from the freeze on.
-
-Release 2.0 is the frozen chip. A later functional change goes in as an ECO on
-its routed database, with no new synthesis, floorplan, placement or clock
-tree, and the frozen sources and base stages stay as they are so that release
-2.0 can still be built. The change is a patch set that is applied to a copy of
-the sources, and sign-off runs that copy in full under its own configuration.
-Release 2.1 is the first such ECO. It adds the output limit: 40 cells, ten for
-each sample, between the frozen D nets of the word register's twelve low bits
-and their D pins, placed in the sites of displaced filler and decap cells
-beside the register. No start cell moves, and ports, pins, outline, placement
-and clock tree are held unchanged by sign-off. Its hand-off views come from
-the ECO layout.
+The die and core outline above are fixed. An RTL change needs a reason from
+a sign-off report, a review finding or a failing test, and comes with a bench
+run that fails without it. Sign-off plants each such repair's removal as a
+fault and must see that run fail. Coverage is part of the continuous
+integration run. The layout is built from the RTL on the fixed floorplan,
+and the spare-cell stage then adds the spare groups to the routed layout
+without moving any cell.
