@@ -13,11 +13,17 @@ package power_state;
   // Video cycles allowed for a root gate to close once its mode has taken effect
   localparam int CLOSE_CYCLES = 32;
 
+  // Video cycles from a write or a reset release to the settings copies in
+  // both domains, through two-flop synchronizers
+  localparam int SETTINGS_CYCLES = 16;
+
   logic [4:0] allowed = ALL_PATHS;
   bit scan_window = 1'b0;
   bit scan_counting = 1'b0;
   bit in_reset = 1'b1;
   int vcycle = 0;
+  int last_write = 0;  // video cycle of the last SPI write or reset release
+  bit soft_reset_held = 1'b0;
   int failures = 0;
 
   // Line RAM reads at the last two clock edges, prev bank 0 to 5, next bank 6 to 11
@@ -109,6 +115,7 @@ module power_modes (
   // Reset
   always @(negedge rst_n) begin
     in_reset = 1'b1;
+    soft_reset_held = 1'b0;
     allowed = ALL_PATHS;
     target = 2'd0;
     soft_reset = 1'b0;
@@ -119,6 +126,7 @@ module power_modes (
 
   always @(posedge rst_n) begin
     in_reset = 1'b0;
+    last_write = vcycle;
     write_end = vcycle;
     resolve_at = vcycle + CLOSE_CYCLES;
   end
@@ -153,6 +161,7 @@ module power_modes (
       shift = {shift[22:0], spi_mosi};
       bit_count++;
       if (bit_count == 24 && shift[23]) begin
+        last_write = vcycle;
         take_write(shift[22:16], shift[15:0]);
       end
     end
@@ -179,6 +188,7 @@ module power_modes (
     else begin
       soft_reset = 1'b0;
     end
+    soft_reset_held = soft_reset;
   endtask
 
   // Frame starts at the pins, valid on the rising edge and the marker on the falling one
@@ -247,6 +257,7 @@ module gate_watch (
   int path = -1;
   int capture_ram = -1;
   bit compensated = 1'b0;
+  bit settings_copy = 1'b0;
   int clock_edges = 0;
   int gated_edges = 0;
   string name;
@@ -261,6 +272,7 @@ module gate_watch (
     if (has(name, "_extract.u_a_gate.") || has(name, "_extract.u_b_gate.") ||
         has(name, "_interp.u_a_gate.") || has(name, "_interp.u_b_gate.")) compensated = 1'b1;
     if (has(name, "u_capture_gate.")) capture_ram = line_ram_of(name);
+    if (has(name, "u_video_settings.u_copy_gate.") || has(name, "u_core_mode.u_copy_gate.")) settings_copy = 1'b1;
   end
 
   always @(posedge clk) begin
@@ -275,6 +287,11 @@ module gate_watch (
       end
       if (capture_ram >= 0) begin
         check_capture();
+      end
+      // A settings copy is taken only after a write or a reset, and runs
+      // while its domain is held in reset
+      if (settings_copy && !in_reset && !soft_reset_held && vcycle - last_write > SETTINGS_CYCLES) begin
+        fail($sformatf("%s opens %0d cycles after the last write or reset", name, vcycle - last_write));
       end
     end
   end
