@@ -220,6 +220,18 @@ proc video_mean_latency {half_period} {
     expr {$total / $count}
 }
 
+# A net that a root gate drives takes no inverter, because the gate is the
+# weakest cell of the branch: with seven moved there, the next stream's gate
+# drove 0.24 pF in 1.2 ns and its port registers came 1.26 ns after the mean.
+proc tree_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match clkbuf_* [[$iterm getInst] getName]]
+        }
+    }
+    return 0
+}
+
 set video_mean [video_mean_latency $half_period]
 set capture_moves 0
 foreach pin [get_pins -of_objects [get_cells -quiet u_core.u_ddr_*.fall_capture*] -filter "name == CLK"] {
@@ -258,6 +270,9 @@ foreach pin [get_pins -of_objects [get_cells -quiet u_core.u_ddr_*.fall_capture*
             set parity [expr {1 - $parity}]
         }
         set upstream [[$driver findITerm A] getNet]
+        if {![tree_driven $upstream]} {
+            break
+        }
         if {$parity != 0 || [llength [$upstream getITerms]] > 8} {
             continue
         }

@@ -182,13 +182,44 @@ set chains $mended
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set and_master [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_8]
+
+# Point of a row nearest to x y
+proc row_point {x y} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set px [expr {min(max($x, [$box xMin]), [$box xMax] - 20000)}]
+        set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set site [[$row getSite] getWidth]
+            set best [list $distance [expr {[$box xMin] + (($px - [$box xMin]) / $site) * $site}] [$box yMin]]
+        }
+    }
+    return [lrange $best 1 2]
+}
 set scan_en [[[scan_pad scan_en] findITerm p2c] getNet]
 set lockups 0
 set records {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous ""
-    set data [[[scan_pad scan_in_$chain] findITerm p2c] getNet]
     set position 0
+
+    # A chain's first flop may lie anywhere on the die, up to 2.3 mm from
+    # its scan_in pad, and the pad's slew over such a wire reached 1.244 ns
+    # against the limit of 1.2 at sign-off. A buffer fixed beside the pad
+    # drives that wire instead.
+    set pad [scan_pad scan_in_$chain]
+    set buffer [odb::dbInst_create $block $buffer_master u_scan_in_buffer_$chain]
+    [$buffer findITerm A] connect [[$pad findITerm p2c] getNet]
+    set data [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm X] connect $data
+    set box [[$pad findITerm p2c] getBBox]
+    lassign [row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+
     foreach inst [lindex $chains $chain] {
         if {$previous ne "" && [dict get $tree_of $previous] ne [dict get $tree_of $inst]} {
             set latch [odb::dbInst_create $block $lockup_master u_scan_lockup_$lockups]
