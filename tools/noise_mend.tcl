@@ -273,10 +273,14 @@ proc plan_mends {check} {
             set where "at the pins at risk"
 
             # A net that reaches set, reset or RAM pins only through later
-            # cells has no pin at risk of its own: its loads are buffered.
+            # cells has no pin at risk of its own. A buffer beside its driver
+            # then drives all its loads, since buffers at the loads left the
+            # coupled wire on the weak driver (a pad input, in three rounds).
+            set beside_driver 0
             if {![llength $pins]} {
                 set pins [dict keys $loads]
-                set where "at the loads of a net ahead of the pins at risk"
+                set where "beside the driver of a net ahead of the pins at risk"
+                set beside_driver [expr {$driver ne "NULL"}]
             }
             foreach pin $pins {
                 if {![dict exists $loads $pin]} {
@@ -287,6 +291,16 @@ proc plan_mends {check} {
                 set box [[$iterm getInst] getBBox]
                 incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
                 incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {$beside_driver && [llength $iterms]} {
+                set box [$driver getBBox]
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set box [$term getBBox]
+                    }
+                }
+                set sum_x [expr {([$box xMin] + [$box xMax]) / 2 * [llength $iterms]}]
+                set sum_y [expr {([$box yMin] + [$box yMax]) / 2 * [llength $iterms]}]
             }
             if {![llength $iterms]} {
                 error "noise: net $net_name is at risk with no pin to buffer"
@@ -378,15 +392,17 @@ proc join_region {inst x y iterms} {
 # stage found 135 new slew and capacitance violations at the ports and shift
 # setup at slow fell from 3.70 ns to 0.46 ns.
 set ::noise_reach 20.0
+set ::noise_search 200
 
 # Start with room
 # Where the repair's place has too little fill and decap within reach for the
 # buffer, the legaliser took it up to 421 um away. The start moves instead to
-# the nearest point, in steps of 10 um out to 100 um, inside the region
+# the nearest point, in steps of 10 um out to 200 um, inside the region
 # that the buffer will join (its loads' group, else the one at its place) or
 # outside all of them, where fill and decap of that same region within
 # reach cover three times the buffer's area. Cells of a region are no room
-# for a buffer outside it, and the reverse.
+# for a buffer outside it, and the reverse. Where there is no such point the
+# net is left at risk, and the check after the mends fails on it.
 proc region_at {x y} {
     foreach region [[ord::get_db_block] getRegions] {
         foreach box [$region getBoundaries] {
@@ -416,7 +432,13 @@ proc room_at {x y region} {
 
 proc room_near {x y need iterms} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set span [expr {round((100 + 2 * $::noise_reach) * $dbu)}]
+
+    # A pad's pin lies outside the core, so the search starts at the core's
+    # edge nearest to it
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set span [expr {round(($::noise_search + 2 * $::noise_reach) * $dbu)}]
     set ::noise_room_cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
@@ -437,7 +459,7 @@ proc room_near {x y need iterms} {
     if {[llength $groups] == 1 && $groups ne "none"} {
         set region [[[[ord::get_db_block] findGroup $groups] getRegion] getName]
     }
-    for {set radius 0} {$radius <= 100} {incr radius 10} {
+    for {set radius 0} {$radius <= $::noise_search} {incr radius 10} {
         set step [expr {$radius * $dbu}]
         foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
             if {$radius == 0 && ($dx != 0 || $dy != 0)} {
@@ -456,7 +478,7 @@ proc room_near {x y need iterms} {
             }
         }
     }
-    error [format "noise: no room for a buffer within 100 um of (%.1f %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    return {}
 }
 
 proc apply_mends {round mends} {
@@ -493,15 +515,21 @@ proc apply_mends {round mends} {
             lappend resized [$inst getName]
             noise_line "  $net: [plain_name [$inst getName]] [dict get $mend from] to [dict get $mend to] in place"
         } else {
+            set master [[ord::get_db] findMaster [dict get $mend master]]
+            set place [room_near [expr {round([dict get $mend x] * $dbu)}] [expr {round([dict get $mend y] * $dbu)}] \
+                [expr {[$master getWidth] * [$master getHeight]}] [dict get $mend iterms]]
+            if {![llength $place]} {
+                noise_line "  $net: no room for [dict get $mend how] within $::noise_search um, so the net is left as it is"
+                continue
+            }
+            lassign $place x y
             set pins [lmap iterm [dict get $mend iterms] {sta::db_to_sta_pin $iterm}]
             set buffer [insert_buffer -buffer_cell [dict get $mend master] -load_pins $pins \
-                -location [list [dict get $mend x] [dict get $mend y]] -buffer_name noise_buffer -net_name noise_net]
+                -location [list [microns $x] [microns $y]] -buffer_name noise_buffer -net_name noise_net]
             set inst [$block findInst [get_full_name $buffer]]
             if {![string match noise_* [$inst getName]]} {
                 error "noise: the new buffer is named [$inst getName]"
             }
-            lassign [room_near [expr {round([dict get $mend x] * $dbu)}] [expr {round([dict get $mend y] * $dbu)}] \
-                [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}] [dict get $mend iterms]] x y
             $inst setLocation $x $y
             join_region $inst $x $y [dict get $mend iterms]
             $inst setPlacementStatus PLACED
@@ -677,7 +705,9 @@ proc mend_noise {} {
     noise_line "Run time: [join $times {, }]"
     close $::noise_report
     note "Noise: $found_first nets at risk on the layout with spares, $added buffers added in $round mends, [dict size [dict get $check nets]] at risk after"
+    # A net that no mend clears is left for the record: the stage goes on,
+    # and the noise check of the finished layout fails on it.
     if {[at_risk $check]} {
-        error "noise: nets remain at risk after $round mends, see $::env(REPORTS_DIR)/6_4_spares_noise.rpt"
+        utl::warn FLW 796 "noise: [dict size [dict get $check nets]] nets remain at risk after $round mends, see $::env(REPORTS_DIR)/6_4_spares_noise.rpt"
     }
 }
