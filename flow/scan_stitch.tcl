@@ -184,7 +184,7 @@ set tie_master [$db findMaster sg13g2_tiehi]
 set and_master [$db findMaster sg13g2_and2_1]
 set buffer_master [$db findMaster sg13g2_buf_8]
 
-# Point of a row nearest to x y
+# Point and orientation of the row nearest to x y
 proc row_point {x y} {
     set best ""
     foreach row [[ord::get_db_block] getRows] {
@@ -194,10 +194,10 @@ proc row_point {x y} {
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set site [[$row getSite] getWidth]
-            set best [list $distance [expr {[$box xMin] + (($px - [$box xMin]) / $site) * $site}] [$box yMin]]
+            set best [list $distance [expr {[$box xMin] + (($px - [$box xMin]) / $site) * $site}] [$box yMin] [$row getOrient]]
         }
     }
-    return [lrange $best 1 2]
+    return [lrange $best 1 3]
 }
 set scan_en [[[scan_pad scan_en] findITerm p2c] getNet]
 set lockups 0
@@ -216,7 +216,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set data [odb::dbNet_create $block scan_in_buffered_$chain]
     [$buffer findITerm X] connect $data
     set box [[$pad findITerm p2c] getBBox]
-    lassign [row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    lassign [row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y orient
+    $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM
 
