@@ -518,8 +518,9 @@ channels and the spine turn around those corners. Logic that synthesis moved
 out of the strip's units (the input FIFOs' read multiplexers, for example)
 joins their region by its connections, so that it stays in the strip and off
 the channels' mouths. With the power grid's straps kept out of the lane
-beside the strip (below), global routing without timing ends 9 tracks over
-the adjusted capacity, one on each of 9 gcell edges, all with free tracks
+beside the strip (below), global routing without timing ends 25 tracks over
+the adjusted capacity by the flow's judge of the global route (the router
+counts 9 tracks on 9 gcell edges), with no gcell edge short of tracks
 (``runs/global_route_overflow.rst`` has the steps that brought it down from
 736). The target of none is not yet met.
 
@@ -582,8 +583,8 @@ of the nearest spare flop) of a group, and a group's cells lie within a box of
 distance, and none may be more than 300 um away. The enable pins of every RAM
 (``A_MEN``, ``A_REN``, ``A_WEN``) are reached in the same way, so that a new
 enable term finds a spare gate and a delay cell near its RAM. The spares are
-budgeted by area: at most 3% of the standard-cell area, which is 837,841 um2
-on the layout without spares, so 25,135 um2 or 84 groups.
+budgeted by area: at most 3% of the standard-cell area, which is 846,410 um2
+on the layout without spares, so 25,392 um2 or 85 groups.
 
 Every input of a spare is tied to one of the group's tie cells, and every
 output is left open. The flops are held in reset, with clock, data, scan data
@@ -607,13 +608,17 @@ which the router could not move to reach its pins. A greedy cover then placed
 the group that brought the most registers and RAM pins within reach, judged
 from its placed flops, until all were covered.
 
-The plan gives 81 groups, 1,701 cells and 23,956 um2 (2.86% of the
-standard-cell area). Every RAM enable pin lies within 177.6 um of a spare
-flop, and every register within 200 um but two, the read-data registers
-``u_vec_ram_0.read_data[5]`` (211.6 um) and ``u_vec_ram_1.read_data[6]``
-(207.7 um) beside the vector RAMs, where the plan found no candidate centre
-within 200 um that kept clear of the blockages and had free sites. The groups displace 264 filler cells and 2,218
-decaps (1.0% of the decaps), since the layout's fill is mostly decaps.
+The plan gives 85 groups, 1,785 cells and 25,139 um2 (2.97% of the
+standard-cell area), the whole budget. Every RAM enable pin lies within
+177.3 um of a spare flop. The budget leaves 49 registers beyond 200 um, all
+within 256 um: 46 of the next frame's input path at the south end of the
+west strip (29 in the DDR capture, 10 in the input FIFO, 5 in the receiver,
+2 in the line writer), and 3 beside the second vector RAM. The greedy cover
+spent the budget before a group reached them; the guard round the port
+registers and their wires keeps groups out of much of that end of the
+strip. The groups
+displace 519 filler cells and 2,234 decaps (1.0% of the decaps), since the
+layout's fill is mostly decaps.
 
 .. list-table::
    :header-rows: 1
@@ -625,26 +630,26 @@ decaps (1.0% of the decaps), since the layout's fill is mostly decaps.
    * - West strip
      - 16
      - 2,264
-     - 193.4
+     - 255.7
    * - Channels
      - 29
-     - 815
-     - 194.9
+     - 814
+     - 199.1
    * - Column gaps
      - 0
-     - 59
-     - 194.6
+     - 63
+     - 199.2
    * - Spine
-     - 28
-     - 3,266
-     - 211.6
+     - 31
+     - 3,253
+     - 203.4
    * - East output region
-     - 8
-     - 1,526
-     - 190.2
+     - 9
+     - 1,536
+     - 194.7
 
 No group is placed in a column gap, since the plan keeps out of every
-blockage, so the gaps' 59 registers are reached from the channels and the
+blockage, so the gaps' 63 registers are reached from the channels and the
 spine. The picture shows the groups (yellow) on the layout.
 
 .. image:: spare_groups.png
