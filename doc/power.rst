@@ -81,11 +81,8 @@ figures that include it are estimates.
 
 .. include:: power_figures.rst
 
-These are release 2.0's figures. On release 2.1's ECO layout (``make
-eco1-power``) standard-cell power is 18.174 mW at full load, 1.962 mW in idle
-(10.8%), and 43.9% and 46.7% of full load in the two pass-through modes, with
-the same gated-flop share and RAM enables. The output limit's 40 cells add
-about 0.01 mW (``runs/release_2.1.rst``).
+These are release 3.0's figures, from ``make eco2-power`` on the layout with
+spares (``runs/release_3.0.rst``).
 
 The tables above are written by ``make power-doc`` from the report of the
 last ``make power`` run (``build/reports/power/power.rpt``). ``make power``
@@ -143,35 +140,35 @@ sign-off's, and changed by 3% when the scale went from 1.0 to 1.25.
      - Limit
      - Worst node
    * - ``VDD``
-     - 25.85 mW (1.25 x 20.68 mW)
-     - 2.99 mV
-     - 0.25%
+     - 27.03 mW (1.25 x 21.62 mW)
+     - 2.70 mV
+     - 0.23%
      - 2%
-     - (1469.7, 2245.8) um, the root buffer of a clock branch at the spine's
-       north edge, below the gap of the previous frame's inner RAM row
+     - (533.0, 1783.6) um, just east of the west strip, beside the vector
+       path's region
    * - ``VSS``
-     - 25.85 mW
-     - 2.34 mV
-     - 0.19%
+     - 27.03 mW
+     - 1.77 mV
+     - 0.15%
      - 2%
-     - (1468.3, 2249.5) um, beside the ``VDD`` point
+     - (551.5, 964.2) um, east of the strip beside the next frame's path
 
-Both rails meet the limit eight times over. The worst points lie where the
-spine meets the gap of an inner RAM row, where the grid reaches the cells
-only between the RAMs, far from the five pads of each rail, and a clock
-branch's root buffer draws its current.
+Both rails meet the limit eight times over. The worst points lie along the
+east edge of the west strip, where the strip's logic draws its current far
+from the five pads of each rail and the TopMetal1 straps keep out of the
+lane beside the strip.
 
 .. figure:: ir_map.png
    :width: 600
 
    Drop at every node, ``VDD`` on the left and ``VSS`` on the right, on one
-   scale from 0 mV (blue) to 2.99 mV (red). The white areas are the RAMs,
+   scale from 0 mV (blue) to 2.70 mV (red). The white areas are the RAMs,
    whose supply pins are the only nodes inside them. The picture is
-   ``build/reports/ir/ir_map.png`` of the run below, copied.
+   ``build/eco2/checks/reports/ir/ir_map.png`` of the run below, copied.
 
-The figures come from ``make ir`` in the release 2.0 run (commit 099d516,
-``runs/release_2.0.rst``). Sign-off's own ``ir`` check, at 1.0 times the
-workload's power with the same sources, read 2.39 mV (0.199%) in the same
-run, and the worst drop here is 1.25 times that. Release 1.2, with the
-TopMetal1 straps 8 um further west, gave 2.43 mV on ``VDD`` and 2.08 mV on
-``VSS`` in the channel between the next frame's RAM rows.
+The figures come from ``make eco2-ir`` on the layout with spares of release
+3.0 (``runs/release_3.0.rst``), with full-load power over output lines 6 to
+13 of the workload run. Sign-off's own ``ir`` check, at 1.0 times the workload's power with the
+same pad sources, read 2.16 mV (0.18%) on ``VDD`` and 1.42 mV (0.12%) on
+``VSS`` in the release run, and the worst drop here is 1.25 times the
+former.
