@@ -1,0 +1,357 @@
+Release 3.0
+===========
+
+Release 3.0 mends eight faults of the interface that release 2.2 shows, in
+the RTL, and lays the chip out again on the frozen die. The sources now carry
+release 2.1's output limit (the patch set of ``eco/`` applied), so the layout
+is built from them with the same floorplan and flow, and the spare-cell stage
+of release 2.2 then adds its groups to the routed layout. The flow also reads
+each mode's constraints into a clean state, and full-load power is measured
+over eight output lines after the line window has filled.
+
+RTL repairs
+-----------
+
+Each repair has a bench run that fails on release 2.2's RTL (commit 846d5fb
+holds it, the sources before the first repair) and passes on the mended RTL,
+and a fault in ``tests/faults/`` that takes the repair out again, which
+sign-off plants and whose run must fail (``[[fault]]`` in
+``signoff/mci_chip_eco2.toml``). Both were seen under ``make bench-rtl``
+before the runs were committed, and again after the new runs were cut to
+half their length (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 24 18
+
+   * - Fault
+     - Cause and mend
+     - Run (release 2.2's RTL)
+     - Planted fault
+   * - A frame counts on from the previous frame's lines and stops early
+     - ``stream_rx`` wrote ``line_index`` only at a line end; it is cleared
+       when a frame start is accepted (both video streams; the vector
+       receiver keeps no line count)
+     - ``line_count``: every whole frame black from output line H-5-K,
+       ``UNDERFLOW``
+     - ``line_count_carried``
+   * - ``FRAME_SHORT`` judged against the next frame's height
+     - ``line_writer`` compared with the core's ``height48``, which the other
+       stream's or idle's word had already loaded; each writer keeps the
+       height of its own frame-start word
+     - ``short_flag``: flag set after whole frames and missed after short
+       ones (8 reads)
+     - ``short_flag_next_height``
+   * - A write in the last cycles before a frame start holds back the
+       settings due there
+     - ``video_control`` cleared its two-cycle wait at every load; settings
+       are now due once the root gates that the written mode needs have been
+       requested for three cycles, and until then a frame start takes the
+       mode written before (``settled_mode``)
+     - ``late_writes``: the old phase at the frame start, no frame after a
+       video reset release
+     - ``late_write_holds_back``
+   * - The first pixel after a path opens is captured wrong
+     - the DDR capture runs on the stream's gated clock, whose enable is
+       registered; the settings wait three cycles of gate request, not two
+     - ``opening``: pixel 0 of line 0 wrong in every mode change written 5
+       cycles before the frame start
+     - ``opening_short_wait``
+   * - Idle taken just after a frame is accepted freezes the output timing
+     - ``output_timing`` was busy only two cycles after the accepted marker;
+       busy now includes the frame start itself
+     - ``idle_taken``: a black frame with frame start from S3 + k + 1 + D
+     - ``idle_taken_early``
+   * - A core root gate closes with a word still in its crossing FIFO
+     - ``clock_control`` opened the core gates on the written and the core
+       mode only; each input path's gate now stays open while the write side
+       of its FIFO sees a word unread (a registered flag through a two-flop
+       synchronizer), and a pop holds its path and the mix path one edge
+       more
+     - ``core_gates``: frames sent black or with wrong pixels
+     - ``core_gates_stranded``
+   * - Frame-start pairing loses step after one missing start
+     - ``frame_control`` paired starts by one-bit state; the first start word
+       now opens a 160-cycle window in which every stream of the mode must
+       start, the first vector start in the window alone restarts the vector
+       unit, and a window that closes short drops its frame
+     - ``pairing``: frames after the damaged one with zero vectors from row
+       0 or row 2
+     - ``pairing_one_bit``
+   * - Status reads under a held soft reset return values from before it
+     - ``status_sync`` refreshed its copy only on the source's acknowledge;
+       while a domain's soft-reset bit is set its flags and counters read
+       zero, their reset value
+     - ``held_status``: ``STATUS`` 0x56 and the old counters under the core
+       reset
+     - ``held_status_stale``
+
+The eight runs chain after existing ones (``+then``), since the bench is
+limited to twelve entries. The first versions simulated 457,337 video cycles
+together and brought the bench to 47 s. They were cut to 229,983 cycles by
+dropping sweep points that failed the same way as a kept one, shorter frames
+where the rule allows and fewer confirmation frames. Every kept point still
+fails on release 2.2's RTL or with its fault. What the cut left out:
+
+* ``core_gates`` no longer writes pass-through of the previous frame again
+  0 or 1 cycles before a frame start at which both streams start (input C
+  of that fault); it failed on release 2.2's RTL with one error a frame.
+* ``pairing`` keeps one video reset taking effect after the leading frame
+  start (38 cycles, held past the output) of the four, and of the frames
+  without one source stream only the one without the next stream.
+* ``line_count`` keeps first frames of 1 and 30 lines on the previous stream
+  and 9 on the next, in pass-through; its long frame is 96 lines, not 720.
+* ``short_flag`` no longer has the 144-line frame.
+
+``idle_taken`` first swept idle ending 3 and 4 cycles before the frame start.
+With the settings now due as soon as they arrive, the frame just accepted is
+met two cycles earlier, and the run passed with the output timing's repair
+taken out; it now ends idle 4 and 2 cycles before, and fails on release 2.2's
+RTL at 4 and with the fault at 2.
+
+Synthesis gives 31,636 cells, 172 more than release 2.2's sources (31,464). The new crossing (the occupancy flags
+``u_core.u_clock_control.video_prev_occupied`` and ``video_next_occupied``)
+is listed in ``signoff/mci_chip.common.toml``.
+
+Weaknesses that stay:
+
+* The pairing window is 160 core cycles, which is 64 video cycles or more
+  only while ``clk_core`` runs at its rated 104 MHz against 50 MHz video
+  (interface, Pins, clocks at their rated rates).
+* With pass-through of the previous frame in force, pass-through of the next
+  frame pending and the previous stream leading by 3 cycles, a CTRL write
+  of pass-through of the previous frame that ends exactly at the frame start
+  takes no frame there. The interface allows a write that ends less than 16
+  cycles before to take effect at that frame or the next; no run covers it.
+* An input stream that sends pixels into a path that no mode uses keeps that
+  path's core gate open until a mode uses the stream again.
+* About twelve more flops run on the free video and core clocks, which
+  pass-through power pays too.
+
+Layout flow
+-----------
+
+*Mode switches.* The clock-tree step read the capture mode's constraints for
+its last hold repair and then the functional ones over them, unsetting only
+``scan_en``, so every SDC written after the tree kept ``rst_n`` at 1 and
+``scan_clk`` beside the functional clocks, and every later repair was blind
+to the reset pin's recovery paths. ``flow/modes.tcl`` now clears the clocks,
+case analysis, port exceptions, the RAM pins' uncertainty and the derates
+before each mode is read, in the tree step, the electrical ECO and the
+spare-cell stage, and every functional read after the first must equal it
+(FLW-0780 otherwise). ``make check-modes-bad`` replays the old switch and
+must stop on ``set_case_analysis 1 [get_ports {rst_n}]``.
+
+*Hold repair of the electrical ECO.* On the first layout of the mended
+sources 33 ends were under the stage's 0.1 ns margin (worst 0.0525 ns, a RAM
+write-data pin at the fast corner), and the repair inserted 1,567 buffers,
+271 of which had already lifted every end to 0.123 ns. The legaliser then
+moved one 152.9 um and the stage stopped at its 40 um limit. The repair now
+pads only the ends under the margin (``tools/hold_repair.tcl``): 34 buffers
+for the same ends, worst 0.101 ns.
+
+*Output bits.* The same layout came out with the output setup at 0.023 ns
+(``vout_ctl``) and 0.034 ns (``vout_data[8]``) at the slow corner. The side
+buffer of ``vout_ctl``'s rising launch register stood 500 um from it
+(0.031 pF on its Q), and bit 8's drive 280 um from its pad. Every bit's cells
+are now placed at its own pad's height and each side buffer beside its
+register; the electrical ECO then read 0.247 ns.
+
+*Spare-cell stage.* The noise check could not name every net that the
+repair counted (``runs/noise_naming.rst``), the mend met nets with no pin at
+risk of their own, and its buffers found no room where the repair put them,
+since the spare groups had taken the fill. The mend now buffers the loads of
+such nets, starts each buffer where fill and decap of its region give it
+room, and runs up to three rounds. The stage's timing check allows every
+worst slack to lose 2 ps against the layout without spares; the rule of no
+loss on the thinnest margins came from release 2.2, whose start was a
+released layout.
+
+Layout
+------
+
+The layout is ``make gds`` and ``make eco2-gds`` at commit b331863, at the
+default 8 threads, in the working build (not a clean clone). Synthesis gives
+31,636 cells, 7,928 of them registers; placement reaches 52.5% utilization
+(806,967 um2 of cells), and the routed layout without spares holds
+846,410 um2 of standard cells. Global routing ends 25 tracks over the
+adjusted capacity by the flow's judge, 9 tracks on 9 gcell edges by the
+router's own count, against 11 at release 2.0 (``signoff/pending``). The
+electrical ECO's table on its own extraction (OpenRCX), worst slack by
+corner:
+
+.. code-block:: text
+
+    corner   check      before      after
+    slow     setup      0.3008     0.3008
+    slow     hold       0.1097     0.1460
+    typical  setup      0.4276     0.4276
+    typical  hold       0.1037     0.1245
+    fast     setup      0.4459     0.4459
+    fast     hold       0.0149     0.0149
+
+(the hold rows carry the flow's 0.2 ns uncertainty on the RAM clock pins;
+with the requirements' 50 ps there the worst hold in every mode is
+0.1005 ns). The spare-cell stage places 85 groups (1,785 cells, 25,139 um2,
+2.97%), displaces 519 filler cells and 2,234 decaps, routes 510 tie nets and
+releases 534 nets beside spare pins to the router, 231 of which were
+rerouted. Its plan leaves 49 registers of the next frame's input path
+between 200 and 256 um from a spare flop (specification, Floorplan, spare
+cells). The noise mend added six buffers; the spi_cs_n pad input ``_033_``
+stays at risk at every corner, with no room for a buffer within 200 um of
+its pad (``signoff/pending``). The stage's timing check read the worst setup
+(0.3008 ns) and the worst hold (0.1005 ns) unchanged; capture and shift hold
+at the typical corner lost 3.9 ps, to 0.119 ns.
+
+Two earlier layouts of the same sources were stopped at sign-off or in the
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Found
+     - Change
+   * - first, at aebd0e0
+     - sign-off (stopped after 10 minutes): vid_clk port skew 1.26 ns at
+       slow (limit 0.6), slew of ``scan_in_1``'s pad 1.244 ns (limit 1.2),
+       mutants 25 of 30 (bar 85%); the rest that had run passed
+     - no capture inverter on a root gate's net; scan inputs buffered
+       beside their pads; a power-mode check on the settings copy gates
+   * - second, at 7ad9297
+     - the floorplan check: the scan input buffers unconnected to the grid
+     - the buffers take their row's orientation
+
+Power and the full-load window
+------------------------------
+
+Full load is now measured over output lines 6 to 13 of the workload run
+(333,632 to 545,852 ns, 22,072 core cycles), the first eight output lines
+that start after source line 11, the last line of the 12-line window, is
+written; they read source lines 2 to 18, with no clamping at the top. The run
+sends 20 source lines and three block rows and ends at video cycle 27,724.
+The window used before, output lines 0 to 7, ran mostly while the window was
+still filling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Release 2.2, lines 0 to 7 (mW)
+     - Release 3.0, lines 6 to 13 (mW)
+     - Share of full load
+     - Limit
+   * - Full load, standard cells
+     - 18.177
+     - 19.077
+     - 100%
+     -
+   * - Idle from reset
+     - 1.961
+     - 2.316
+     - 12.1%
+     - 12%
+   * - Pass-through, previous frame
+     - 7.98
+     - 8.664
+     - 45.4%
+     - 40%
+   * - Pass-through, next frame
+     - 8.49
+     - 9.045
+     - 47.4%
+     - 40%
+
+Gated flops are 94.4% with the 170 spare flops counted as ungated (7,645 of
+8,098) and 96.4% without them. Full load rose by 0.9 mW with the window and
+the repairs, and idle by 0.36 mW, so idle now misses its limit by 0.1 point
+(``signoff/pending``, idle_power). Idle power sits in the free-running
+branches, where the repairs added the video control's gate counters, the
+core gates' occupancy synchronizer and the pairing window. How the rise
+splits between the repairs and the new layout's trees was not measured,
+since release 2.2's breakdown was not run again.
+
+Sign-off
+--------
+
+The whole sign-off of ``mci_chip_eco2`` with ``--record`` started at 00:22 on
+this layout (``build/signoff/eco2_full``). The checks judged by 02:10:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  bench        17 of 17 items passed, 87 s
+            note: the runs took 54 s in all; over 40 s makes gatesim and mutants slow
+    PASS  placement    3 of 3 items passed, 210 s
+    PASS  antenna      1 of 1 items passed, 329 s
+    PASS  equiv        6 of 6 items passed, 480 s
+    PASS  parasitics   3 of 3 items passed, 504 s
+    PASS  electrical   28 of 28 items passed, 511 s
+    PASS  slack        51 of 51 items passed, 526 s
+    PASS  corners      15 of 15 items passed, 548 s
+    PASS  crossings    11 of 11 items passed, 608 s
+    PASS  gatesim      24 of 24 items passed, 622 s
+    PASS  coverage     3 of 3 items passed, 642 s
+    PASS  grid         11 of 11 items passed, 686 s
+    PASS  constrained  26 of 26 items passed, 690 s
+    FAIL  clocks       17 of 18 items passed, 691 s
+            fail port_skew/func/slow_1p08V_125C/vid_clk: 0.69059 ns (at most 0.6),
+            u_core.u_ddr_out.g_bit[9].rise_launch$_DFF_PN0_/CLK at 2.655, mean 3.346;
+            11 of 76 port registers over
+    PASS  exceptions   3 of 3 items passed, 692 s
+    PASS  sdc          34 of 34 items passed, 693 s
+    PASS  power        5 of 5 items passed, 769 s
+    PASS  macros       11 of 11 items passed, 808 s
+    PASS  frozen       8 of 8 items passed, 831 s
+    PASS  mutants      2 of 2 items passed, 832 s
+            note: all: 70.0% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed, 2667 s
+    PASS  rtl          7 of 7 items passed, 2724 s
+    PASS  routing      4 of 4 items passed, 4763 s
+    PASS  lvs          25 of 25 items passed, 5008 s
+
+DRC (with density and the extra rules), the goals, the faults and the record
+were still running when the release landed, so they are not judged here, and
+the hand-off's comparison of its timing views with sign-off's, which reads the
+run's ``report.json``, did not run. The hand-off views themselves were built
+and the Liberty models read back. The worst slacks: setup 0.300, 0.427 and
+0.446 ns and hold 0.146, 0.124 and 0.101 ns in the functional mode (slow,
+typical, fast), hold 0.101 ns in the test modes; the output window 0.300 ns
+of setup (``vout_data[2]`` at slow) and 0.426 ns of hold. Sign-off's IR drop
+at the workload's power is 2.16 mV (0.18%) on ``VDD`` and 1.42 mV on ``VSS``.
+
+The one failure is the vid_clk port skew at the slow corner: the output
+launch registers come 0.69 ns before the mean of the 76 port registers. The
+clock-tree step aims the DDR output's branch half the edge gap ahead of the
+mean of every vid_clk register, and with the capture flops later than that
+mean on this layout the launch registers end up too early. The mend is to aim
+the branch at the port registers' own mean, and to build the layout again
+from the clock tree; it was not made in this release (``signoff/pending``).
+
+Own checks
+----------
+
+``make eco2-checks`` ran its parts in the same build beside the sign-off:
+scan shift (chain lengths 1962, 1982, 1982 and 1982, no spare on a chain),
+the four-state reset runs (63 RTL and 143 netlist signals known), the signal
+layers, the pin list (equal to ``doc/pins.rst``), clocks by domain, the IR
+drop at 1.25 times full load (0.23% and 0.15%), the spare check (49 registers
+listed beyond 200 um, none beyond 300) and its three bad layouts, the spare
+list's three bad lists, and the bad inputs of scan and gating passed. Power
+failed on idle and pass-through, and the noise check on the spi_cs_n input,
+all three listed in ``signoff/pending``. ``make ci`` passed from a clean
+clone with an empty ``HOME`` at commit 3943705 in 9 min 32 s, beside the
+sign-off run.
+
+Not done
+--------
+
+* SIGNOFF PASS is not reached: the vid_clk port skew fails, and DRC, goals,
+  faults and record were not judged before landing.
+* No release run from a clean clone; no tag.
+* The bench takes 47 to 54 s under a loaded machine, above the 40 s that
+  sign-off advises, and the mutant share at a ``--release`` run would be
+  70% by the design's own bench.
