@@ -238,16 +238,11 @@ Programming sequences
 ---------------------
 
 ``MODE``, ``PHASE``, ``WIDTH``, ``HEIGHT``, ``OUT_DELAY`` and
-``OUT_LINE_PERIOD`` are frame-timed. The video domain takes all of them at the
-leading frame start, the first frame start of a stream that the new mode uses
-after the write has reached the video domain. A write that ends at least 16
-video cycles before that frame start takes effect at it, and a later one at
-that frame start or the next. The settings of one change therefore land on the
-same frame when every write of the change ends 16 video cycles or more before
-the leading frame start, for example in the source's vertical blanking. A
-change written just after one stream's frame start can wait one frame more
-(interface, Frame-timed settings). If two writes to one register fall in one
-frame, the last one counts.
+``OUT_LINE_PERIOD`` are frame-timed. The video domain takes them together at
+the leading frame start, by the rules of interface, Frame-timed settings. The
+writes of one change therefore land on the same frame when they all end in the
+source's vertical blanking, well ahead of the leading frame start. A change
+that reaches the chip just after a frame start can wait one frame more.
 
 .. list-table::
    :header-rows: 1

@@ -387,24 +387,32 @@ Frame-timed settings
 ``MODE``, ``PHASE``, ``WIDTH``, ``HEIGHT``, ``OUT_DELAY`` and ``OUT_LINE_PERIOD``
 are frame-timed. The video domain takes the register values at the leading frame
 start, which is the first source frame start, among the streams that the newly
-written mode uses, that comes after the write has reached the video domain. When
-the new mode is idle, the streams of the mode in force count. A write that ends
-at least 16 video cycles before such a frame start takes effect at it; one that
-ends later may take effect there or at the next one. The output timing counter
+written mode uses, that comes after the write has reached the video domain and
+is not the partner of an earlier leading frame start (below). When the new mode
+is idle, the streams of the mode in force count. A write that ends at least 16
+video cycles before such a frame start takes effect at it, and one that ends
+later may take effect there or at the next one. The output timing counter
 starts at the leading frame start, and the core receives the same values with
 the frame's first data, so both domains always switch on the same frame.
 
-In convert mode the trailing stream's frame start, up to 64 cycles after the
-leading one, belongs to the same frame. A write that reaches the video domain
-between the two is taken at the next frame, so both streams always start a
-frame with the same settings.
+In every mode but idle, a frame start of another stream up to 64 cycles after
+the leading one belongs to the same frame as its partner. It is never a leading
+frame start and takes no pending settings, and a write that reaches the video
+domain between the two is taken at the next frame. In convert mode both streams
+therefore start a frame with the same settings. For example, with pass-through
+of the next frame in force, the next stream starts a frame at cycle S and the
+previous stream at S + 24, and a write of ``CTRL`` = 0x0002 ends at S + 5.
+The frame of S is sent whole in pass-through of the next frame, and
+pass-through of the previous frame starts at the previous stream's next frame
+start. The same holds with the two pass-through modes exchanged.
 
 A frame start does not take pending settings while a frame start of another
 stream that the pending mode uses came within the last 64 cycles. That frame
-then runs in the mode in force, and the next frame takes the new settings. For
-example, a convert mode written a few cycles after a previous-frame start, in
-pass-through of the previous frame, is not taken by a next-frame start that
-follows, which would otherwise cut the pass-through frame in progress.
+then runs in the mode in force, and the next frame takes the new settings. This
+also holds when no frame is in progress. For example, with idle in force, a
+convert mode that reaches the video domain a few cycles after a next-frame
+start is not taken by the previous-frame start that follows, and the first
+converted frame starts at the next pair of frame starts.
 
 When idle is written while no frame is in progress, or once the output of the
 frame in progress has finished, idle takes effect at once, without waiting for a

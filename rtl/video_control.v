@@ -1,10 +1,10 @@
 // Frame-timed settings and frame starts of the video domain.
 // We keep the last settings written over SPI as pending and take them at the
-// leading frame start, the first marker among the streams that the pending
-// mode uses (the mode in force when idle is pending), or for idle as soon as
-// no frame output is in progress. Every accepted marker makes its stream push
-// a frame-start word with the settings in force, so the core switches on the
-// same frame as the output timing.
+// leading frame start, the first marker of a stream that the pending mode uses
+// (the mode in force when idle is pending), or for idle once no frame output
+// is in progress. Outside idle, another stream's marker up to 64 cycles after a
+// leading one is its partner and takes no settings. Each accepted marker pushes
+// a frame-start word with the settings in force, and the core switches on it.
 module video_control (
     input  wire        clk,
     input  wire        rst_n,
