@@ -5,9 +5,9 @@
 // static pair goes from C5 into the word register, so it is pushed in C6. The
 // latency probe's mark still comes in C9, through a three-stage delay, so that
 // the performance counters read the same in every mode.
-// From release 2.1 every Y and C sample of the word is limited to 4..1019,
-// since the serial interfaces that the output feeds reserve 0 to 3 and 1020
-// to 1023 for timing references.
+// Every Y and C sample of the word is limited to 4..1019, since the serial
+// interfaces that the output feeds reserve 0 to 3 and 1020 to 1023 for timing
+// references.
 module output_writer (
     input  wire        clk,
     input  wire        rst_n,
