@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again from the requirements and the plan as it
-then stood. Each row gives the failing case, its severity, the fix now in the
+then stood. Each row gives the failing case, its severity, the fix in the
 specification (or the reason for none) and the bench run or flow step that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -96,7 +96,7 @@ First review
      - high
      - Every output uses the 30 mA pad, held to its tables' range; clock and
        data go through matched output cells placed alike.
-     - sign-off timing and electrical checks (not yet run)
+     - sign-off timing and electrical checks
    * - R12
      - The flow platform's 1024x64 Liberty has a 6.4e-14 pF read-data limit
        and no 256x32 views.
@@ -109,7 +109,7 @@ First review
      - medium
      - About 0.5 ns of hold padding on each bank's write-data bus, hold
        repaired at both corners, address budget of about 8 ns.
-     - sign-off timing (not yet run)
+     - sign-off timing
 
 Second review
 -------------
@@ -207,8 +207,8 @@ Found while writing the specification
      - The plan's per-frame stalls with a four-tile skid FIFO at C5 need a
        second issue point and a join that can fill.
      - low
-     - Changed: both frames share one issue stage, a conflict in either holds
-       both, and the sequencer issues only with room in the output FIFO, so
+     - Both frames share one issue stage, a conflict in either holds both,
+       and the sequencer issues only with room in the output FIFO, so
        nothing after C0 stalls. Conflicts of the two frames then add, which
        the throughput figure includes.
      - ``workload``, ``conflicts`` (``LINE_CYCLES``)
@@ -273,8 +273,8 @@ Found in the first full sign-off
      - The ratio is standard-cell power, as for idle, with core and pad
        power reported beside it. The output FIFO has a clock gate per word,
        and a branch gate in each frame path, open in convert mode only,
-       clocks the compensated rows. Pass-through is at about 50% in both
-       modes and still misses its limit (see Power).
+       clocks the compensated rows. Pass-through still misses its limit
+       (power document, Pass-through).
      - ``make power`` (``passthrough``, ``passthrough_next``, with the
        breakdown by unit and clock tree)
    * - F3
@@ -289,9 +289,9 @@ Found in the first full sign-off
        The inner-row gaps are kept at 20% cell density, the west ends of the
        RAM rows are kept free of cells, and logic that synthesis moved out of
        the strip's units joins their regions, and the router routes without
-       timing. Global routing ends 14 tracks over the adjusted capacity (736
-       before), so the target of none is still open. The electrical ECO stage mends the last slew and
-       capacitance misses.
+       timing. Global routing still ends over the adjusted capacity, so the
+       target of none is open (specification, Floorplan). The electrical ECO
+       stage mends the last slew and capacitance misses.
      - global routing judge and floorplan check in ``make place`` and
        ``make gds`` (run records ``floorplan_turn.rst`` and
        ``global_route_overflow.rst``); sign-off electrical
@@ -352,18 +352,16 @@ ordinary operation was found. The findings and what was done:
      - Done. The clock-tree step puts each launch register's other loads
        (the next scan input and the XOR ahead of the other register) behind
        one buffer and holds the net from the register to its delay cell, so
-       the register's load no longer follows the chain order and no repair
-       adds cells on the way to the pin. Repair had put up to 0.73 ns of hold
-       cells there (0.05 ns of slow setup against 0.81 ns of hold); the
-       offsets now come from the delay cells alone, and the worst output
-       setup at the slow corner went from 0.051 to 0.116 ns (run record
-       ``ddr_output.rst``, section Held launch nets).
+       the register's load does not follow the chain order and no repair
+       adds cells on the way to the pin. The offsets come from the delay
+       cells alone (run record Video output window with per-edge launch
+       registers, section Held launch nets).
    * - O2
      - In the scan modes the outputs also change after the falling edge of
        ``clk_core``, at a time that depends on the corner, so a strobe between
        about 28 and 34 ns can read either launch.
      - medium
-     - The interface now tells the tester to strobe the video outputs 35 to
+     - The interface tells the tester to strobe the video outputs 35 to
        40 ns after a rising edge, in the low phase.
    * - O3
      - A reset asserted mid-line can pulse a pin for up to the rising delay
@@ -375,7 +373,7 @@ ordinary operation was found. The findings and what was done:
      - The clock-tree step takes the driver of each falling register's clock
        pin to be its inverter without checking.
      - low
-     - Done. The step now stops (FLW-0778) unless each falling register's
+     - Done. The step stops (FLW-0778) unless each falling register's
        clock pin is driven by an inverter that drives that pin alone; seen
        to stop on a placed database with one register moved onto the net
        above its inverter.
@@ -388,25 +386,14 @@ ordinary operation was found. The findings and what was done:
      - The nets from the drive cells to the pads are held, so a drive cell
        placed far from its pad would fail only at sign-off.
      - low
-     - Open until release 2.0. The ``east_output`` region keeps the stage within 250 um of the
-       east edge, but not level with its pads: the ``vout_ctl`` drive cell
-       stands 900 um below its pad, at the region's lower edge. Placing each
-       bit's cells beside its pad spread the stage's clock leaves over
-       870 um, and sign-off then failed output setup (-0.010 ns) and the
-       vid_clk port skew (0.633 ns), so the stage stays clustered (run
-       record ``ddr_output.rst``). Since the launch nets are held (O1), the
-       800 to 900 um of that bit's pad wire sets the worst output setup:
-       0.116 ns at the slow corner at release 1.2, against 0.26 ns or more
-       for the data bits. Done at release 2.0: after global placement the
-       ``vout_ctl`` bit's seven cells are placed at the north end of the
-       region, next to its pad, and the other bits stay clustered. Its
-       drive cell then stands about 130 um from its pad, and its output
-       setup at the slow corner is 0.179 ns (release record).
+     - Done. After global placement every bit's cells are placed on the row
+       at its own pad's height, and each launch register's side buffer
+       beside the register (specification, Video output window).
 
 Review of the pass-through change
 ---------------------------------
 
-The changes of release 2.0 (pass-through around join and blend, the join and
+The pass-through cuts (pass-through around join and blend, the join and
 blend branch, the root gates beside the core clock pad, the output FIFO's
 isolated quarters and the sequencer's counter gates) were reviewed from the
 requirements and the changed sections of the specification and the power
@@ -436,7 +423,7 @@ each gate opens, pass-through of each frame, scan and the budget's arithmetic.
        where pass-through lost less than full load. Cut 3's figures are
        that trial's, in which the next-frame run fell by more than full load.
      - low
-     - Corrected in the budget, which now says where each figure comes from.
+     - Corrected in the budget, which says where each figure comes from.
      - the budget's arithmetic
    * - P3
      - The median is not behind the new branch, yet the requirements stop it
@@ -460,7 +447,7 @@ each gate opens, pass-through of each frame, scan and the budget's arithmetic.
    * - P5
      - A frame start flush while pairs are in C6 to C8.
      - low
-     - Works as before: the branch stays open while its valid bits are set,
+     - Works: the branch stays open while its valid bits are set,
        so the flush clears them. The pass-through probe delay is cleared by
        the flush as well.
      - ``resets``, ``errors``
@@ -468,7 +455,7 @@ each gate opens, pass-through of each frame, scan and the budget's arithmetic.
      - Idle closes the mix root with pairs frozen in the pipeline, which
        would push stale data when it opens.
      - low
-     - Not changed by this design: idle is taken only once no output is left
+     - Holds: idle is taken only once no output is left
        to send, and the valid bits have an asynchronous reset.
      - ``stopping``, ``modes``
    * - P7
@@ -505,9 +492,9 @@ each gate opens, pass-through of each frame, scan and the budget's arithmetic.
      - With the root gates beside the pad, the gated trees carry their
        own trunks, and the tree builder could pad the free branch.
      - low
-     - Measured: on the release 1.2 netlist, idle fell from 2.198 to
-       1.994 mW and full load rose by 0.18 mW, with the vid_clk port skew at
-       0.537 ns.
+     - Measured on the release 1.2 netlist: idle 1.994 mW against 2.198 mW
+       with the gates where the tree builder put them, full load 0.18 mW
+       higher, and the vid_clk port skew at 0.537 ns.
      - ``make power``, sign-off clocks
    * - P12
      - A gate that only test mode opens, on the core clock to the video and
@@ -565,13 +552,14 @@ against clamp(v, 4, 1019) for every input value.
      - none
      - It does. Without the limit the model puts all eight codes, 4 and
        1019 into each lane in each of the case's four frames, on lines that
-       are checked exactly. The case fails on the release 2.0 RTL (3,012
-       cycles), with the limit left out of any one lane (about 1,230), and
-       with the limit in convert mode only or in pass-through only (1,506).
+       are checked exactly. The case fails on the RTL without the limit
+       (3,012 cycles), with the limit left out of any one lane (about
+       1,230), and with the limit in convert mode only or in pass-through
+       only (1,506).
      - ``modes`` with ``reserved``, the two planted faults of the ECO
    * - E4
      - A convert pair still in C8 when pass-through starts is sent from the
-       first static pair, as in release 2.0, and can carry a reserved code.
+       first static pair and can carry a reserved code.
      - none
      - Holds, because the limit follows that select as well. The case does
        not arise in legal operation (P4). No bench run reaches it: a monitor
@@ -594,7 +582,7 @@ against clamp(v, 4, 1019) for every input value.
      - low
      - Done. The ECO's testbench checks that every sample sent with valid
        high lies in 4 to 1019, whatever the segment's kind. A line that never
-       arrives is not fetched and goes out black, so the specification now
+       arrives is not fetched and goes out black, so the specification
        speaks of stale data in the window.
      - every run of the ECO's bench; ``equiv`` proves the logic
    * - E7
@@ -607,11 +595,11 @@ against clamp(v, 4, 1019) for every input value.
        in shift and capture, and the worst hold stays 0.134 ns.
      - ``make eco1-scan-sim``, sign-off slack in shift and capture
    * - E8
-     - Capture now takes the limited word, so scan patterns made from the
+     - Capture takes the limited word, so scan patterns made from the
        release 2.0 netlist expect other values in these flops.
      - low
-     - Done. The integration notes (Test mode) say that capture patterns
-       for release 2.1 are made from its own netlist.
+     - Done. The sources carry the limit, so patterns made from the
+       hand-off netlist expect the limited word.
      - documentation
    * - E9
      - The DDR output window and the video domain's launch must not change.
@@ -636,7 +624,7 @@ against clamp(v, 4, 1019) for every input value.
        flops' tie-high, 83 in all. It also replaced 22 decap cells with
        plain fill.
      - low
-     - The stage now reports the 80 nets whose wires it removed and says that
+     - The stage reports the 80 nets whose wires it removed and says that
        the router may move neighbours as well. The sign-off figure
        ``nets_rerouted``, taken against the start database, is the one
        recorded, and the run record lists the decaps removed.
@@ -654,18 +642,16 @@ against clamp(v, 4, 1019) for every input value.
        not say. The rule of 4 to 1019 is stated in both the interface
        document (Output stream) and the specification (Output limit).
      - low
-     - C5 is now named in the pass-through paragraph. Both documents keep
-       the rule, since each must describe the chip as released at 2.1: the
-       interface document as the range at the pins, the specification as
-       the formula of the computation.
+     - C5 is named in the pass-through paragraph. Both documents keep the
+       rule, each in its own terms: the interface document as the range at
+       the pins, the specification as the formula of the computation.
      - documentation
 
 Findings from the release 2.1 review
 ------------------------------------
 
-These came from reading release 2.1's records, configurations and layout
-picture, and from one clean sign-off of release 2.1. Each is handled by
-release 2.2.
+These came from reading the records, configurations and layout picture of
+release 2.1, and from one clean sign-off of it.
 
 .. list-table::
    :header-rows: 1
@@ -680,19 +666,18 @@ release 2.2.
      - The hand-off layout has no spare cells, so a late fix after the base
        layers are released needs every mask again.
      - medium
-     - Done. Release 2.2 carries 85 spare groups over the standard-cell area
-       (specification, Floorplan, on spare cells) under its own configuration
+     - Done. The layout carries spare groups over the standard-cell area
+       (specification, Floorplan, Spare cells) under its own configuration
        ``mci_chip_eco2`` with a ``[frozen]`` table. A metal-only change
-       through them follows as a separate change.
+       through them is a change of its own.
      - sign-off of ``mci_chip_eco2`` (frozen, goals); ``make eco2-check-spares``
    * - H2
-     - The whole sign-off of every release no longer fits one session.
+     - The whole sign-off of every release does not fit one session.
      - medium
-     - Done. ``make signoff`` builds releases 2.0, 2.1 and 2.2 to GDS and
-       signs off release 2.2 in full with every own check on its layout.
-       ``make signoff-2.0`` and ``make signoff-2.1`` keep the earlier
-       releases' runs.
-     - the release 2.2 run
+     - Done. ``make signoff`` builds the layouts without and with spares to
+       GDS and signs off the one with spares in full, with every own check
+       on it. ``make signoff-base`` signs off the layout without spares.
+     - the release runs
    * - H3
      - The README's picture is 1,691 pixels and 3 MB.
      - low
@@ -703,17 +688,17 @@ release 2.2.
      - Crosstalk into asynchronous pins is not reported on the routed,
        extracted layout.
      - medium
-     - Done. The release 2.2 stage reports it at every corner on its
-       extracted layout and mends each net at risk with a buffer (3 nets,
-       ``noise_buffer1`` to ``3``), then checks again. Release 2.1's layout
-       has 2 such nets at slow and 1 at typical.
+     - Done. The spare-cell stage reports it at every corner on its
+       extracted layout, mends each net at risk with a buffer where it finds
+       room, and checks again. A net that it cannot mend stands in
+       ``signoff/pending``.
      - ``make eco2-noise``; the stage's noise report
 
 Findings from the review of the spare-cell plan
 -----------------------------------------------
 
-The plan for release 2.2 was reviewed before it was built. The table gives
-each finding and what now covers it.
+The spare-cell plan was reviewed before it was built. The table gives each
+finding and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -728,17 +713,16 @@ each finding and what now covers it.
      - About 4 mm2 of free core at 200 um needs 50 to 100 groups, more than
        a budget of 2 to 3% of the logic cells.
      - high
-     - Done. The budget is 3% of the standard-cell area (86 groups). The plan
-       uses 85 (2.96%), keeps every blockage, and no register is beyond
-       199.2 um.
+     - Done. The budget is 3% of the standard-cell area, and the plan keeps
+       within it and clear of every blockage (specification, Floorplan, Spare
+       cells).
      - the stage's plan report; ``make eco2-check-spares``
    * - V2
      - The own scan and gating scripts fail on spare flops.
      - high
-     - Done. Both recognise spares by name. Scan shift still fails on a
-       spare in a chain, and the gated share is given with spares counted as
-       ungated (94.6%) and without them (96.7%). On releases 2.0 and 2.1 both
-       give the same figures as before, and their bad cases still fail.
+     - Done. Both recognise spares by name. Scan shift fails on a spare in a
+       chain, the gated share is given with spares counted as ungated and
+       without them, and the bad cases of both fail.
      - ``make eco2-scan-sim``, ``make eco2-power``, ``make eco2-bad-inputs``
    * - V3
      - The stage cannot write the hand-off views, which need the sign-off
@@ -759,20 +743,21 @@ each finding and what now covers it.
    * - V5
      - Spread-out ECO routing disturbs the thinnest margins.
      - medium
-     - Partly as planned. With every other net held as special wires, 253
-       spare pins had no access, so the 573 nets with wires over spare pins
-       on Metal1 and Metal2 go to the router as well (239 rerouted). Clock
-       nets and the port registers' nets stay held, and the plan keeps 10 um
-       from those registers and 5 um from their wires. Every worst slack is
-       release 2.1's or better.
+     - Partly as planned. With every other net held as special wires, some
+       spare pins have no access, so the nets with wires over spare pins on
+       Metal1 and Metal2 go to the router as well. Clock nets and the port
+       registers' nets stay held, and the plan keeps 10 um from those
+       registers and 5 um from their wires. The stage's timing check allows
+       each worst slack, by mode, corner and check, to lose at most 2 ps
+       against the layout without spares.
      - the stage's timing table; sign-off slack and clocks;
        ``make eco2-check-spares`` (clock nets changed)
 
 Review of the spare cells
 -------------------------
 
-The requirements, the plan and the stage were read, and the release 2.2
-trial layout and its spare list were worked through case by case: in each
+The requirements, the plan and the stage were read, and a trial layout with
+spares and its spare list were worked through case by case: in each
 region an inverted control bit, a changed reset value, one more term in an
 enable, a new state flop in each clock domain, and one more term in a RAM
 enable, against the mix, the distance and the clock and reset nets within
@@ -810,8 +795,7 @@ reach. Scan, the reset runs and the power figures were checked as well.
        there needs a long reset wire.
      - medium
      - Stated. The list says per group and domain whether a new flop can
-       have a reset (``new_flop``), and 28 of the 85 groups can take a core
-       flop only without reset.
+       have a reset (``new_flop``).
      - spare list
    * - S4
      - No rule says what happens to a spare once it is used.
@@ -830,8 +814,8 @@ reach. Scan, the reset runs and the power figures were checked as well.
      - RAM enable pins were no reach targets: four RAMs were 211 to 234 um
        from the nearest group.
      - low
-     - Done. The enable pins of every RAM are targets of the plan, and the
-       worst is now 178.5 um.
+     - Done. The enable pins of every RAM are targets of the plan
+       (specification, Floorplan, Spare cells).
      - the stage's plan report
    * - S7
      - Many nets beside spare pins were rerouted (scan links, scan-enable
@@ -879,6 +863,6 @@ reach. Scan, the reset runs and the power figures were checked as well.
        ``[frozen]`` table.
      - none
      - Hold. The spare flops are held in reset from power-up, the chains are
-       release 2.1's, and no clock net changed but the one that the noise
-       mend moved by about 1 um.
+       those of the layout without spares, and no clock net changed but the
+       one that the noise mend moved by about 1 um.
      - ``make eco2-reset-sim``, ``make eco2-scan-sim``, ``make eco2-check-spares``

@@ -82,7 +82,7 @@ figures that include it are estimates.
 .. include:: power_figures.rst
 
 These are release 3.0's figures, from ``make eco2-power`` on the layout with
-spares (``runs/release_3.0.rst``).
+spares (run record Release 3.0).
 
 The tables above are written by ``make power-doc`` from the report of the
 last ``make power`` run (``build/reports/power/power.rpt``). ``make power``
@@ -125,10 +125,10 @@ pads, as the sources. The pad cells carry no power on these rails, because
 their drivers draw from ``IOVDD`` and ``IOVSS``. The I/O rails are not
 analysed.
 
-The solver must run without the timing libraries. With them loaded, as in
-release 1.0, it drew its currents from its own power analysis rather than
-from the instance powers it was given: the drop came out about four times
-sign-off's, and changed by 3% when the scale went from 1.0 to 1.25.
+The solver must run without the timing libraries. With them loaded, it draws
+its currents from its own power analysis rather than from the instance powers
+it is given, so the drop comes out about four times sign-off's and moves by
+only 3% between scales of 1.0 and 1.25 (run record Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ gap between two RAM columns.
    ``build/eco2/checks/reports/ir/ir_map.png`` of the run below, copied.
 
 The figures come from ``make eco2-ir`` on the layout with spares of release
-3.0 (``runs/release_3.0.rst``), with full-load power over output lines 6 to
+3.0 (run record Release 3.0), with full-load power over output lines 6 to
 13 of the workload run. Sign-off's own ``ir`` check, at 1.0 times the workload's power with the
 same pad sources, read 2.14 mV (0.18%) on ``VDD`` and 1.47 mV (0.12%) on
 ``VSS`` in the release run, and the worst drop here is 1.25 times the

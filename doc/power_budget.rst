@@ -1,13 +1,14 @@
 Pass-through power budget
 =========================
 
-Release 1.2 meets the idle limit with 0.3 points to spare and misses the
-pass-through limit by about ten points. This budget was drawn up from that
-release's ``breakdown.rpt`` before any change for release 2.0 was made, and
-the changes were chosen from it. The measured result stands in the release
-record.
+This budget works from the standard-cell breakdown (``breakdown.rpt`` of
+``make power``) of the layout without the pass-through cuts, release 1.2's,
+which meets the idle limit with 0.3 points to spare and misses the
+pass-through limit by about ten points. Every figure below is of that layout,
+and the cuts in the design were chosen from it. The power document gives the
+chip's figures.
 
-Standard-cell power at release 1.2 (``make power``, mW):
+Standard-cell power of release 1.2 (``make power``, mW):
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +230,8 @@ the pad to the middle of their own trees (the previous-frame gate 540 um
 south of the pad, the next-frame gate 1,790 um), and because the core clock
 also goes to the test muxes of the video and SPI clocks beside their pads.
 
-Planned cuts
-------------
+Cuts
+----
 
 Estimates in mW, from the rows above. A minus sign lowers the figure.
 
@@ -280,8 +281,11 @@ Estimates in mW, from the rows above. A minus sign lowers the figure.
      -
 
 Cut 3 alone would put idle at 12.4%. It becomes possible only with cut 2.
+Cuts 1 and 3 are in the design, and cut 2 without the gate for the test
+muxes, which moved the vid_clk port skew beyond its limit (design review,
+P12).
 
-Not made, with their estimates:
+Cuts not made, with their estimates:
 
 * A gate for each line RAM's read side under the frame path's root, open
   while that RAM has a read in flight: about -0.2 mW in P and N. The RAMs'
@@ -290,9 +294,8 @@ Not made, with their estimates:
 * Clock gates on the DDR capture of a stopped stream: about -0.06 mW in
   P and N and -0.15 mW in idle. The capture registers set the ``vid_clk``
   port skew, whose margin is 0.05 ns.
-* Word gates in the input FIFOs: -0.2 mW in P and N, -0.3 mW in W. The first
-  pass-through layout had them and failed the port skew (0.74 ns against
-  0.6 ns).
+* Word gates in the input FIFOs: -0.2 mW in P and N, -0.3 mW in W. A layout
+  with them failed the port skew (0.74 ns against 0.6 ns).
 
 With all of these the projection comes to about 43% in both modes. The limit
 of 40% would need about another 0.6 mW that only pass-through spends, and no

@@ -235,11 +235,11 @@ Units and pipeline
      -
 
 The chip is built with ``TILE_PAIRS`` = 1, so a tile is one output pair. This
-comes nearest the planned 32,000 cells: the first synthesis gave 34,291 cells
-with one pair a tile, and a second set of interpolators, blend and median lanes
-would add to that. The RTL takes ``TILE_PAIRS`` as a parameter, but its fetch
-and pipeline are written for one pair a tile; a value of 2 elaborates and is not
-supported. Each tile passes these stages, one core cycle each:
+keeps the cell count near the planned 32,000, and a second set of
+interpolators, blend and median lanes would add to it. The RTL takes
+``TILE_PAIRS`` as a parameter, but its fetch and pipeline are written for one
+pair a tile; a value of 2 elaborates and is not supported. Each tile passes
+these stages, one core cycle each:
 
 .. list-table::
    :header-rows: 1
@@ -272,17 +272,18 @@ In pass-through the join, blend and median have nothing to do, and the tile
 skips them: the output writer registers the passed frame's static pair at the
 end of C5 and pushes it in C6. The output limit acts on the word that the
 output writer registers, so in pass-through it acts on the static pair at the
-end of C5, and in convert mode on the median at the end of C8. The output side times every pair from the
-video domain, so a pair that is in the FIFO three cycles early moves no pixel
-at the pins. The latency probe's mark still comes in C9, through a
-three-stage delay of the probe bit, so ``FETCH_LATENCY`` and ``LINE_CYCLES``
-read the same in every mode. The sequencer's credit counts the pair out of
-flight at its real push, so pairs in flight plus pairs in the FIFO stay the
-same from cycle to cycle as before. A mode only changes when a settings word
-is taken at a frame boundary, where the pipeline is empty. Should a pair still
-be in C6 to C8 when convert mode ends, it is drained and pushed ahead of the
-pass-through pairs, as before. Ahead of C0 the tile sequencer reads
-the vector RAM and computes the row addresses; that work is not counted.
+end of C5, and in convert mode on the median at the end of C8. The output side
+times every pair from the video domain, so a pair that is in the FIFO three
+cycles early moves no pixel at the pins. The latency probe's mark still comes
+in C9, through a three-stage delay of the probe bit, so ``FETCH_LATENCY`` and
+``LINE_CYCLES`` read the same in every mode. The sequencer's credit counts the
+pair out of flight at its real push, so a push moves the pair from the count
+in flight to the FIFO and leaves their sum unchanged in either mode. A mode
+only changes when a settings word is taken at a frame boundary, where the
+pipeline is empty. Should a pair still be in C6 to C8 when convert mode ends,
+it is drained and pushed ahead of the pass-through pairs. Ahead of C0 the tile
+sequencer reads the vector RAM and computes the row addresses; that work is
+not counted.
 
 Both frames share the issue stage C0. A tile whose requests need more than one
 read from some RAM stays in C0 for one extra cycle for each extra word, and
@@ -456,15 +457,15 @@ and 180 um of pad cells, and 35 pad sites of 80 um fit on a side. The west edge
 carries 32 pads and is close to pad-limited.
 
 The twelve 1024x64 RAMs (784.48 x 336.46 um) take 3.17 mm2 and the two 256x32
-RAMs (416.64 x 118.78 um) 0.10 mm2, 3.27 mm2 in all. The outline was fixed at
-RTL freeze from the standard-cell area measured on the layout before it,
-847,340 um2 with scan, clock trees and repair buffers. At 53% utilization RAMs
-and cells ask for 7.76 mm2 of core. The short side is three RAMs, the west strip
-and two 88 um gaps (2,698.92 um on the row grid), and the area sets the long side
-at 2,875.68 um (714 rows, aspect ratio 1.07). The long side runs along x, so the
-gaps between RAM columns are 175.68 um, twice what they were with the core
-upright. With the pad ring and 40 um between the core and the pad cells on each
-side, the die is 3.60 mm.
+RAMs (416.64 x 118.78 um) 0.10 mm2, 3.27 mm2 in all. The outline, fixed at RTL
+freeze, is derived from the standard-cell area of the layout before the
+freeze, 847,340 um2 with scan, clock trees and repair buffers. At 53%
+utilization RAMs and cells ask for 7.76 mm2 of core. The short side is three
+RAMs, the west strip and two 88 um gaps (2,698.92 um on the row grid), and the
+area sets the long side at 2,875.68 um (714 rows, aspect ratio 1.07). The long
+side runs along x, so the gaps between RAM columns are 175.68 um, twice the 88
+um that an upright core would leave. With the pad ring and 40 um between the
+core and the pad cells on each side, the die is 3.60 mm.
 
 Each frame's six RAMs form a bank of two rows of three, flush with the north or
 south core edge, facing each other across a channel of 220 um. The west strip of
@@ -497,17 +498,15 @@ spine:
    * - with the fetch engine as well
      - 357
 
-The best split holds the crossbar, extractors and interpolators in the channel.
-Held there by placement regions, however, those units were packed into the west
-half of each channel, and global routing failed with more than 60,000 tracks of
-overflow in every variant tried (channels of 220 and 340 um, with and without
-the RAM rows and their gaps as keep-outs). The global placer reserves a region's
-area for its members, so the channel logic could not spread beside the RAMs it
-reads. Left free on the turned core, the placer keeps each frame's read
-registers and about half its crossbar in the channel and the rest in the spine,
-and global routing ends with 136 tracks over the adjusted capacity on 105 gcell
-edges, all with free tracks (2,271 with the core upright). The run record
-``runs/floorplan_turn.rst`` has the figures.
+The best split holds the crossbar, extractors and interpolators in the
+channel. Placement regions do not serve to hold them there, because the global
+placer reserves a region's area for its members. With regions the units were
+packed into the west half of each channel, and global routing failed with more
+than 60,000 tracks of overflow in every variant tried (channels of 220 and 340
+um, with and without the RAM rows and their gaps as keep-outs). The channel
+logic is therefore left free, and the placer keeps each frame's read registers
+and about half its crossbar in the channel and the rest in the spine (run
+record Floorplan: read words across the inner RAM rows).
 
 Three keep-outs then serve the wires. Each gap of an inner RAM row lies under
 a placement blockage that leaves cells at most 20% of it, because every word
@@ -521,9 +520,8 @@ the channels' mouths. With the power grid's straps kept out of the lane
 beside the strip (below), global routing without timing ends 27 tracks over
 the adjusted capacity by the flow's judge of the global route (the router
 counts 6 tracks on 6 gcell edges after its first route), with no gcell edge
-short of tracks
-(``runs/global_route_overflow.rst`` has the steps that brought it down from
-736). The target of none is not yet met.
+short of tracks, against the target of none (run record Global-route overflow
+on the turned core).
 
 The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
 the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins
@@ -598,16 +596,16 @@ a clock tree. Every spare cell is named ``spare_gNN_ROLE``
 (``spare_g07_flop0``, ``spare_g07_aoi21``) and every tie net ``spare_gNN_lo0``
 to ``lo4`` or ``spare_gNN_hi0``, so that an ECO script finds them by name.
 
-The plan is derived from the placed registers of the layout without spares. Group centres were
-tried on a 10 um grid. A group's box keeps clear of every placement blockage
-(the inner column gaps and the channel mouths' keep-outs included) and of the
-macros, of the port registers by 10 um and of their clock, data and launch
-wires by 5 um, because those registers hold the thinnest margins. A spare
-cell takes filler sites first, and a decap only where no run of filler sites
-in the box is long enough. It also keeps off clock wires on Metal1 and Metal2,
-which the router could not move to reach its pins. A greedy cover then placed
-the group that brought the most registers and RAM pins within reach, judged
-from its placed flops, until all were covered.
+The plan is derived from the placed registers of the layout without spares.
+Group centres are tried on a 10 um grid. A group's box keeps clear of every
+placement blockage (the inner column gaps and the channel mouths' keep-outs
+included) and of the macros, of the port registers by 10 um and of their
+clock, data and launch wires by 5 um, because those registers hold the
+thinnest margins. A spare cell takes filler sites first, and a decap only
+where no run of filler sites in the box is long enough. It also keeps off
+clock wires on Metal1 and Metal2, which the router cannot move to reach its
+pins. A greedy cover then places the group that brings the most registers and
+RAM pins within reach, judged from its placed flops, until all are covered.
 
 The plan gives 83 groups, 1,743 cells and 24,547 um2 (2.86% of the
 standard-cell area). Every register lies within 199.4 um of a spare flop and
@@ -655,16 +653,15 @@ domain with registers within 200 um, it gives the nearest clock leaf with
 fewer than eight loads and the clock gates above it, the nearest leaf under
 the domain's root gate alone, and the nearest reset net with the register at
 the root of its tree, all within 300 um. A new flop can use a leaf behind a
-unit's own gate only where its function fits that gate's enable. In the core
-domain every group has a leaf with a free load, but the core reset tree
-reaches few registers (most of the datapath has no reset), so 28 of the 85
-groups can take a new core flop only without reset (``RESET_B`` tied high),
-and in the east output region every free core leaf lies behind a word gate
-of the output FIFO. A flop that needs a free-running core clock there, or a
-core reset far from its tree, needs a new leaf or a long reset wire, which
-is more than a metal-only change. Of the 8 groups that serve the SPI domain,
-one (``spare_g33``, with a single SPI register within reach) has no free
-``spi_clk`` leaf within 300 um.
+unit's own gate only where its function fits that gate's enable. The core
+reset tree reaches few registers (most of the datapath has no reset), so
+many groups can take a new core flop only without reset (``RESET_B`` tied
+high), and in the east output region every free core leaf lies behind a word
+gate of the output FIFO. A flop that needs a free-running core clock there,
+or a core reset far from its tree, needs a new leaf or a long reset wire,
+which is more than a metal-only change. The list says for each group and
+domain whether a new flop can be added with a reset, only without one, or not
+at all (``new_flop``).
 
 A spare that a later fix uses stops being a spare. The fix renames it (its
 ``spare_`` prefix dropped), ties its unused inputs as the logic needs, and
@@ -772,26 +769,8 @@ spread of the vid_clk port registers, which the clock tree step keeps within
 the port-skew limit: it feeds the launch registers' branch from the tree net
 that leaves the 76 port registers the least spread about their mean.
 
-The sign-off run of the slack, clocks and electrical checks on the layout
-with these delay cells and held nets gave these output margins (worst bit and
-edge; run record ``ddr_output.rst``, section Held launch nets); the release
-figures are in the README:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Setup (ns)
-     - Hold (ns)
-   * - Slow
-     - 0.116
-     - 0.460
-   * - Typical
-     - 0.296
-     - 0.670
-   * - Fast
-     - 0.366
-     - 0.784
+The output margins by corner, for the worst bit and edge, are in the README
+(Targets and results).
 
 The pad wires set the worst output setup. Left to the placer, a bit's cells
 may stand up to 900 um from its pad (finding O9), so after global placement
