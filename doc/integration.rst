@@ -85,31 +85,8 @@ it releases ``rst_n``:
 4. Program the registers over SPI (see below). Until the first frame of a
    mode other than idle, the output valid stays low.
 
-The two soft resets in ``CTRL`` restart one domain without touching the other:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 30
-
-   * - Reset
-     - Effect
-     - Minimum length
-   * - ``rst_n`` low
-     - every domain and register to its reset value
-     - 8 cycles of ``clk_vid_in`` and of ``clk_core``, both running
-   * - ``SOFT_RESET_CORE``
-     - core domain and both sides of every crossing FIFO held; the video side
-       keeps its timing and sends black with ``UNDERFLOW`` set
-     - one SPI write to set it and one to clear it
-   * - ``SOFT_RESET_VIDEO``
-     - video domain and both sides of every crossing FIFO held; output valid
-       low
-     - one SPI write to set it and one to clear it
-
-After a soft reset is cleared, the domain reloads its settings from the
-register file and starts at the next frame start. Source data that arrives
-while the logic behind it is in reset is dropped, and an SPI transfer during
-``rst_n`` changes nothing.
+The two soft resets in ``CTRL`` restart one domain without touching the
+other. Their effects and minimum lengths are given in interface, Resets.
 
 Clocks
 ------
@@ -162,38 +139,18 @@ Each source stream and the vector stream is double data rate on
 (or the low nibble) and frame start at the falling edge. At the pins, data must
 be valid from 3 ns before to 3 ns after each edge of ``clk_vid_in``.
 
-The streams have no flow control, so the sender must keep the source timing
-rules of the interface document. With S the video cycle of the leading frame
-start, P = ``OUT_LINE_PERIOD``, D = ``OUT_DELAY``, W the active width and H
-the active height:
+The streams have no flow control, so the sender must keep the rules of
+interface, Source timing rules. They count from S, the video cycle of the
+leading frame start, with P = ``OUT_LINE_PERIOD``, D = ``OUT_DELAY``, W the
+active width and H the active height.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Rule
-     - Bound
-   * - Line timing
-     - the first pixel of line k no earlier than k*P after the stream's own
-       frame start, and its last pixel no later than S + k*P + W + 32
-   * - Frame alignment
-     - in convert mode the two source frame starts within 64 cycles of each
-       other; the vector frame start 0 to 64 cycles after S
-   * - Frame spacing
-     - the next leading frame start at least D + H*P after S
-   * - Vector row window
-     - every vector of block row r between S + D + (8r-9)*P + W (S itself for
-       rows 0 and 1) and S + (8r+5)*P
-   * - Output delay
-     - 5*P + W + 64 <= D <= 8*P - W - 32
-
-The output-delay rule bounds both registers. D must lie in the window above,
-which is only open when 3*P >= 2*W + 96. Each stream sends at most one pixel a
-cycle, so the line timing rule can only be kept over a whole frame when P >= W,
-which is the tighter bound for any width above 96. Both registers are 16 bits
-wide, so D <= 65535, which caps P at (65471 - W) / 5. The frame spacing rule
-adds D + H*P <= the source frame period. At W = 1280, H = 720 and 50 frames a
-second (1,000,000 video cycles a frame), P may therefore be 1280 to 1377.
+The output-delay rule bounds both registers, and its window for D is only open
+when 3*P >= 2*W + 96. Each stream sends at most one pixel a cycle, so the line
+timing rule can only be kept over a whole frame when P >= W, which is the
+tighter bound for any width above 96. Both registers are 16 bits wide, so
+D <= 65535, which caps P at (65471 - W) / 5. The frame spacing rule adds
+D + H*P <= the source frame period. At W = 1280, H = 720 and 50 frames a second
+(1,000,000 video cycles a frame), P may therefore be 1280 to 1377.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +170,6 @@ second (1,000,000 video cycles a frame), P may therefore be 1280 to 1377.
      - 128
      - 768 to 928
      -
-
-Standard 720p50 timing (750 lines a frame) meets every rule with the reset
-values of the registers.
 
 Output and SPI timing
 ---------------------
