@@ -60,6 +60,11 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 # to 26 rounds and 8 tracks. The repairs that follow are timed on those
 # routes, and sign-off on the detailed ones.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_iter_step 5 -verbose
+# Hold is padded only at the ends under the margin, and every net is
+# routed again as a whole after the repairs, with hold repaired once more
+# on those routes.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_reroute.tcl
 export DONT_BUFFER_PORTS = 1
 
 # Scan

@@ -580,7 +580,9 @@ foreach pin $ddr_sinks {
 close $ddr_file
 
 # Repair
-repair_timing_helper
+# Hold is padded only at the ends under the margin (tools/hold_repair.tcl).
+source $::env(HOLD_REPAIR_TCL)
+repair_timing_helper {*}[hold_repair_options]
 
 # Test clocking
 # In the test modes every domain runs on clk_core through the test muxes,
@@ -593,7 +595,7 @@ repair_timing_helper
 switch_mode capture
 ram_hold_margin
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}[hold_repair_options]
 switch_mode func
 unset_case_analysis [get_ports scan_en]
 ram_hold_margin
@@ -616,5 +618,5 @@ report_wns -max >> $summary
 report_tns -max >> $summary
 report_worst_slack -min >> $summary
 
-# Pad nets that global routing must space
+# Pad inputs ahead of set and reset pins
 source $::env(FLOW_SCRIPTS)/pad_nets.tcl
