@@ -4,7 +4,7 @@ Power
 Most of the chip's power goes into the output pads. They drive the video
 stream into the board's 10 pF whenever video is sent, so pad power is about
 the same in conversion and in pass-through (54 mW at full load). The core
-takes the rest: about 18 mW in the standard cells and 2.5 mW in the 14 RAMs
+takes the rest: about 19 mW in the standard cells and 2.5 mW in the 14 RAMs
 at full load. The power limits of the specification are therefore set on
 standard-cell power. Idle must stay at or below 12% of full load and each
 pass-through mode at or below 40%, and core and pad power are reported beside
@@ -81,8 +81,8 @@ figures that include it are estimates.
 
 .. include:: power_figures.rst
 
-These are release 3.0's figures, from ``make eco2-power`` on the layout with
-spares (run record Release 3.0).
+These are release 3.1's figures, from ``make eco2-power`` on the layout with
+spares (run record Release 3.1).
 
 The tables above are written by ``make power-doc`` from the report of the
 last ``make power`` run (``build/reports/power/power.rpt``). ``make power``
@@ -93,7 +93,7 @@ cells below them. That is the place to start when a figure moves.
 Pass-through
 ------------
 
-The ratio stands at 45.4% and 47.5%, against the limit of 40%. The
+The ratio stands at 45.0% and 46.9%, against the limit of 40%. The
 power budget gives the reasons row by row: a pass-through keeps one frame path
 receiving its stream and fetching the static row, and keeps the output FIFO,
 the output timing, the sequencer and the output writer running, at about the
@@ -140,7 +140,7 @@ only 3% between scales of 1.0 and 1.25 (run record Release 1.1).
      - Limit
      - Worst node
    * - ``VDD``
-     - 27.09 mW (1.25 x 21.67 mW)
+     - 26.81 mW (1.25 x 21.45 mW)
      - 2.67 mV
      - 0.22%
      - 2%
@@ -148,11 +148,11 @@ only 3% between scales of 1.0 and 1.25 (run record Release 1.1).
        between the first two RAM columns, below the previous frame's lower
        RAM row
    * - ``VSS``
-     - 27.09 mW
-     - 1.84 mV
+     - 26.81 mW
+     - 1.81 mV
      - 0.15%
      - 2%
-     - (583.2, 979.2) um, east of the strip beside the next frame's path
+     - (552.5, 971.1) um, east of the strip beside the next frame's path
 
 Both rails meet the limit about nine times over. The worst ``VSS`` point
 lies along the east edge of the west strip, where the strip's logic draws its
@@ -169,7 +169,7 @@ gap between two RAM columns.
    ``build/eco2/checks/reports/ir/ir_map.png`` of the run below, copied.
 
 The figures come from ``make eco2-ir`` on the layout with spares of release
-3.0 (run record Release 3.0), with full-load power over output lines 6 to
+3.1 (run record Release 3.1), with full-load power over output lines 6 to
 13 of the workload run. Sign-off's own ``ir`` check, at 1.0 times the workload's power with the
 same pad sources, read 2.14 mV (0.18%) on ``VDD`` and 1.47 mV (0.12%) on
 ``VSS`` in the release run, and the worst drop here is 1.25 times the

@@ -517,11 +517,12 @@ channels and the spine turn around those corners. Logic that synthesis moved
 out of the strip's units (the input FIFOs' read multiplexers, for example)
 joins their region by its connections, so that it stays in the strip and off
 the channels' mouths. With the power grid's straps kept out of the lane
-beside the strip (below), global routing without timing ends 27 tracks over
-the adjusted capacity by the flow's judge of the global route (the router
-counts 6 tracks on 6 gcell edges after its first route), with no gcell edge
-short of tracks, against the target of none (run record Global-route overflow
-on the turned core).
+beside the strip (below), global routing without timing, routed again as a
+whole after its repairs, ends 6 tracks over the adjusted capacity by the
+flow's judge of the global route, one on each of 6 gcell edges at the RAM row
+ends beside the strip and the channel mouths, with no gcell edge short of
+tracks, against the target of none (run records Global-route overflow on the
+turned core and Release 3.1).
 
 The grid is TopMetal1 and TopMetal2 stripes over the core, Metal1 rails under
 the cells, and Metal5 stripes over each RAM that cross its Metal4 supply pins
@@ -582,8 +583,8 @@ of the nearest spare flop) of a group, and a group's cells lie within a box of
 distance, and none may be more than 300 um away. The enable pins of every RAM
 (``A_MEN``, ``A_REN``, ``A_WEN``) are reached in the same way, so that a new
 enable term finds a spare gate and a delay cell near its RAM. The spares are
-budgeted by area: at most 3% of the standard-cell area, which is 857,701 um2
-on the layout without spares, so 25,731 um2 or 87 groups.
+budgeted by area: at most 3% of the standard-cell area, which is 852,873 um2
+on the layout without spares, so 25,586 um2 or 86 groups.
 
 Every input of a spare is tied to one of the group's tie cells, and every
 output is left open. The flops are held in reset, with clock, data, scan data
@@ -607,11 +608,13 @@ clock wires on Metal1 and Metal2, which the router cannot move to reach its
 pins. A greedy cover then places the group that brings the most registers and
 RAM pins within reach, judged from its placed flops, until all are covered.
 
-The plan gives 83 groups, 1,743 cells and 24,547 um2 (2.86% of the
-standard-cell area). Every register lies within 199.4 um of a spare flop and
-every RAM enable pin within 177.3 um, so none is listed. The groups
-displace 560 filler cells and 2,178 decaps (1.0% of the decaps), since the
-layout's fill is mostly decaps.
+The plan gives 83 groups, 1,743 cells and 24,547 um2 (2.88% of the
+standard-cell area). Four registers lie beyond 200 um of a spare
+flop, at most 208.1 um, and are listed (the read-data registers of bit 5 of
+both vector RAMs and the two capture flops of ``vin_next[3]``, which the
+groups keep 10 um clear of as port registers). Every RAM enable pin lies
+within 177.3 um. The groups displace 518 filler cells and 2,183 decaps, since
+the layout's fill is mostly decaps.
 
 .. list-table::
    :header-rows: 1
@@ -619,27 +622,21 @@ layout's fill is mostly decaps.
    * - Region
      - Groups
      - Registers
-     - Worst distance (um)
    * - West strip
-     - 16
+     - 14
      - 2,264
-     - 255.7
    * - Channels
-     - 29
+     - 28
      - 814
-     - 199.1
    * - Column gaps
      - 0
      - 63
-     - 199.2
    * - Spine
-     - 31
+     - 32
      - 3,253
-     - 203.4
    * - East output region
      - 9
      - 1,536
-     - 194.7
 
 No group is placed in a column gap, since the plan keeps out of every
 blockage, so the gaps' 63 registers are reached from the channels and the
@@ -683,7 +680,17 @@ the enables' setup is positive (up to about 1 ns).
 The RAMs' input hold binds at the slow corner: 0.85 ns on the address and
 1.05 ns on write data. The early RAM clock adds to it, so each bank's write-data
 bus is budgeted about 0.5 ns of hold buffering, and hold is repaired at the slow
-corner as well as the fast one.
+corner as well as the fast one. Every repair pads only the ends under its
+margin, because padding ends that already meet it put delay cells on the DDR
+input pads' nets, which switch with the streams' data in every mode, idle
+included.
+
+An input pad's core-side output drives the wire to its first cell alone, and
+over a RAM row that wire is some 350 um long. Each input pad whose net leads
+to a set or reset pin in any mode (``rst_n``, ``spi_cs_n`` and ``test_mode``)
+therefore drives one ``sg13g2_buf_16`` on the free site nearest the pad, whose
+large input holds the wire against crosstalk from its neighbours. The net and
+the buffer are held, so that no later repair adds to the net.
 
 The DDR inputs are captured next to their pads on both edges. The input pad
 passes a falling edge about 0.6 ns later than a rising one, so the falling-edge
