@@ -71,3 +71,7 @@ release_3.0_third,make gds and make eco2-gds at b331863 in the working build (GD
 release_3.0_clocks,make gds at 2bbb37d in the working build (layout without spares),0.290,0,0.100,27 (judge; 6 by the router),0,n/a,sign-off of mci_chip with --only clocks and slack (clocks 18 of 18: vid_clk port skew 0.425 ns at slow; slack 51 of 51); make noise on the same layout: the spi_cs_n pad net 0.64 of the supply at slow and below the warning at typical and fast with the spacing rule,release_3.0.rst
 release_3.0_working_signoff,make signoff at 2bbb37d in the working build (GDS with spares; the DEFs of the final layout),0.290,0,0.100,27 (judge; 6 by the router),0,n/a,whole sign-off of mci_chip_eco2 stopped after its clocks check failed on the pending row of the port skew (nothing failed under it; the list is read at the start); a restart with the row removed was stopped once the clean clone run began,release_3.0.rst
 release_3.0,make signoff from a clean clone at 3fb429b (layout built there from empty at 2bbb37d; GDS with spares),0.290,0,0.100,27 (judge; 6 by the router),0,882334,sign-off of mci_chip_eco2 (whole run; SIGNOFF PASS 31),release_3.0.rst
+release_3.1_hold,make gds from the clock tree at the hold-repair change alone in the working build (layout without spares; whole route after the repairs without its second hold repair),0.296,0,0.101,20 (judge; 7 by the router's first route),0,n/a,the flow's electrical ECO on its own extraction (setup 0.2961 ns at slow; hold 0.1007 ns in every mode),release_3.1.rst
+release_3.1_judge,make gds from the clock tree with the input pad buffers in the working build (stopped by the judge of global routing),n/a,n/a,-0.066,6 (judge),n/a,n/a,the judge of global routing on its routes: fast hold -0.066 ns on a RAM's write data and -0.013 ns on u_fifo_vector after the whole route,release_3.1.rst
+release_3.1_working,make gds and make eco2-gds from the clock tree at 9fa4c90 in the working build (GDS with spares),0.299,0,0.100,6 (judge; 10 by the router's first route),0,n/a,sign-off of mci_chip_eco2 with --only slack clocks electrical (all passed); make eco2-noise passed at every corner; make eco2-power: idle 11.3%,release_3.1.rst
+release_3.1,whole sign-off in a clean clone at 1f3c165 on the working build's layouts (the same DEFs as an empty build of that commit; GDS with spares),0.299,0,0.100,6 (judge; 10 by the router's first route),0,877444,sign-off of mci_chip_eco2 (whole run; SIGNOFF PASS 31),release_3.1.rst

@@ -57,17 +57,17 @@ mci_chip_eco2,bench_stopping_end_ns,439712
 mci_chip_eco2,bench_stopping_start_ns,239712
 mci_chip_eco2,bench_workload_end_ns,545852
 mci_chip_eco2,bench_workload_start_ns,333632
-mci_chip_eco2,cell_area_um2,882334
+mci_chip_eco2,cell_area_um2,877444
 mci_chip_eco2,core_area_um2,7.76123e+06
 mci_chip_eco2,die_area_um2,1.296e+07
 mci_chip_eco2,excepted_endpoints,1156
 mci_chip_eco2,exceptions,23
-mci_chip_eco2,hold_slack_ns,0.100082
+mci_chip_eco2,hold_slack_ns,0.100374
 mci_chip_eco2,max_delays_ns,9.615
 mci_chip_eco2,multicycles,-1
 mci_chip_eco2,period_ns,9.615
-mci_chip_eco2,power_mw,75.7792
-mci_chip_eco2,setup_slack_ns,0.289802
+mci_chip_eco2,power_mw,75.577
+mci_chip_eco2,setup_slack_ns,0.299296
 mci_chip_eco2,synth_cells,31602
 mci_chip_eco2,timed_endpoints,52295
-mci_chip_eco2,wire_length_um,4.57079e+06
+mci_chip_eco2,wire_length_um,4.56271e+06
