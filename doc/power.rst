@@ -171,6 +171,6 @@ gap between two RAM columns.
 The figures come from ``make eco2-ir`` on the layout with spares of release
 3.1 (run record Release 3.1), with full-load power over output lines 6 to
 13 of the workload run. Sign-off's own ``ir`` check, at 1.0 times the workload's power with the
-same pad sources, read 2.14 mV (0.18%) on ``VDD`` and 1.47 mV (0.12%) on
+same pad sources, read 2.13 mV (0.18%) on ``VDD`` and 1.45 mV (0.12%) on
 ``VSS`` in the release run, and the worst drop here is 1.25 times the
 former.
