@@ -1,6 +1,6 @@
 # Crosstalk onto set, reset and RAM pins of a routed layout (laypnr), at each corner
 
-# The release 2.2 stage sources NOISE_TCL and keys its layout on NOISE_FILES.
+# The spare-cell stage sources NOISE_TCL and keys its layout on NOISE_FILES.
 NOISE_TCL := $(CURDIR)/tools/noise_mend.tcl
 NOISE_FILES := tools/noise_mend.tcl tools/noise.tcl
 

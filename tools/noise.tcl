@@ -181,7 +181,7 @@ proc signal_nets {inst} {
 
 # The repair's own cures are kept as text by the net that they changed,
 # and as rows of $out.cures with the places of its buffers, for the mend
-# of the release 2.2 stage.
+# of the spare-cell stage.
 set start_cells [snapshot]
 begin_trial
 tee -variable repair_text -quiet {repair_design}
