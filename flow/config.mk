@@ -55,10 +55,10 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 # Global routing
-# With each net weighted by its slack, the router stopped after eight rounds
-# with 57 tracks over the adjusted capacity. Routed without timing it goes on
-# to 26 rounds and 8 tracks. The repairs that follow are timed on those
-# routes, and sign-off on the detailed ones.
+# Nets are routed without timing, because with each net weighted by its
+# slack the router ends its rounds early, with several times the overflow.
+# The repairs that follow are timed on those routes, and sign-off on the
+# detailed ones.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_iter_step 5 -verbose
 # Hold is padded only at the ends under the margin, and every net is
 # routed again as a whole after the repairs, with hold repaired once more

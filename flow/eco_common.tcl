@@ -1,4 +1,4 @@
-# Procedures shared by the ECO stages after release 2.1
+# Procedures shared by the ECO stages on a routed layout
 
 # Design at the sign-off corners
 set ::corners {slow typical fast}
