@@ -88,7 +88,7 @@ overflow: four at the RAM row ends beside the west strip (x 504 to 533 um, at
 y 778 and 2,246 to 2,261 um) and two at the west edges of the inner-row gaps
 at the channel mouths (x 1,447 to 1,483 um). None lies at the output bits on
 the east edge or at the scan input pads. The router ends its rounds once every
-edge keeps free tracks (GRT-9010), so these single tracks stay; the target of
+edge keeps free tracks, so these single tracks stay; the target of
 no overflow is still missed (``signoff/pending``).
 
 Pad inputs ahead of set and reset pins
