@@ -143,7 +143,10 @@ same layouts came out of ``make gds`` and ``make eco2-gds`` from an empty
 build in a clean clone at commit 1f3c165 (16 min 35 s, beside a sign-off run),
 with the same DEFs (md5 ``c7059608`` without spares, ``39d0db8e`` with them)
 and the same synthesized netlist as the working build. The RTL's comment
-changes left the netlist as it was.
+changes left the netlist as it was. After the sign-off, comments of the flow
+and of ``tools/`` were restated at commits ee80d17 and 709f90e; an empty build
+of commit 155820f in another clean clone (19 min 3 s) gave the same two DEFs
+and netlist again.
 
 The electrical ECO's table on its own extraction, worst slack by corner (the
 hold rows carry the flow's 0.2 ns uncertainty on the RAM clock pins; with the
@@ -295,7 +298,8 @@ gating passed. Power failed on pass-through alone (45.0% and 46.9%), which
 ``signoff/pending`` lists. The hand-off views failed in that run because the
 sign-off's report did not exist yet, and ``make eco2-handoff`` ran again once
 the sign-off had ended: its views (14, with the spare list) were built and read back, and the netlist, timed again with each corner's SPEF and each mode's SDC, gave sign-off's worst setup and hold in all 18 figures (three modes, three corners, setup and hold) (6 min). ``make ci`` passed from a clean clone
-with an empty ``HOME`` at commit 1d292ca in 7 min 58 s.
+with an empty ``HOME`` at commit 1d292ca in 7 min 58 s, and at commit 155820f
+in 7 min 2 s.
 
 Not done
 --------
