@@ -76,9 +76,20 @@ The first try of the whole route stopped at the judge: the ends that the hold
 repair had left at its margin moved with their wires, and fast hold missed by
 0.066 ns on a RAM's write data and by 0.013 ns on ``u_fifo_vector``. The hook
 now repairs hold once more on the new routes (278 ends, 178 buffers) and
-routes those cells incrementally, and the judge reads the worst hold at
-0.100 ns (fast, core_clk) with the same 6 tracks. On the layout of the
-previous flow change, before the pad buffers below, the whole route had
+routes those cells incrementally; it goes through the repair wrapper of
+``flow/grt_repair.tcl`` and stops (FLW-0788) when that hook was not sourced,
+which a session that sourced the whole-route hook alone on a global-route
+database showed once. The judge reads the worst hold at 0.100 ns (fast,
+core_clk) with the same 6 tracks:
+
+.. code-block:: text
+
+    Overflow: 6 tracks over the adjusted capacity, 0 gcell edges short of tracks.
+    fast  hold core_clk        0.100  u_core.u_fifo_out.storage[5][41]$_DFF_P_/SCD
+    fast  hold vid_clk         0.103  u_core.u_fifo_vector.storage[22][3]$_DFFE_PP_/SCD
+    Global route judged fit for detailed routing.
+
+On the layout of the previous flow change, before the pad buffers below, the whole route had
 given 20 tracks, as many as the incremental routes, so the figure moves by
 more than a dozen tracks with small changes of placement, as the
 global-routing record found before.
@@ -131,7 +142,14 @@ net, with the net at three times each layer's spacing. That takes ``rst_n``,
 The spare-cell stage's noise check then finds no pad net; it found one
 internal net (``net23709``, driven by a ``sg13g2_buf_8``, counted at the
 slow and typical corners below the warning), and its mend cured it with one
-buffer.
+buffer. ``make eco2-noise`` on the final layout:
+
+.. code-block:: text
+
+    slow     pass  0 net(s) found, 0 over the warning, 0 RAM pin(s) over their slew aim, 0 net(s) short of sharper edges
+    typical  pass  0 net(s) found, 0 over the warning, 0 RAM pin(s) over their slew aim, 0 net(s) short of sharper edges
+    fast     pass  0 net(s) found, 0 over the warning, 0 RAM pin(s) over their slew aim, 0 net(s) short of sharper edges
+
 
 Layout
 ------
@@ -146,7 +164,8 @@ and the same synthesized netlist as the working build. The RTL's comment
 changes left the netlist as it was. After the sign-off, comments of the flow
 and of ``tools/`` were restated at commits ee80d17 and 709f90e; an empty build
 of commit 155820f in another clean clone (19 min 3 s) gave the same two DEFs
-and netlist again.
+and netlist again, and so did the working build at commit 35be366, which
+adds the whole-route hook's stop (FLW-0788), rebuilt from the floorplan on.
 
 The electrical ECO's table on its own extraction, worst slack by corner (the
 hold rows carry the flow's 0.2 ns uncertainty on the RAM clock pins; with the
@@ -167,8 +186,9 @@ The spare-cell stage places 83 groups (1,743 cells, 24,547 um2, 2.88% of the
 routes 498 tie nets and releases 500 nets beside spare pins to the router.
 Four registers lie beyond 200 um of a spare flop, at most 208.1 um (bit 5 of
 both vector RAMs' read data and the two capture flops of ``vin_next[3]``), and
-are listed in the spare list, as the specification allows up to 300 um; at
-release 3.0 none was. Every RAM enable pin lies within 177.3 um. The noise
+are listed in the spare list with their distances, none beyond 300 um; at
+release 3.0 none was beyond 200 um. This misses the aim of every register
+within 200 um, and ``signoff/pending`` lists it (spare_reach). Every RAM enable pin lies within 177.3 um. The noise
 mend added one buffer. The stage's timing check read the worst setup
 (0.2999 ns) and hold (0.1003 ns) unchanged, and no slack lost more than
 0.15 ps.
@@ -307,6 +327,9 @@ Not done
 * Global routing still ends 6 tracks over the adjusted capacity, at the RAM
   row ends and channel mouths (``signoff/pending``).
 * Pass-through power stays at 45.0% and 46.9% (``signoff/pending``).
+* Four registers lie beyond 200 um of a spare flop (at most 208.1 um), a
+  loss against release 3.0 that this layout did not mend
+  (``signoff/pending``).
 * How the idle rise since release 2.2 splits by unit was read against the
   power budget's release 1.2 rows, not against a breakdown of release 2.2,
   which was not rebuilt.
