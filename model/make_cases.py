@@ -373,6 +373,12 @@ def case_conflicts():
     case.at(output_end(lead, quiet) + 20)
     case.read(model.ADDR_STATUS)
     case.read(model.ADDR_LINE_CYCLES)
+
+    # A clear with no line to count after it: both counters, which hold non-zero maxima
+    # here, must then read 0 exactly.
+    case.write(model.ADDR_STATUS, 0)
+    case.read(model.ADDR_LINE_CYCLES)
+    case.read(model.ADDR_FETCH_LATENCY)
     case.end(case.cursor + 2)
     return case
 
