@@ -75,3 +75,5 @@ release_3.1_hold,make gds from the clock tree at the hold-repair change alone in
 release_3.1_judge,make gds from the clock tree with the input pad buffers in the working build (stopped by the judge of global routing),n/a,n/a,-0.066,6 (judge),n/a,n/a,the judge of global routing on its routes: fast hold -0.066 ns on a RAM's write data and -0.013 ns on u_fifo_vector after the whole route,release_3.1.rst
 release_3.1_working,make gds and make eco2-gds from the clock tree at 9fa4c90 in the working build (GDS with spares),0.299,0,0.100,6 (judge; 10 by the router's first route),0,n/a,sign-off of mci_chip_eco2 with --only slack clocks electrical (all passed); make eco2-noise passed at every corner; make eco2-power: idle 11.3%,release_3.1.rst
 release_3.1,whole sign-off in a clean clone at 1f3c165 on the working build's layouts (the same DEFs as an empty build of that commit; GDS with spares),0.299,0,0.100,6 (judge; 10 by the router's first route),0,877444,sign-off of mci_chip_eco2 (whole run; SIGNOFF PASS 31),release_3.1.rst
+counter_clear_mutants,make bench-rtl RUNS=conflicts at 59f53ff on the RTL and on three copies with one clear value changed in perf_counter.v (RTL only),n/a,n/a,n/a,n/a,n/a,n/a,the project bench: BENCH PASS on the RTL; all three changed copies fail with a counter read of 1 or 10 against 0,counter_clear.rst
+counter_clear_ci,make ci from a clean clone with an empty HOME at 59f53ff and be4e4b0 (RTL and placement only),n/a,n/a,n/a,n/a,n/a,n/a,sign-off's function checks passed (bench runs 57 and 52 s in all; over the advised 40 s),counter_clear.rst
